@@ -174,9 +174,9 @@ Clock         ``func``    ``shift``   Setup uncert.   Hold uncert.   Enters at  
 In scan shift both clocks run at 20 MHz from the tester through the same
 pins. Every register of the register block lives in the core domain, so
 ``hclk`` clocks only the bus interface, the held address and data of the
-crossing and its toggles. Paths between the domains pass only through the
-crossing of section 5.3, and each one is bounded by a maximum delay of at
-most one core period (12.5 ns).
+crossing and its toggles. Every path between the domains passes through the
+crossing of section 5.3, and the specification's limit bounds each one by a
+maximum delay of at most one core period (12.5 ns).
 
 The ``clk_core`` tree starts at the north pin and reaches the top's
 registers, the four SRAMs and the ``clk_core`` pin of every sector. That pin
@@ -187,10 +187,10 @@ Clock gates are ``sdlclkp`` cells behind the ``clock_gate`` wrapper. Their
 test enable is driven by ``scan_enable`` or ``test_mode``, so every gate is
 open in scan shift. The gated groups are the following:
 
-* the aligner's half-0 register and its image register;
-* the configuration and shadow registers;
-* the counters;
-* the template write staging.
+* the aligner's half-0 register and its image register
+* the configuration and shadow registers
+* the counters
+* the template write staging
 
 5 Resets
 ========
