@@ -173,7 +173,7 @@ snapshot of them (section 4.3 of the interface specification).
 6 Power
 =======
 
-The block has one core supply and one ground, shared by the standard cells
+The block has one core supply and one ground, common to the standard cells
 and the SRAMs. They enter on met5 at the ends of the top's met5 straps on the
 west and east edges. The layers of the grid are given below.
 

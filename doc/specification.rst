@@ -384,7 +384,7 @@ SRAM        Macro's own  Macro's own                                 ``vccd1``, 
 
 The supplies enter at the ends of the met5 straps on the west and east edges.
 The drops of the two levels add, so the static IR limit of 3% per rail is
-shared out between them as follows.
+divided between them as follows.
 
 =========  ======================
 Level      Share of each rail
