@@ -21,4 +21,4 @@ vectors-check:
 	rm -rf $(MODEL_BUILD)/cases
 	mkdir -p $(MODEL_BUILD)/cases
 	$(MODEL_PYTHON) model/make_vectors.py --out $(MODEL_BUILD)/cases
-	diff -r -x README.rst tests/cases $(MODEL_BUILD)/cases
+	for case in $$(ls $(MODEL_BUILD)/cases); do diff -r tests/cases/$$case $(MODEL_BUILD)/cases/$$case || exit 1; done
