@@ -433,7 +433,7 @@ def noise_case():
     for seeds in (40, 41):
         exact(set(spread[:seeds]), seeds, seeds)
     exact(set(grid), 192, 192)
-    exact(set(spread[:48]) | {(phi, z) for phi in range(1, 16, 2) for z in range(1, 12, 2)}, None, None)
+    case.bunch(set(spread[:48]) | {(phi, z) for phi in range(1, 16, 2) for z in range(1, 12, 2)})
 
     # dense bursts
     for density in (0.3, 0.5, 0.7, 0.9):
@@ -454,9 +454,9 @@ def noise_case():
     exact(place(solid, 3, 0) | place(solid, 8, 0) | place(fan, 20, 6) | place(fan, 40, 6), None, None, 4)
     for length in (4, 8, 16, 40):
         case.bunch({(phi, 6) for phi in range(10, 10 + length)})
-    for turns in range(4):
+    for _ in range(4):
         pixels = set()
-        for index in range(8):
+        for _ in range(8):
             pixels |= place(looper_shape(rng), rng.randrange(model.PHI), rng.randrange(8))
         case.bunch(pixels)
     return case
