@@ -1,0 +1,62 @@
+# ============================================================================
+# report.tcl : top-level placed timing, utilization and layout picture
+# ============================================================================
+
+source flow/bodrum/settings.tcl
+source flow/common/session.tcl
+source flow/bodrum/views.tcl
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+open_top_stage $build_dir/$stage.odb
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# Setup binds at the slow corner; the sectors count by their Liberty views.
+set slow [lindex [dict keys $corners] 0]
+set fast [lindex [dict keys $corners] 1]
+set summary [open $reports/${stage}_summary.txt w]
+puts $summary [format "setup WNS %.3f ns, TNS %.3f ns (worst corner)" [sta::worst_slack -max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold  WNS %.3f ns, TNS %.3f ns (ideal clocks)" [sta::worst_slack -min] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+report_checks -path_delay max -scenes $slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt
+report_checks -path_delay max -scenes $slow -group_path_count 200 -format end -digits 3 > $reports/${stage}_setup_ends.rpt
+report_checks -path_delay min -scenes $fast -group_path_count 10 -digits 3 > $reports/${stage}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+check_setup -verbose > $reports/${stage}_check_setup.rpt
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# The top's own cells: every standard cell, taps and fill left out
+set block [ord::get_db_block]
+set unit  [[ord::get_db] getDbuPerMicron]
+set cells 0
+set taps  0
+set area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} { incr taps; continue }
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + [instance_area $inst]}]
+}
+set die [$block getDieArea]
+puts $summary [format "die %.2f x %.2f um" [expr {double([$die dx]) / $unit}] [expr {double([$die dy]) / $unit}]]
+puts $summary [format "top cells %d (%.0f um2), taps %d" $cells $area $taps]
+close $summary
+puts [exec cat $reports/${stage}_summary.txt]
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Supply nets hidden, so that cells and macros show
+save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $reports/$stage.png

@@ -1,0 +1,167 @@
+# ============================================================================
+# settings.tcl : top-level flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design       bodrum
+set build_dir    [expr {[info exists ::env(BODRUM_BUILD)] ? $::env(BODRUM_BUILD) : "build/bodrum"}]
+set threads      4
+set netlist      $build_dir/synth/1_2_yosys.v
+set sdc_file     constraints/bodrum_func.sdc
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set lib_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rc_file      $platform_dir/setRC.tcl
+
+# Run-time views: SRAM copies from sram_views.sh, sector abstract from its flow
+set kit_dir      $build_dir/kit
+set sram_master  sky130_sram_1kbyte_1rw1r_8x1024_8
+set sector_dir   [expr {[info exists ::env(SECTOR_ABSTRACT)] ? $::env(SECTOR_ABSTRACT) : "build/sector/abstract"}]
+set sector_master sector
+
+set lef_files [list $platform_dir/lef/sky130_fd_sc_hd.tlef \
+                    $platform_dir/lef/sky130_fd_sc_hd_merged.lef \
+                    $kit_dir/$sram_master.lef \
+                    $sector_dir/$sector_master.lef]
+
+# Corner name, Liberty; the first corner is the one that setup repair serves
+set corners [list \
+    ss_100C_1v60 $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    ff_n40C_1v95 $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+
+# Macro views by corner
+# The SRAM has a typical view only, so it serves both corners, with the
+# SDC's 10% derate.
+set macro_libs [list \
+    ss_100C_1v60 [list $kit_dir/$sram_master.lib $sector_dir/${sector_master}_ss_100C_1v60.lib] \
+    ff_n40C_1v95 [list $kit_dir/$sram_master.lib $sector_dir/${sector_master}_ff_n40C_1v95.lib]]
+
+# Probe and low-power cells carry metal on every layer or need other supplies.
+set dont_use {*probe* *lpflow*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site             unithd
+set min_layer        met1
+set max_layer        met4
+set clock_layer      met3
+set core_margin      10.0
+
+# Across the die, west to east
+set west_margin      10.0
+set strip_width      50.0
+set strip_gap        10.0
+set channel          30.0
+set sram_gap         60.0
+set topology_width   184.0
+set east_margin      10.0
+
+# Up the die
+set south_margin     60.0
+set north_margin     60.0
+
+# Macro grids: partitions on the met2 and met4 tracks, and on the met3
+# tracks in both orientations
+set macro_grid_x     0.92
+set macro_grid_y     0.68
+
+# An SRAM whose top edge lies 0.8 um above a multiple of 6.9 um leaves its
+# met3 pins reachable; other offsets overflowed in global routing.
+set sram_top_step    6.9
+set sram_top_offset  0.8
+
+# Sector index of a macro: the first number in its name (u_sector2,
+# u_shape_classifier.u_template_ram2.u_sram)
+set index_pattern    {(\d+)}
+
+# Sector ring, lower left first, then the positions by sector index
+set sector_slots {
+    3 {column 0 row 0 orient MX}
+    0 {column 0 row 1 orient R0}
+    2 {column 1 row 0 orient MX}
+    1 {column 1 row 1 orient R0}
+}
+
+# SRAM s serves sector s and shares its quarter of the die.
+# Port 0 pins lie on the west and south edges, port 1 pins on the east and
+# north edges. The bottom row is mirrored so that both rows turn the port 0
+# data and address pins towards the channel between them, and the port 1
+# output pins towards the die margins.
+set sram_slots {
+    3 {column 0 row 0 orient MX}
+    0 {column 0 row 1 orient R0}
+    2 {column 1 row 0 orient MX}
+    1 {column 1 row 1 orient R0}
+}
+
+set macro_halo       2.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set pin_depth            1.0
+
+# Tracks between neighbouring pins
+set map_pin_step     4
+set result_pin_step  4
+set north_pin_step   4
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+set power_net        VDD
+set ground_net       VSS
+set power_pins       {^(VDD|VPWR|VPB|vccd1)$}
+set ground_pins      {^(VSS|VGND|VNB|vssd1)$}
+set tap_master       sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance     14
+set rail_width       0.48
+set rail_pitch       5.44
+set strap_width      1.60
+set strap_pitch      27.14
+set strap_offset     13.57
+set top_strap_width  3.20
+set top_strap_pitch  40.80
+set top_strap_offset 20.40
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port scan_enable
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_twin_map    {sky130_fd_sc_hd__df sky130_fd_sc_hd__sdf sky130_fd_sc_hd__edf sky130_fd_sc_hd__sedf}
+set scan_buffer      sky130_fd_sc_hd__buf_2
+set scan_band        50.0
+
+# Clock, first chain, chain count; chains 0 to 15 belong to the sectors
+set scan_domains {
+    clk_core 16 3
+    hclk     19 1
+}
+
+# A chain must not end on a synchronizer stage that feeds the next stage,
+# or the crossing would see a second load on it.
+set scan_no_end      {*sync*stage*}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set slew_margin      20
+set cap_margin       20
+set setup_margin     0.0
+set wire_layers      {met2 met3 met4}
+set port_buffer      sky130_fd_sc_hd__buf_4
+set tie_master       sky130_fd_sc_hd__conb_1
