@@ -18,10 +18,17 @@ BODRUM_SDC      := constraints/bodrum_func.sdc constraints/bodrum_shift.sdc cons
 BODRUM_COMMON   := flow/bodrum/settings.tcl flow/bodrum/views.tcl flow/common/session.tcl \
                    $(BODRUM_SDC) $(BODRUM_VIEWS) $(SECTOR_VIEWS)
 
-# Each stage reads the previous stage's database and writes its own.
-BODRUM_OPENROAD  = mkdir -p $(BODRUM_BUILD)/logs && \
-                   SECTOR_ABSTRACT=$(SECTOR_ABSTRACT) BODRUM_BUILD=$(BODRUM_BUILD) \
-                   openroad -no_init -no_splash -threads $(BODRUM_THREADS) -exit
+# A stage runs in its own openroad session, reads the previous stage's
+# database and writes its own, and keeps its log and run time.
+define bodrum_stage
+	@mkdir -p $(BODRUM_BUILD)/logs
+	@echo "bodrum: $(1)"
+	@start=$$(date +%s); \
+	SECTOR_ABSTRACT=$(SECTOR_ABSTRACT) BODRUM_BUILD=$(BODRUM_BUILD) $(2) \
+	    openroad -no_init -no_splash -threads $(BODRUM_THREADS) -exit flow/bodrum/$(1).tcl \
+	    > $(BODRUM_BUILD)/logs/$(1).log 2>&1 || { tail -25 $(BODRUM_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "bodrum: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BODRUM_BUILD)/logs/times.txt
+endef
 
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
         bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan
@@ -42,12 +49,15 @@ $(BODRUM_VIEWS) &: flow/bodrum/sram_views.sh
 bodrum-synth: $(BODRUM_BUILD)/synth/1_2_yosys.v
 
 $(BODRUM_BUILD)/synth/1_2_yosys.v: $(BODRUM_RTL) flow/bodrum/config.mk $(BODRUM_SDC) $(BODRUM_VIEWS) $(SECTOR_VIEWS)
-	rm -rf $(BODRUM_BUILD)/orfs
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bodrum/config.mk \
+	@mkdir -p $(BODRUM_BUILD)/logs $(dir $@)
+	@echo "bodrum: synth"
+	@start=$$(date +%s); rm -rf $(BODRUM_BUILD)/orfs; \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bodrum/config.mk \
 	    WORK_HOME=$(abspath $(BODRUM_BUILD)/orfs) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BODRUM_THREADS) \
 	    BODRUM_RTL="$(abspath $(BODRUM_RTL))" BODRUM_KIT=$(abspath $(BODRUM_KIT)) \
-	    SECTOR_ABSTRACT=$(abspath $(SECTOR_ABSTRACT)) synth
-	mkdir -p $(dir $@)
+	    SECTOR_ABSTRACT=$(abspath $(SECTOR_ABSTRACT)) synth > $(BODRUM_BUILD)/logs/synth.log 2>&1 \
+	    || { tail -25 $(BODRUM_BUILD)/logs/synth.log; exit 1; }; \
+	echo "bodrum: synth took $$(( $$(date +%s) - start )) s" | tee -a $(BODRUM_BUILD)/logs/times.txt
 	cp $(BODRUM_BUILD)/orfs/results/sky130hd/bodrum/base/1_2_yosys.v $@
 	cp $(BODRUM_BUILD)/orfs/reports/sky130hd/bodrum/base/synth_stat.txt $(BODRUM_BUILD)/synth/
 
@@ -63,31 +73,32 @@ bodrum-repair:       $(BODRUM_BUILD)/repair.odb
 bodrum-place:        $(BODRUM_BUILD)/place.odb
 
 $(BODRUM_BUILD)/floorplan.odb: $(BODRUM_BUILD)/synth/1_2_yosys.v flow/bodrum/floorplan.tcl flow/common/pins.tcl $(BODRUM_COMMON)
-	$(BODRUM_OPENROAD) flow/bodrum/floorplan.tcl 2>&1 | tee $(BODRUM_BUILD)/logs/floorplan.log; test $${PIPESTATUS[0]} -eq 0 -a -f $@
+	$(call bodrum_stage,floorplan)
 
 $(BODRUM_BUILD)/power.odb: $(BODRUM_BUILD)/floorplan.odb flow/bodrum/power.tcl $(BODRUM_COMMON)
-	$(BODRUM_OPENROAD) flow/bodrum/power.tcl 2>&1 | tee $(BODRUM_BUILD)/logs/power.log; test $${PIPESTATUS[0]} -eq 0 -a -f $@
+	$(call bodrum_stage,power)
 
 $(BODRUM_BUILD)/scan.odb: $(BODRUM_BUILD)/power.odb flow/bodrum/scan.tcl flow/bodrum/chains.tcl flow/common/scan.tcl $(BODRUM_COMMON)
-	$(BODRUM_OPENROAD) flow/bodrum/scan.tcl 2>&1 | tee $(BODRUM_BUILD)/logs/scan.log; test $${PIPESTATUS[0]} -eq 0 -a -f $@
+	$(call bodrum_stage,scan)
 
 $(BODRUM_BUILD)/place_global.odb: $(BODRUM_BUILD)/scan.odb flow/bodrum/place_global.tcl flow/bodrum/chains.tcl \
                                   flow/common/scan.tcl $(BODRUM_COMMON)
-	$(BODRUM_OPENROAD) flow/bodrum/place_global.tcl 2>&1 | tee $(BODRUM_BUILD)/logs/place_global.log; test $${PIPESTATUS[0]} -eq 0 -a -f $@
+	$(call bodrum_stage,place_global)
 
 $(BODRUM_BUILD)/repair.odb: $(BODRUM_BUILD)/place_global.odb flow/bodrum/repair.tcl $(BODRUM_COMMON)
-	$(BODRUM_OPENROAD) flow/bodrum/repair.tcl 2>&1 | tee $(BODRUM_BUILD)/logs/repair.log; test $${PIPESTATUS[0]} -eq 0 -a -f $@
+	$(call bodrum_stage,repair)
 
 $(BODRUM_BUILD)/place.odb: $(BODRUM_BUILD)/repair.odb flow/bodrum/place_detail.tcl $(BODRUM_COMMON)
-	$(BODRUM_OPENROAD) flow/bodrum/place_detail.tcl 2>&1 | tee $(BODRUM_BUILD)/logs/place_detail.log; test $${PIPESTATUS[0]} -eq 0 -a -f $@
+	$(call bodrum_stage,place_detail)
 
 # ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 
 bodrum-report: $(BODRUM_BUILD)/place.odb flow/bodrum/report.tcl
-	$(BODRUM_OPENROAD) flow/bodrum/report.tcl 2>&1 | tee $(BODRUM_BUILD)/logs/report.log; test $${PIPESTATUS[0]} -eq 0
+	$(call bodrum_stage,report,QT_QPA_PLATFORM=offscreen)
+	@cat $(BODRUM_BUILD)/reports/place_summary.txt
 
 bodrum-check-floorplan: $(BODRUM_BUILD)/place.odb flow/bodrum/check_floorplan.tcl
-	ODB=$(BODRUM_BUILD)/place.odb $(BODRUM_OPENROAD) flow/bodrum/check_floorplan.tcl 2>&1 | \
-	    tee $(BODRUM_BUILD)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	$(call bodrum_stage,check_floorplan,ODB=$(BODRUM_BUILD)/place.odb)
+	@tail -2 $(BODRUM_BUILD)/logs/check_floorplan.log

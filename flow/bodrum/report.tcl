@@ -60,3 +60,26 @@ puts [exec cat $reports/${stage}_summary.txt]
 # Supply nets hidden, so that cells and macros show
 save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $reports/$stage.png
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# The supplies enter at the met5 strap ends on the west and east edges, one
+# point a strap end, for the IR analysis.
+set die_right [$die xMax]
+set feeds [open $reports/power_sources.toml w]
+foreach name [list $power_net $ground_net] {
+    set points {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5"} continue
+            set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $unit}]
+            if {[$wire xMin] == 0} { lappend points [format {["met5", %.2f, %.2f]} 1.0 $y] }
+            if {[$wire xMax] == $die_right} { lappend points [format {["met5", %.2f, %.2f]} [expr {$die_right / double($unit) - 1.0}] $y] }
+        }
+    }
+    puts $feeds "sources.$name = \[[join $points {, }]\]"
+    puts "report: [llength $points] feed points on $name"
+}
+close $feeds
