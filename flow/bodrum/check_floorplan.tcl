@@ -2,6 +2,22 @@
 # check_floorplan.tcl : top-level floorplan rules on a placed database
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+set plan_orient      {0 R0 1 R0 2 MX 3 MX}
+set plan_channel     30.0
+set plan_sram_gap    60.0
+set plan_ratio       {1.8 2.4}
+set plan_max_layer   met4
+set plan_sides {
+    west  {map_data* map_valid map_bcid*}
+    east  {result_word* result_bcid* result_valid}
+    north {clk_core rst_core_n hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready
+           hrdata* hreadyout hresp scan_enable test_mode scan_in* scan_out*}
+}
+
 source flow/bodrum/settings.tcl
 source flow/bodrum/views.tcl
 
@@ -52,7 +68,7 @@ if {[lsort [dict keys $sectors]] ne {0 1 2 3}} {
 } else {
     dict for {index inst} $sectors {
         set orient [$inst getOrient]
-        set wanted [dict get $sector_slots $index orient]
+        set wanted [dict get $plan_orient $index]
         if {$orient ne $wanted} { fail "sector $index: orientation $orient, expected $wanted" }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             fail "sector $index: placement status [$inst getPlacementStatus]"
@@ -73,8 +89,8 @@ if {[lsort [dict keys $sectors]] ne {0 1 2 3}} {
     foreach {a b axis} {3 0 y 2 1 y 3 2 x 0 1 x} {
         lassign [gaps $boxes($a) $boxes($b)] across up
         set gap [expr {$axis eq "x" ? $across : $up}]
-        if {$gap <= 0.0 || $gap > $channel + 1e-3} {
-            fail [format "channel between sectors %s and %s: %.2f um, expected above 0 and at most %.2f" $a $b $gap $channel]
+        if {$gap <= 0.0 || $gap > $plan_channel + 1e-3} {
+            fail [format "channel between sectors %s and %s: %.2f um, expected above 0 and at most %.2f" $a $b $gap $plan_channel]
         }
     }
 }
@@ -111,8 +127,8 @@ for {set i 0} {$i < $count} {incr i 2} {
         set distance [expr {max($across, $up)}]
         if {$distance <= 0.0} {
             fail "$name_a and $name_b overlap"
-        } elseif {([string match sram* $name_a] || [string match sram* $name_b]) && $distance < $sram_gap - 1e-3} {
-            fail [format "%s and %s: %.2f um apart, at least %.2f expected" $name_a $name_b $distance $sram_gap]
+        } elseif {([string match sram* $name_a] || [string match sram* $name_b]) && $distance < $plan_sram_gap - 1e-3} {
+            fail [format "%s and %s: %.2f um apart, at least %.2f expected" $name_a $name_b $distance $plan_sram_gap]
         }
     }
 }
@@ -125,22 +141,18 @@ dict for {index inst} $srams {
 }
 
 # ----------------------------------------------------------------------------
-# Die
+# Die and layers
 # ----------------------------------------------------------------------------
 
+# No top-level signal may cross a partition on met5.
+if {$max_layer ne $plan_max_layer} { fail "settings: signals routed up to $max_layer, the plan stops at $plan_max_layer" }
+
 set ratio [expr {[lindex $die_box 2] / [lindex $die_box 3]}]
-if {$ratio < 1.8 || $ratio > 2.4} { fail [format "die: %.2f times as wide as tall, about 2 expected" $ratio] }
+if {$ratio < [lindex $plan_ratio 0] || $ratio > [lindex $plan_ratio 1]} { fail [format "die: %.2f times as wide as tall, about 2 expected" $ratio] }
 
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
-
-set sides {
-    west  {map_data* map_valid map_bcid*}
-    east  {result_word* result_bcid* result_valid}
-    north {clk_core rst_core_n hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready
-           hrdata* hreadyout hresp scan_enable test_mode scan_in* scan_out*}
-}
 
 proc side_of {bterm} {
     lassign $::die_box dx0 dy0 dx1 dy1
@@ -165,7 +177,7 @@ foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set wanted ""
-    dict for {side patterns} $sides {
+    dict for {side patterns} $plan_sides {
         foreach pattern $patterns {
             if {[string match $pattern $name]} { set wanted $side }
         }
