@@ -120,11 +120,9 @@ module bodrum (
     assign desc_thru_in[2] = desc_out[3];
     assign desc_thru_in[3] = '0;
 
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            halo_lo_in[s] = halo_hi_out[(s + 3) % 4];
-            halo_hi_in[s] = halo_lo_out[(s + 1) % 4];
-        end
+    for (genvar s = 0; s < 4; s++) begin : gen_halo
+        assign halo_lo_in[s] = halo_hi_out[(s + 3) % 4];
+        assign halo_hi_in[s] = halo_lo_out[(s + 1) % 4];
     end
 
     // sector order of the descriptor buses

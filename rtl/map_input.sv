@@ -103,7 +103,7 @@ module map_input (
     // Pixel count
     // ------------------------------------------------------------------------
 
-    logic [31:0][3:0] group_count;
+    logic [127:0]     group_count;
     logic [3:0][6:0]  quarter_count;
     logic [8:0]       half_count;
     logic [8:0]       previous_count;
@@ -117,11 +117,11 @@ module map_input (
         return total;
     endfunction
 
-    function automatic logic [6:0] sum_of_groups(input logic [7:0][3:0] counts);
+    function automatic logic [6:0] sum_of_groups(input logic [31:0] counts);
         logic [6:0] total;
         total = '0;
         for (int i = 0; i < 8; i++) begin
-            total = total + 7'(counts[i]);
+            total = total + 7'(counts[4*i +: 4]);
         end
         return total;
     endfunction
@@ -129,14 +129,14 @@ module map_input (
     // 12-bit groups
     always_ff @(posedge clk) begin
         for (int g = 0; g < 32; g++) begin
-            group_count[g] <= ones_of_group(data_q[12*g +: 12]);
+            group_count[4*g +: 4] <= ones_of_group(data_q[12*g +: 12]);
         end
     end
 
     // 96-bit quarters
     always_ff @(posedge clk) begin
         for (int q = 0; q < 4; q++) begin
-            quarter_count[q] <= sum_of_groups(group_count[8*q +: 8]);
+            quarter_count[q] <= sum_of_groups(group_count[32*q +: 32]);
         end
     end
 

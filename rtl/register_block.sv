@@ -155,16 +155,16 @@ module register_block (
 
     localparam int CONFIGS = 8;
 
-    localparam logic [CONFIGS-1:0][4:0] CONFIG_INDEX = {
+    localparam logic [5*CONFIGS-1:0] CONFIG_INDEX = {
         5'd11, 5'd10, 5'd9, 5'd8, 5'd4, 5'd3, 5'd2, 5'd0
     };
 
-    localparam logic [CONFIGS-1:0][31:0] CONFIG_MASK = {
+    localparam logic [32*CONFIGS-1:0] CONFIG_MASK = {
         32'h801F071F, 32'h801F071F, 32'h801F071F, 32'h801F071F,
         32'h00000F0F, 32'h00000F1F, 32'h03FF03FF, 32'h00000031
     };
 
-    localparam logic [CONFIGS-1:0][31:0] CONFIG_RESET = {
+    localparam logic [32*CONFIGS-1:0] CONFIG_RESET = {
         32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
         32'h00000B00, 32'h00000F1F, 32'h03FF03FF, 32'h00000000
     };
@@ -177,7 +177,7 @@ module register_block (
     assign register_write = executing & command_write & register_region;
 
     for (genvar i = 0; i < CONFIGS; i++) begin : gen_config
-        assign config_write[i] = register_write && index == CONFIG_INDEX[i];
+        assign config_write[i] = register_write && index == CONFIG_INDEX[5*i +: 5];
 
         clock_gate u_gate (
             .clk         (clk),
@@ -190,9 +190,9 @@ module register_block (
 
         always_ff @(posedge config_clk[i]) begin
             if (!rst_n) begin
-                value <= CONFIG_RESET[i];
+                value <= CONFIG_RESET[32*i +: 32];
             end else begin
-                value <= command_data & CONFIG_MASK[i];
+                value <= command_data & CONFIG_MASK[32*i +: 32];
             end
         end
 

@@ -33,14 +33,12 @@ module shape_classifier (
     logic [3:0][1:0][3:0] row;
     logic [3:0][1:0]      wide;
 
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            for (int l = 0; l < 2; l++) begin
-                key[s][l]  = desc_data[s][20*l +: 10];
-                size[s][l] = desc_data[s][20*l + 10 +: 4];
-                row[s][l]  = desc_data[s][20*l + 14 +: 4];
-                wide[s][l] = &desc_data[s][20*l + 18 +: 2];
-            end
+    for (genvar s = 0; s < 4; s++) begin : gen_sector_fields
+        for (genvar l = 0; l < 2; l++) begin : gen_lane_fields
+            assign key[s][l]  = desc_data[s][20*l +: 10];
+            assign size[s][l] = desc_data[s][20*l + 10 +: 4];
+            assign row[s][l]  = desc_data[s][20*l + 14 +: 4];
+            assign wide[s][l] = &desc_data[s][20*l + 18 +: 2];
         end
     end
 
@@ -56,11 +54,9 @@ module shape_classifier (
     // Template accesses take port 0 only while no lookup is in flight
     assign store = template_select & template_write;
 
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            select0[s]  = desc_valid[s][0] | store | (template_select & template_copy == 2'(s));
-            address0[s] = template_select ? template_key : key[s][0];
-        end
+    for (genvar s = 0; s < 4; s++) begin : gen_port0
+        assign select0[s]  = desc_valid[s][0] | store | (template_select & template_copy == 2'(s));
+        assign address0[s] = template_select ? template_key : key[s][0];
     end
 
     template_ram u_template_ram0 (
@@ -111,7 +107,14 @@ module shape_classifier (
         .read_data1  (read_data[3][1])
     );
 
-    assign template_read_data = read_data[template_copy][0];
+    always_comb begin
+        case (template_copy)
+            2'd0:    template_read_data = read_data[0][0];
+            2'd1:    template_read_data = read_data[1][0];
+            2'd2:    template_read_data = read_data[2][0];
+            default: template_read_data = read_data[3][0];
+        endcase
+    end
 
     // ------------------------------------------------------------------------
     // Field delay and class capture
@@ -139,8 +142,11 @@ module shape_classifier (
         lookup_size     <= delayed_size;
         lookup_wide     <= delayed_wide;
         lookup_overflow <= delayed_overflow;
-        for (int s = 0; s < 4; s++) begin
-            for (int l = 0; l < 2; l++) begin
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : gen_class
+        for (genvar l = 0; l < 2; l++) begin : gen_lane_class
+            always_ff @(posedge clk) begin
                 lookup_class[s][l] <= read_data[s][l][1:0];
             end
         end

@@ -131,6 +131,9 @@ module topology_unit (
     logic [3:0][3:0][3:0] entry_size;
     logic [3:0][3:0]      entry_wide;
     logic [3:0][3:0][1:0] entry_class;
+    logic [3:0][3:0]      is_track;
+    logic [3:0][3:0]      is_wide;
+    logic [3:0][3:0]      is_looper;
 
     logic [3:0][2:0] tracks;
     logic [3:0][2:0] wides;
@@ -144,39 +147,29 @@ module topology_unit (
     logic [3:0][7:0] seeds_q;
     logic [3:0]      overflow_q;
 
-    // entries 0 and 1 from cycle A, 2 and 3 from cycle B
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            entry_valid[s] = {lookup_valid[s], first_valid[s]};
-            entry_row[s]   = {lookup_row[s], first_row[s]};
-            entry_size[s]  = {lookup_size[s], first_size[s]};
-            entry_wide[s]  = {lookup_wide[s], first_wide[s]};
-            entry_class[s] = {lookup_class[s], first_class[s]};
-        end
-    end
+    for (genvar s = 0; s < 4; s++) begin : gen_sector
 
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            tracks[s]  = '0;
-            wides[s]   = '0;
-            loopers[s] = '0;
-            seeds[s]   = 8'(first_overflow[s]);
-            for (int e = 0; e < 4; e++) begin
-                if (entry_valid[s][e]) begin
-                    seeds[s] = seeds[s] + 8'd1;
-                    if (entry_class[s][e] == 2'd1 && entry_row[s][e] >= z_low_q && entry_row[s][e] <= z_high_q) begin
-                        tracks[s] = tracks[s] + 3'd1;
-                    end
-                    if (entry_class[s][e] == 2'd2) begin
-                        wides[s] = wides[s] + 3'd1;
-                    end
-                    if (entry_class[s][e] == 2'd3 || entry_size[s][e] > looper_size_limit_q || entry_wide[s][e]) begin
-                        loopers[s] = loopers[s] + 3'd1;
-                    end
-                end
-            end
-            overflow[s] = |first_overflow[s];
+        // entries 0 and 1 from cycle A, 2 and 3 from cycle B
+        assign entry_valid[s] = {lookup_valid[s], first_valid[s]};
+        assign entry_row[s]   = {lookup_row[s], first_row[s]};
+        assign entry_size[s]  = {lookup_size[s], first_size[s]};
+        assign entry_wide[s]  = {lookup_wide[s], first_wide[s]};
+        assign entry_class[s] = {lookup_class[s], first_class[s]};
+
+        for (genvar e = 0; e < 4; e++) begin : gen_entry
+            assign is_track[s][e]  = entry_valid[s][e] && entry_class[s][e] == 2'd1
+                                   && entry_row[s][e] >= z_low_q && entry_row[s][e] <= z_high_q;
+            assign is_wide[s][e]   = entry_valid[s][e] && entry_class[s][e] == 2'd2;
+            assign is_looper[s][e] = entry_valid[s][e] && (entry_class[s][e] == 2'd3
+                                   || entry_size[s][e] > looper_size_limit_q || entry_wide[s][e]);
         end
+
+        assign tracks[s]   = 3'(is_track[s][0]) + 3'(is_track[s][1]) + 3'(is_track[s][2]) + 3'(is_track[s][3]);
+        assign wides[s]    = 3'(is_wide[s][0]) + 3'(is_wide[s][1]) + 3'(is_wide[s][2]) + 3'(is_wide[s][3]);
+        assign loopers[s]  = 3'(is_looper[s][0]) + 3'(is_looper[s][1]) + 3'(is_looper[s][2]) + 3'(is_looper[s][3]);
+        assign seeds[s]    = 8'(first_overflow[s]) + 8'(entry_valid[s][0]) + 8'(entry_valid[s][1])
+                           + 8'(entry_valid[s][2]) + 8'(entry_valid[s][3]);
+        assign overflow[s] = |first_overflow[s];
     end
 
     always_ff @(posedge clk) begin
@@ -209,39 +202,30 @@ module topology_unit (
     logic [31:0] counts_held;
     logic [11:0] bcid_held;
 
-    always_comb begin
-        seed_total   = '0;
-        track_total  = '0;
-        wide_total   = '0;
-        looper_total = '0;
-        sectors_hit  = '0;
-        for (int s = 0; s < 4; s++) begin
-            seed_total       = seed_total + 10'(seeds_q[s]);
-            track_total      = track_total + 5'(tracks_q[s]);
-            wide_total       = wide_total + 5'(wides_q[s]);
-            looper_total     = looper_total + 5'(loopers_q[s]);
-            sector_tracks[s] = tracks_q[s] != 3'd0;
-            sectors_hit      = sectors_hit + 3'(sector_tracks[s]);
-        end
+    assign seed_total   = 10'(seeds_q[0]) + 10'(seeds_q[1]) + 10'(seeds_q[2]) + 10'(seeds_q[3]);
+    assign track_total  = 5'(tracks_q[0]) + 5'(tracks_q[1]) + 5'(tracks_q[2]) + 5'(tracks_q[3]);
+    assign wide_total   = 5'(wides_q[0]) + 5'(wides_q[1]) + 5'(wides_q[2]) + 5'(wides_q[3]);
+    assign looper_total = 5'(loopers_q[0]) + 5'(loopers_q[1]) + 5'(loopers_q[2]) + 5'(loopers_q[3]);
 
-        noise_veto  = seed_total > seed_limit_q || pixel_pipe[11] > pixel_limit_q;
-        looper_veto = looper_total > looper_count_limit_q;
-
-        for (int r = 0; r < 4; r++) begin
-            rule_pass[r] = rule_enable_q[r]
-                         && track_total >= rule_min_tracks_q[r]
-                         && sectors_hit >= rule_min_sectors_q[r]
-                         && wide_total >= rule_min_wides_q[r];
-        end
-        accept = |rule_pass && !noise_veto && !looper_veto;
-
-        decision = {sector_tracks, framing_pipe[11], accept, rule_pass, looper_veto, noise_veto,
-                    seed_total, pixel_pipe[11]};
-
-        for (int s = 0; s < 4; s++) begin
-            counts[8*s +: 8] = {overflow_q[s], loopers_q[s] != 3'd0, wides_q[s], tracks_q[s]};
-        end
+    for (genvar s = 0; s < 4; s++) begin : gen_sector_total
+        assign sector_tracks[s]  = tracks_q[s] != 3'd0;
+        assign counts[8*s +: 8]  = {overflow_q[s], loopers_q[s] != 3'd0, wides_q[s], tracks_q[s]};
     end
+
+    assign sectors_hit = 3'(sector_tracks[0]) + 3'(sector_tracks[1]) + 3'(sector_tracks[2]) + 3'(sector_tracks[3]);
+    assign noise_veto  = seed_total > seed_limit_q || pixel_pipe[11] > pixel_limit_q;
+    assign looper_veto = looper_total > looper_count_limit_q;
+
+    for (genvar r = 0; r < 4; r++) begin : gen_rule
+        assign rule_pass[r] = rule_enable_q[r]
+                           && track_total >= rule_min_tracks_q[r]
+                           && sectors_hit >= rule_min_sectors_q[r]
+                           && wide_total >= rule_min_wides_q[r];
+    end
+
+    assign accept   = |rule_pass && !noise_veto && !looper_veto;
+    assign decision = {sector_tracks, framing_pipe[11], accept, rule_pass, looper_veto, noise_veto,
+                       seed_total, pixel_pipe[11]};
 
     always_ff @(posedge clk) begin
         decision_q  <= decision;
