@@ -25,4 +25,10 @@ export SYNTH_HIERARCHICAL = 0
 # The ABC target is given in picoseconds, since the flow's own parser reads
 # the SDC's period in nanoseconds as picoseconds.
 export ABC_CLOCK_PERIOD_IN_PS = 12500
-export ABC_AREA              ?= 0
+
+# The kit's full adders map every sum to a ripple chain that ABC can't
+# restructure, at about 1 ns a stage at the slow corner; the seed total and
+# its compare took 13 such stages. Adders go through ABC's delay script.
+export ADDER_MAP_FILE =
+export ABC_AREA       = 1
+export SYNTH_ARGS     = -noabc

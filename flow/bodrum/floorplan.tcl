@@ -41,17 +41,23 @@ set sram_x1   [snap [expr {$sram_x0 + $sram_width + $sram_gap}] $macro_grid_x up
 set strip_x   [expr {$sram_x1 + $sram_width + $sram_gap}]
 set die_width [snap [expr {$strip_x + $topology_width + $east_margin}] $macro_grid_x up]
 
-# Rows, south to north; the mirrored row keeps its pins on the met3 tracks.
-set sector_y0  [expr {[snap [expr {$south_margin + $sector_height}] $macro_grid_y up] - $sector_height}]
-set sector_y1  [snap [expr {$sector_y0 + $sector_height + $channel}] $macro_grid_y down]
-set die_height [snap [expr {$sector_y1 + $sector_height + $north_margin}] $macro_grid_y up]
+# Rows, south to north. The partition block and the SRAM column share one
+# middle line, and the taller of the two sets the die height between the
+# margins. The SRAM column is counted with one step of its top-edge grid.
+set block_height  [expr {2 * $sector_height + $channel}]
+set column_height [expr {2 * $sram_height + $sram_gap + $sram_top_step}]
+set middle        [expr {$south_margin + max($block_height, $column_height) / 2}]
 
-# SRAM rows centred on the partition block, at least one gap apart
-set middle   [expr {($sector_y0 + $sector_y1 + $sector_height) / 2}]
+# The mirrored row keeps its pins on the met3 tracks.
+set sector_y0 [expr {[snap [expr {$middle - $channel / 2}] $macro_grid_y up] - $sector_height}]
+set sector_y1 [snap [expr {$sector_y0 + $sector_height + $channel}] $macro_grid_y down]
+
 set sram_top [snap [expr {$middle - $sram_gap / 2}] $sram_top_step down $sram_top_offset]
 set sram_y0  [expr {$sram_top - $sram_height}]
 set sram_top [snap [expr {$middle + $sram_gap / 2 + $sram_height}] $sram_top_step up $sram_top_offset]
 set sram_y1  [expr {$sram_top - $sram_height}]
+
+set die_height [snap [expr {max($sector_y1 + $sector_height, $sram_top) + $north_margin}] $macro_grid_y up]
 
 puts [format "floorplan: sector %.2f x %.2f um, die %.2f x %.2f um (%.2f : 1)" \
     $sector_width $sector_height $die_width $die_height [expr {$die_width / $die_height}]]
