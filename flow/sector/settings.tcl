@@ -1,0 +1,102 @@
+# ============================================================================
+# settings.tcl : sector partition flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design       sector
+set build_dir    [expr {[info exists ::env(SECTOR_BUILD)] ? $::env(SECTOR_BUILD) : "build/sector"}]
+set threads      4
+set netlist      $build_dir/synth.v
+set sdc_file     constraints/sector_flow.sdc
+set report_sdc   constraints/sector_func.sdc
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set lib_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set lef_files    [list $platform_dir/lef/sky130_fd_sc_hd.tlef \
+                       $platform_dir/lef/sky130_fd_sc_hd_merged.lef]
+set rc_file      $platform_dir/setRC.tcl
+
+# Analysis corners, slow first
+set corners [list \
+    ss_100C_1v60 $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    ff_n40C_1v95 $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+
+# Probe and low-power cells carry metal on every layer or need other supplies.
+set dont_use {*probe* *lpflow*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization  0.50
+set aspect_ratio [expr {580.0 / 690.0}]
+set site         unithd
+set core_margin  5.52
+set min_layer    met1
+set max_layer    met4
+set clock_layer  met3
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set pin_depth            1.0
+
+# Halo pins start this far from the west end of the south edge.
+set halo_start 20.0
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+set power_net        VDD
+set ground_net       VSS
+set tap_master       sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance     14
+set rail_width       0.48
+set rail_pitch       5.44
+set strap_layer      met4
+set strap_width      1.60
+set strap_pitch      27.14
+set strap_offset     13.57
+set supply_pin_layer met4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains      4
+set scan_enable_port scan_enable
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_clock       clk_core
+set scan_twin_map    {sky130_fd_sc_hd__df sky130_fd_sc_hd__sdf sky130_fd_sc_hd__edf sky130_fd_sc_hd__sedf}
+set scan_band        20.0
+set scan_port_buffer sky130_fd_sc_hd__buf_2
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set pin_registers    {halo_lo_out* halo_hi_out* desc_valid* desc_data* desc_overflow*}
+set pin_inset        2.0
+set port_buffer      sky130_fd_sc_hd__buf_4
+set tie_master       sky130_fd_sc_hd__conb_1
+set slew_margin      20
+set cap_margin       20
+set setup_margin     0.2
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+set abstract_corners [list \
+    ss_100C_1v60 $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    tt_025C_1v80 $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    ff_n40C_1v95 $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]

@@ -1,0 +1,114 @@
+# ============================================================================
+# sector.mk : sector partition synthesis, placement and hand-off views
+# ============================================================================
+
+SECTOR          := $(BUILD)/sector
+SECTOR_THREADS  := 4
+SECTOR_RTL_DIR  ?= rtl
+SECTOR_RTL      := sector.sv sector_aligner.sv window_evaluator.sv position_evaluator.sv \
+                   cluster_compactor.sv clock_gate.sv
+SECTOR_SDC      := constraints/sector_func.sdc constraints/sector_shift.sdc \
+                   constraints/sector_ports.sdc constraints/sector_flow.sdc
+SECTOR_COMMON   := flow/sector/settings.tcl flow/common/session.tcl $(SECTOR_SDC)
+SECTOR_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SECTOR_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(CURDIR)/flow/sector/config.mk PROJECT_ROOT=$(CURDIR) \
+                   SECTOR_RTL="$(SECTOR_RTL)" SECTOR_RTL_DIR=$(abspath $(SECTOR_RTL_DIR)) \
+                   NUM_CORES=$(SECTOR_THREADS)
+
+# A stage runs in its own openroad session and keeps its log.
+define sector_stage
+	@mkdir -p $(SECTOR)/logs
+	@echo "sector: $(1)"
+	@start=$$(date +%s); \
+	SECTOR_BUILD=$(SECTOR) $(2) openroad -exit -no_splash -threads $(SECTOR_THREADS) flow/sector/$(1).tcl \
+	    > $(SECTOR)/logs/$(1)$(3).log 2>&1 || { tail -25 $(SECTOR)/logs/$(1)$(3).log; exit 1; }; \
+	echo "sector: $(1)$(3) took $$(( $$(date +%s) - start )) s" | tee -a $(SECTOR)/logs/times.txt
+endef
+
+.PHONY: sector-synth sector-footprints sector-floorplan sector-power sector-scan sector-gpl \
+        sector-repair sector-place sector-report sector-check sector-abstract sector-clean
+
+sector-synth:      $(SECTOR)/synth.v
+sector-floorplan:  $(SECTOR)/floorplan.odb
+sector-power:      $(SECTOR)/power.odb
+sector-scan:       $(SECTOR)/scan.odb
+sector-gpl:        $(SECTOR)/place_global.odb
+sector-repair:     $(SECTOR)/repair.odb
+sector-place:      $(SECTOR)/place.odb $(SECTOR)/reports/place_summary.txt
+sector-report:     $(SECTOR)/reports/place_summary.txt
+sector-abstract:   $(SECTOR)/abstract/sector.lef $(SECTOR_CORNERS:%=$(SECTOR)/abstract/sector_%.lib)
+sector-footprints: $(SECTOR)/footprint_3x3.txt $(SECTOR)/footprint_2x3.txt $(SECTOR)/footprint_2x4.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SECTOR)/synth.v: $(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/config.mk $(SECTOR_SDC)
+	@mkdir -p $(SECTOR)/logs
+	@start=$$(date +%s); \
+	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/orfs clean_synth > $(SECTOR)/logs/synth.log 2>&1; \
+	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/orfs synth >> $(SECTOR)/logs/synth.log 2>&1 \
+	    || { tail -25 $(SECTOR)/logs/synth.log; exit 1; }; \
+	echo "sector: synth took $$(( $$(date +%s) - start )) s" | tee -a $(SECTOR)/logs/times.txt
+	cp $(SECTOR)/orfs/results/sky130hd/sector/base/1_2_yosys.v $@
+	cp $(SECTOR)/orfs/reports/sky130hd/sector/base/synth_stat.txt $(SECTOR)/synth_stat.txt
+
+$(SECTOR)/footprint_3x3.txt: $(SECTOR)/synth.v flow/sector/count_cells.py
+	python3 flow/sector/count_cells.py $(SECTOR)/synth_stat.txt > $@
+	@cat $@
+
+# Other footprint trials count cells only; each keeps its own ORFS variant.
+$(SECTOR)/footprint_%.txt: $(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/config.mk $(SECTOR_SDC) flow/sector/count_cells.py
+	@mkdir -p $(SECTOR)/logs
+	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/footprint FLOW_VARIANT=foot$* clean_synth > $(SECTOR)/logs/footprint_$*.log 2>&1
+	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/footprint FLOW_VARIANT=foot$* \
+	    VERILOG_TOP_PARAMS="FOOT_W $(word 1,$(subst x, ,$*)) FOOT_Z $(word 2,$(subst x, ,$*))" \
+	    $(CURDIR)/$(SECTOR)/footprint/results/sky130hd/sector/foot$*/1_2_yosys.v >> $(SECTOR)/logs/footprint_$*.log 2>&1 \
+	    || { tail -25 $(SECTOR)/logs/footprint_$*.log; exit 1; }
+	python3 flow/sector/count_cells.py $(SECTOR)/footprint/reports/sky130hd/sector/foot$*/synth_stat.txt > $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan
+# ----------------------------------------------------------------------------
+
+$(SECTOR)/floorplan.odb: $(SECTOR)/synth.v flow/sector/floorplan.tcl flow/common/pins.tcl flow/common/scan.tcl $(SECTOR_COMMON)
+	$(call sector_stage,floorplan)
+
+$(SECTOR)/power.odb: $(SECTOR)/floorplan.odb flow/sector/power.tcl $(SECTOR_COMMON)
+	$(call sector_stage,power)
+
+$(SECTOR)/scan.odb: $(SECTOR)/power.odb flow/sector/scan.tcl flow/common/scan.tcl $(SECTOR_COMMON)
+	$(call sector_stage,scan)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(SECTOR)/place_global.odb: $(SECTOR)/scan.odb flow/sector/place_global.tcl flow/common/scan.tcl $(SECTOR_COMMON)
+	$(call sector_stage,place_global)
+
+$(SECTOR)/repair.odb: $(SECTOR)/place_global.odb flow/sector/repair.tcl $(SECTOR_COMMON)
+	$(call sector_stage,repair)
+
+$(SECTOR)/place.odb: $(SECTOR)/repair.odb flow/sector/place_detail.tcl $(SECTOR_COMMON)
+	$(call sector_stage,place_detail)
+
+$(SECTOR)/reports/place_summary.txt: $(SECTOR)/place.odb flow/sector/report.tcl $(SECTOR_COMMON)
+	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen)
+
+sector-check: $(SECTOR)/place.odb scripts/check_floorplan.tcl
+	SECTOR_BUILD=$(SECTOR) openroad -exit -no_splash -threads $(SECTOR_THREADS) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+$(SECTOR)/abstract/sector_%.lib: $(SECTOR)/place.odb flow/sector/abstract.tcl $(SECTOR_COMMON)
+	$(call sector_stage,abstract,CORNER=$*,_$*)
+
+$(SECTOR)/abstract/sector.lef: $(SECTOR)/abstract/sector_$(firstword $(SECTOR_CORNERS)).lib
+
+sector-clean:
+	rm -rf $(SECTOR)
