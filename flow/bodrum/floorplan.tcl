@@ -42,8 +42,9 @@ set strip_x   [expr {$sram_x1 + $sram_width + $sram_gap}]
 set die_width [snap [expr {$strip_x + $topology_width + $east_margin}] $macro_grid_x up]
 
 # Rows, south to north. The partition block and the SRAM column share one
-# middle line, and the taller of the two sets the die height between the
-# margins. The SRAM column is counted with one step of its top-edge grid.
+# middle line above the south margin, and the die reaches the north margin
+# above the partitions and the AHB band above the SRAMs, whichever is higher.
+# The SRAM column is counted with one step of its top-edge grid.
 set block_height  [expr {2 * $sector_height + $channel}]
 set column_height [expr {2 * $sram_height + $sram_gap + $sram_top_step}]
 set middle        [expr {$south_margin + max($block_height, $column_height) / 2}]
@@ -57,7 +58,7 @@ set sram_y0  [expr {$sram_top - $sram_height}]
 set sram_top [snap [expr {$middle + $sram_gap / 2 + $sram_height}] $sram_top_step up $sram_top_offset]
 set sram_y1  [expr {$sram_top - $sram_height}]
 
-set die_height [snap [expr {max($sector_y1 + $sector_height, $sram_top) + $north_margin}] $macro_grid_y up]
+set die_height [snap [expr {max($sector_y1 + $sector_height + $north_margin, $sram_top + $ahb_band)}] $macro_grid_y up]
 
 puts [format "floorplan: sector %.2f x %.2f um, die %.2f x %.2f um (%.2f : 1)" \
     $sector_width $sector_height $die_width $die_height [expr {$die_width / $die_height}]]

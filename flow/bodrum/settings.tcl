@@ -61,9 +61,12 @@ set sram_gap         60.0
 set topology_width   184.0
 set east_margin      10.0
 
-# Up the die
+# Up the die; the band above the SRAM column holds the AHB slave and the
+# register block below the AHB pins, and the template and configuration
+# wiring that runs across the SRAMs.
 set south_margin     60.0
 set north_margin     60.0
+set ahb_band         173.5
 
 # Macro grids: partitions on the met2 and met4 tracks, and on the met3
 # tracks in both orientations
