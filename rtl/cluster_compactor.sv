@@ -12,7 +12,8 @@ module cluster_compactor #(
     input  logic                           rst_n,
     input  logic                           lists_group0,
     input  logic [5:0][3:0][WORD_BITS-1:0] row_words,
-    input  logic [5:0][4:0]                row_counts,
+    input  logic [5:0][3:0]                row_have,
+    input  logic [5:0][3:0]                row_counts,
     output logic [1:0]                     desc_valid,
     output logic [39:0]                    desc_data,
     output logic [6:0]                     desc_overflow
@@ -36,47 +37,63 @@ module cluster_compactor #(
         return sum;
     endfunction
 
-    // First four entries of list a followed by list b
-    function automatic seed_list_t merge(seed_list_t a, seed_list_t b);
-        seed_list_t result;
-        logic [4:0] a_count;
-        a_count = {a.have, 1'b1} & ~{1'b0, a.have};
-        result.have = add_saturated(a.have, b.have);
+    // First four entries of seven lists taken in order
+    // Every output slot selects from all candidates at once, so the depth is
+    // one prefix over the thermometers and one wide AND-OR.
+    function automatic seed_list_t first_four(seed_list_t [6:0] lists);
+        seed_list_t       result;
+        logic [6:0][3:0]  prefix;
+        logic [6:0][3:0]  earlier;
+        logic [6:0][4:0]  offset;
+
+        for (int i = 0; i < 7; i++) begin
+            prefix[i] = lists[i].have;
+        end
+        for (int level = 0; level < 3; level++) begin
+            for (int i = 0; i < 7; i++) begin
+                if (((i >> level) & 1) != 0) begin
+                    prefix[i] = add_saturated(prefix[i], prefix[((i >> level) << level) - 1]);
+                end
+            end
+        end
+        earlier[0] = '0;
+        for (int i = 1; i < 7; i++) begin
+            earlier[i] = prefix[i-1];
+        end
+
+        // offset[i][m] is 1 when exactly m entries come before list i
+        for (int i = 0; i < 7; i++) begin
+            offset[i] = {earlier[i], 1'b1} & ~{1'b0, earlier[i]};
+        end
+
+        result.have = prefix[6];
         for (int k = 0; k < 4; k++) begin
-            result.entry[k] = a.have[k] ? a.entry[k] : '0;
-            for (int j = 0; j <= k; j++) begin
-                if (a_count[j]) begin
-                    result.entry[k] = result.entry[k] | b.entry[k-j];
+            result.entry[k] = '0;
+            for (int i = 0; i < 7; i++) begin
+                for (int j = 0; j <= k; j++) begin
+                    if (lists[i].have[j] && offset[i][k-j]) begin
+                        result.entry[k] = result.entry[k] | lists[i].entry[j];
+                    end
                 end
             end
         end
         return result;
     endfunction
 
-    function automatic seed_list_t row_list(int row, int row_offset,
-                                            logic [3:0][WORD_BITS-1:0] words,
-                                            logic [4:0] count);
+    function automatic seed_list_t row_list(int row, logic [3:0][WORD_BITS-1:0] words, logic [3:0] have);
         seed_list_t list;
-        list.have[0] = |count;
-        list.have[1] = |count[4:1];
-        list.have[2] = |count[4:2] | (count[1] & count[0]);
-        list.have[3] = |count[4:2];
+        list.have = have;
         for (int k = 0; k < 4; k++) begin
-            list.entry[k] = {4'(row + row_offset), words[k]};
+            list.entry[k] = {4'(row), words[k]};
         end
         return list;
     endfunction
 
-    function automatic seed_list_t group_list(int row_offset,
-                                              logic [5:0][3:0][WORD_BITS-1:0] words,
-                                              logic [5:0][4:0] counts);
-        seed_list_t pair_01;
-        seed_list_t pair_23;
-        seed_list_t pair_45;
-        pair_01 = merge(row_list(0, row_offset, words[0], counts[0]), row_list(1, row_offset, words[1], counts[1]));
-        pair_23 = merge(row_list(2, row_offset, words[2], counts[2]), row_list(3, row_offset, words[3], counts[3]));
-        pair_45 = merge(row_list(4, row_offset, words[4], counts[4]), row_list(5, row_offset, words[5], counts[5]));
-        return merge(merge(pair_01, pair_23), pair_45);
+    // At most one seed fits each 2 x 2 block of the image, so a group has at
+    // most 24 seeds and a bunch 48. The 127 limit of the count is never met.
+    function automatic logic [4:0] group_count(logic [5:0][3:0] counts);
+        return 5'(counts[0]) + 5'(counts[1]) + 5'(counts[2])
+             + 5'(counts[3]) + 5'(counts[4]) + 5'(counts[5]);
     endfunction
 
     // Region figures and descriptor of one entry
@@ -131,14 +148,12 @@ module cluster_compactor #(
     logic                 group1_due;
     logic                 send_first;
     logic                 send_second;
+    seed_list_t [6:0]     group0_lists;
+    seed_list_t [6:0]     bunch_lists;
     seed_list_t           group0;
-    logic [6:0]           group0_count;
+    logic [4:0]           group0_count;
     seed_list_t           bunch;
-    logic [6:0]           bunch_overflow;
-    seed_list_t           next_bunch;
-    logic [6:0]           group1_count;
-    logic [7:0]           total;
-    logic [6:0]           next_overflow;
+    logic [5:0]           bunch_count;
     logic [1:0]           lane_valid;
     logic [1:0][19:0]     lane_data;
 
@@ -146,27 +161,34 @@ module cluster_compactor #(
     // Group 0 selection
     // ------------------------------------------------------------------------
 
+    always_comb begin
+        for (int r = 0; r < 6; r++) begin
+            group0_lists[r] = row_list(r, row_words[r], row_have[r]);
+        end
+        group0_lists[6] = '0;
+    end
+
     always_ff @(posedge clk_core) begin
-        group0       <= group_list(0, row_words, row_counts);
-        group0_count <= 7'(row_counts[0]) + 7'(row_counts[1]) + 7'(row_counts[2])
-                      + 7'(row_counts[3]) + 7'(row_counts[4]) + 7'(row_counts[5]);
+        group0       <= first_four(group0_lists);
+        group0_count <= group_count(row_counts);
     end
 
     // ------------------------------------------------------------------------
     // Group 1 selection behind group 0
     // ------------------------------------------------------------------------
 
-    assign next_bunch    = merge(group0, group_list(6, row_words, row_counts));
-    assign group1_count  = 7'(row_counts[0]) + 7'(row_counts[1]) + 7'(row_counts[2])
-                         + 7'(row_counts[3]) + 7'(row_counts[4]) + 7'(row_counts[5]);
-    assign total         = 8'(group0_count) + 8'(group1_count);
-    assign next_overflow = (total <= 8'd4) ? '0 : (total >= 8'd131) ? 7'd127 : 7'(total - 8'd4);
+    always_comb begin
+        bunch_lists[0] = group0;
+        for (int r = 0; r < 6; r++) begin
+            bunch_lists[r+1] = row_list(r + 6, row_words[r], row_have[r]);
+        end
+    end
 
     // Held from the group 1 edge through both descriptor cycles
     always_ff @(posedge clk_core) begin
         if (group1_due) begin
-            bunch          <= next_bunch;
-            bunch_overflow <= next_overflow;
+            bunch       <= first_four(bunch_lists);
+            bunch_count <= 6'(group0_count) + 6'(group_count(row_counts));
         end
     end
 
@@ -201,7 +223,7 @@ module cluster_compactor #(
         end else begin
             desc_valid    <= lane_valid;
             desc_data     <= lane_data;
-            desc_overflow <= send_first ? bunch_overflow : '0;
+            desc_overflow <= (send_first && bunch_count > 6'd4) ? 7'(bunch_count - 6'd4) : '0;
         end
     end
 

@@ -79,7 +79,8 @@ module position_evaluator #(
     assign seed = area[1][FOOT_W] & left_clear & ~above_touch;
 
     // Halo columns and fired neighbours outside the window
-    // Row z-1 is left out: for a seed no fired pixel there touches the region.
+    // Row z-1 is left out, corners included: for a seed no fired pixel there
+    // touches the region.
     always_comb begin
         halo_touch = 1'b0;
         for (int x = 0; x < SPAN; x++) begin
@@ -93,9 +94,13 @@ module position_evaluator #(
         for (int x = 0; x < SPAN; x++) begin
             ring_touch = ring_touch | (member[FOOT_Z-1][x] & (area[FOOT_Z+1][x] | area[FOOT_Z+1][x+1] | area[FOOT_Z+1][x+2]));
         end
-        for (int dy = 0; dy < FOOT_Z; dy++) begin
-            ring_touch = ring_touch | (member[dy][0] & (area[dy][0] | area[dy+1][0] | area[dy+2][0]));
-            ring_touch = ring_touch | (member[dy][SPAN-1] & (area[dy][2*FOOT_W] | area[dy+1][2*FOOT_W] | area[dy+2][2*FOOT_W]));
+        for (int j = 1; j < FOOT_Z + 2; j++) begin
+            for (int dy = j - 2; dy <= j; dy++) begin
+                if (dy >= 0 && dy < FOOT_Z) begin
+                    ring_touch = ring_touch | (member[dy][0] & area[j][0]);
+                    ring_touch = ring_touch | (member[dy][SPAN-1] & area[j][2*FOOT_W]);
+                end
+            end
         end
     end
 

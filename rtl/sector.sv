@@ -34,7 +34,8 @@ module sector #(
     logic                           image_loaded;
     logic                           lists_group0;
     logic [5:0][3:0][WORD_BITS-1:0] row_words;
-    logic [5:0][4:0]                row_counts;
+    logic [5:0][3:0]                row_have;
+    logic [5:0][3:0]                row_counts;
 
     // Feedthroughs and scan
     // The chains are stitched after synthesis.
@@ -68,6 +69,7 @@ module sector #(
         .image_loaded (image_loaded),
         .lists_group0 (lists_group0),
         .row_words    (row_words),
+        .row_have     (row_have),
         .row_counts   (row_counts)
     );
 
@@ -79,6 +81,7 @@ module sector #(
         .rst_n         (rst_n),
         .lists_group0  (lists_group0),
         .row_words     (row_words),
+        .row_have      (row_have),
         .row_counts    (row_counts),
         .desc_valid    (desc_valid),
         .desc_data     (desc_data),
