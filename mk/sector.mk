@@ -89,7 +89,7 @@ $(SECTOR)/scan.odb: $(SECTOR)/power.odb flow/sector/scan.tcl flow/common/scan.tc
 $(SECTOR)/place_global.odb: $(SECTOR)/scan.odb flow/sector/place_global.tcl flow/common/scan.tcl $(SECTOR_COMMON)
 	$(call sector_stage,place_global)
 
-$(SECTOR)/repair.odb: $(SECTOR)/place_global.odb flow/sector/repair.tcl $(SECTOR_COMMON)
+$(SECTOR)/repair.odb: $(SECTOR)/place_global.odb flow/sector/repair.tcl flow/common/pins.tcl $(SECTOR_COMMON)
 	$(call sector_stage,repair)
 
 $(SECTOR)/place.odb: $(SECTOR)/repair.odb flow/sector/place_detail.tcl $(SECTOR_COMMON)

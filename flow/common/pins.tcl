@@ -91,12 +91,17 @@ proc port_register {bterm} {
 
 # Registers that drive the named outputs are placed beside their pins and held
 # there (FIRM) through global placement; the caller releases them afterwards.
-proc place_port_registers {patterns inset} {
+# Along the north and south edges the pins stand closer than a flop is wide,
+# so successive registers step inward by a row.
+proc place_port_registers {patterns inset {depth 4}} {
     set block [ord::get_db_block]
     set unit  [[ord::get_db] getDbuPerMicron]
     set core  [$block getCoreArea]
+    set die   [$block getDieArea]
+    set row   [[[lindex [$block getRows] 0] getSite] getHeight]
     set gap   [expr {int($inset * $unit)}]
     set held  {}
+    set stacked 0
     foreach bterm [$block getBTerms] {
         set matched 0
         foreach pattern $patterns { if {[string match $pattern [$bterm getName]]} { set matched 1 } }
@@ -107,12 +112,43 @@ proc place_port_registers {patterns inset} {
 
         set pin    [[lindex [$bterm getBPins] 0] getBBox]
         set master [$register getMaster]
+        set step   0
+        if {[$pin yMin] == [$die yMin]} { set step [expr {($stacked % $depth) * $row}]; incr stacked }
+        if {[$pin yMax] == [$die yMax]} { set step [expr {-($stacked % $depth) * $row}]; incr stacked }
         set x [expr {min(max([$pin xCenter] - [$master getWidth] / 2, [$core xMin] + $gap), [$core xMax] - [$master getWidth] - $gap)}]
-        set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2, [$core yMin] + $gap), [$core yMax] - [$master getHeight] - $gap)}]
+        set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2 + $step, [$core yMin] + $gap), [$core yMax] - [$master getHeight] - $gap)}]
         $register setLocation $x $y
         $register setPlacementStatus FIRM
         lappend held $register
     }
     puts "pins: [llength $held] port registers placed beside their pins"
     return $held
+}
+
+# Buffer beside an input pin that drives the pin's whole net. insert_buffer
+# crashes on a net that a port drives, so the buffer is built in odb.
+proc buffer_input_pin {bterm master_name inset} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set unit   [[ord::get_db] getDbuPerMicron]
+    set net    [$bterm getNet]
+    set name   [regsub -all {[\[\]]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+    set inner  [odb::dbNet_create $block "port_net_$name"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $inner }
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set gap  [expr {int($inset * $unit)}]
+    set x [expr {min(max([$pin xCenter], [$core xMin] + $gap), [$core xMax] - [$master getWidth] - $gap)}]
+    set y [expr {min(max([$pin yCenter], [$core yMin] + $gap), [$core yMax] - [$master getHeight] - $gap)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }

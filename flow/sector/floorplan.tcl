@@ -93,7 +93,7 @@ foreach lo_out [bus_bits halo_lo_out*] hi_in [bus_bits halo_hi_in*] \
     foreach {name offset} [list $lo_out 0 $hi_in 1 $hi_out 4 $lo_in 5] {
         place_edge_pin $name south $pin_layer_vertical [lindex $tracks [expr {$track + $offset}]] $pin_depth
     }
-    incr track 8
+    incr track 16
 }
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ open_stage $build_dir/scan.odb
 # Registers behind the 1.5 and 2.0 ns output budgets stand beside their pins,
 # wherever the logic that feeds them lands.
 set held [place_port_registers $pin_registers $pin_inset]
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -overflow $place_overflow -timing_driven -routability_driven
 foreach register $held { $register setPlacementStatus PLACED }
 estimate_parasitics -placement
 puts "global placement: setup WNS [format %.3f [sta::worst_slack -max]] ns"

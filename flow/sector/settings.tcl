@@ -83,10 +83,12 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-set place_density    0.60
+set place_density    0.70
+set place_overflow   0.05
 set pin_registers    {halo_lo_out* halo_hi_out* desc_valid* desc_data* desc_overflow*}
 set pin_inset        2.0
 set port_buffer      sky130_fd_sc_hd__buf_4
+set feedthrough_inputs {map_thru_in* desc_thru_in*}
 set tie_master       sky130_fd_sc_hd__conb_1
 set slew_margin      20
 set cap_margin       20
