@@ -8,6 +8,12 @@ source flow/bodrum/views.tcl
 set start [clock milliseconds]
 
 open_top_stage $build_dir/place_global.odb
+
+# One tie cell beside each load. Synthesis leaves a single tie driving every
+# unused feedthrough input of the sectors, about 300 pins across the die.
+set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_master] 0] library]]
+repair_tie_fanout -separation $tie_separation $tie_library/$tie_master/LO
+repair_tie_fanout -separation $tie_separation $tie_library/$tie_master/HI
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -168,3 +168,4 @@ set setup_margin     0.0
 set wire_layers      {met2 met3 met4}
 set port_buffer      sky130_fd_sc_hd__buf_4
 set tie_master       sky130_fd_sc_hd__conb_1
+set tie_separation   5.0
