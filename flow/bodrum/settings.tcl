@@ -73,8 +73,8 @@ set ahb_band         173.5
 set macro_grid_x     0.92
 set macro_grid_y     0.68
 
-# An SRAM whose top edge lies 0.8 um above a multiple of 6.9 um leaves its
-# met3 pins reachable; other offsets overflowed in global routing.
+# Each SRAM top edge sits 0.8 um above a multiple of 6.9 um, an offset at
+# which this macro has routed on sky130hd where 2.5 and 3.6 um overflowed.
 set sram_top_step    6.9
 set sram_top_offset  0.8
 

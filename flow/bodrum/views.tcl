@@ -38,7 +38,7 @@ proc instances_of {master_name} {
     return $found
 }
 
-# Sector index of a macro instance, from the generate index in its name
+# Sector index of a macro instance, from its name
 proc instance_index {inst} {
     if {![regexp $::index_pattern [$inst getName] -> index]} {
         error "no sector index in [$inst getName]"
