@@ -18,7 +18,14 @@ proc read_views {{with_lef 0}} {
 proc read_timing {} {
     global rc_file sdc_file min_layer max_layer clock_layer dont_use
     foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
-    read_sdc $sdc_file
+
+    # A constraint that matches nothing only warns, so any warning stops here.
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc_file} message]
+    set said [sta::redirect_string_end]
+    puts -nonewline $said
+    if {$failed} { error "constraints: $message" }
+    if {[regexp {\[(WARNING|ERROR) STA-} $said]} { error "constraints: $sdc_file warns, see above" }
     source $rc_file
     set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 }
@@ -44,4 +51,34 @@ proc instance_area {inst} {
 
 proc stage_time {start} {
     return [format "%.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Gates for CI
+# ----------------------------------------------------------------------------
+
+# Every endpoint constrained, no clock or delay missing
+proc check_constraints {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    set said [sta::redirect_string_end]
+    if {[string trim $said] ne ""} {
+        puts $said
+        error "constraints: check_setup is not clean"
+    }
+    puts "constraints: check_setup clean"
+}
+
+# Every supply pin of every instance on a net
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} { error "supplies: [llength $open] pins open, first [lrange $open 0 4]" }
+    puts "supplies: every supply pin connected"
 }

@@ -28,6 +28,8 @@ puts "global placement: setup WNS [format %.3f [sta::worst_slack -max]] ns"
 
 scan_stitch $scan_band $scan_port_buffer
 global_connect
+check_constraints
+check_supplies
 
 close_stage $build_dir/place_global.odb
 puts "place_global: [stage_time $start]"
