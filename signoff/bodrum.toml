@@ -2,14 +2,14 @@
 # bodrum.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/bodrum.limits.toml"
-design  = "design.json"
+include  = "signoff/bodrum.limits.toml"
+design   = "design.json"
 patience = 4
 
 [files]
 synth = "build/bodrum/synth/1_2_yosys.v"
-odb   = "build/bodrum/final/6_final.odb"
-gds   = "build/bodrum/final/6_final.gds"
+odb   = "build/bodrum/final.odb"
+gds   = "build/bodrum/final.gds"
 
 # modes
 [[mode]]
@@ -20,12 +20,141 @@ sdc  = ["constraints/bodrum_func.sdc"]
 name = "shift"
 sdc  = ["constraints/bodrum_shift.sdc"]
 
-# macros
+# SRAM: the run-time LEF with ANTENNAGATEAREA on every input (make bodrum-kit)
 [[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "build/bodrum/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
+# sector: the abstract that the top was placed with (make sector-abstract)
 [[macro]]
 name = "sector"
-lef  = "build/sector/final/sector.lef"
-gds  = "build/sector/final/6_final.gds"
-lib  = { slow = "build/sector/final/sector_ss_100C_1v60.lib", typical = "build/sector/final/sector_tt_025C_1v80.lib", fast = "build/sector/final/sector_ff_n40C_1v95.lib" }
+lef  = "build/sector/abstract/sector.lef"
+lib  = { slow = "build/sector/abstract/sector_ss_100C_1v60.lib", typical = "build/sector/abstract/sector_tt_025C_1v80.lib", fast = "build/sector/abstract/sector_ff_n40C_1v95.lib" }
+
+[[timing.macro_pin]]
+name   = ["u_shape_classifier.u_template_ram*.u_sram/addr0*", "u_shape_classifier.u_template_ram*.u_sram/addr1*",
+          "u_shape_classifier.u_template_ram*.u_sram/wmask0*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no sky130hd cell meets; the SDC's 1.0 ns limit holds them"
+
+# drivers and loads: every port, both modes (the SDC sets buf_4 and 10 fF)
+[[timing.port]]
+name   = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# shift mode keeps the functional budgets (same SDC file for ports)
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "h*"                       # hsel haddr htrans hwrite hsize hwdata hready hresetn; hrdata hreadyout hresp below
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 10.0]
+optional = true
+
+# test ports: the tester takes a fifth of the chain clock's period on each side
+[[timing.port]]
+name = "scan_in[19]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[19]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# scan chains 16 to 19 are stitched after global placement (flow/bodrum/chains.tcl)
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]",
+          "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
+stage  = "layout"
+reason = "the top's four chains are stitched by placement after global placement; the RTL ties their outputs low"
+
+# crossings (register names as the netlist keeps them)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request_toggle"]
+to     = ["u_register_block.u_request_sync.stage*"]
+stages = 4
+reason = "AHB request toggle into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_block.acknowledge_toggle"]
+to     = ["u_ahb_slave.u_acknowledge_sync.stage*"]
+stages = 4
+reason = "core acknowledge toggle back into the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_block.blocked"]
+to     = ["u_ahb_slave.u_ready_sync.stage*"]
+reason = "core readiness (the core reset seen in the fabric domain)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+to     = ["u_register_block.u_fabric_reset_sync.stage*"]
+reason = "fabric reset into the core domain, to clear the core side of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data"]
+reason = "held stable from the request toggle until its acknowledge returns; used only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_block.response_data", "u_register_block.response_error"]
+reason = "held stable from the acknowledge toggle until the next request; used only once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in scan shift, so rst_core_n drives the distributed reset directly"
+
+# inputs that no register reads
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
+reason = "reserved in every register of the map, so writes ignore them"
