@@ -13,7 +13,8 @@ bodrum-report bodrum-check-floorplan``). Timing is at ss_100C_1v60 with the
 5% OCV derates and the 10% SRAM derate of the SDC, ideal clocks and
 placement parasitics. The sector counts by the Liberty view of its abstract,
 written before its clock tree, so every figure that crosses a sector pin or
-rests on the typical-only SRAM view is an estimate.
+rests on the typical-only SRAM view is an estimate, and section 2 gives a
+second figure against the partition budgets.
 
 .. image:: bodrum_place.png
 
@@ -83,7 +84,8 @@ Placed cells                      9,900 (97,590 um2), with 462 input and 99 outp
 Taps                              14,468
 Scan chains                       16, 17, 18: 611, 612, 612 flops (clk_core);
                                   19: 84 flops (hclk)
-Setup WNS, TNS                    +0.552 ns, 0 ns
+Setup WNS, TNS (abstract)         +0.552 ns, 0 ns
+Setup WNS, TNS (budget view)      +0.017 ns, 0 ns
 Slew, capacitance, fanout         no violation
 Global route (trial)              276 overflow, 248 of it on met3
 ================================  ===========================================
@@ -105,6 +107,25 @@ register block in the AHB band, half a cycle from the falling edge.
      0.233    8.806 v wire3228/X (sky130_fd_sc_hd__buf_6)    eight repeaters
     11.146   data required time
      0.731   slack (MET)    u_register_block.response_data[0]
+
+The abstract's view carries a clock tree path of 4.08 ns (rise) from the
+sector's unbuffered clock net, whose pin presents 1.59 pF. With the top's
+ideal clocks this comes off every sector output, so a halo output leaves
+3.2 ns before the edge (``u_sector3/halo_hi_out[0]``, -3.206 ns). The
+abstract figure is therefore optimistic on every path out of a sector. A
+second run was placed with the same LEF and a throwaway view whose arcs are
+the partition budgets (inputs due 4.5 ns after the edge, feedthroughs
+2.5 ns, descriptors out at 2.0 ns, halo out at 1.5 ns, with the 5% derate
+taken out). It meets them, with the map valid and half flags into sectors 1
+and 2 through the feedthroughs of sectors 0 and 3 as the closest paths.
+
+::
+
+    u_sector2/map_in_half (sector)          4.500    4.483    0.017 (MET)
+    u_sector1/map_in_half (sector)          4.500    4.450    0.050 (MET)
+
+Placed against the abstract instead, the same flags arrive 1.26 ns past
+their budget, because the abstract's view asks only 0.86 ns of setup there.
 
 The stage run times on four threads are given below.
 
@@ -163,9 +184,12 @@ Throwaway to real abstract               WNS +0.144 ns        WNS +0.552 ns
 * Global routing of the placed top still overflows by 276, mostly on met3
   beside the SRAM column. It is a trial outside the stages and was not
   tuned.
-* The sector abstract was written before the sector's clock tree, so its
-  clock pin carries 1.59 pF and no insertion delay. Hold is not repaired
-  (no clock tree yet); with ideal clocks it reads -0.310 ns.
+* The sector abstract was written before the sector's clock tree (see
+  section 2). Hold is not repaired (no clock tree yet); with ideal clocks it
+  reads -0.310 ns.
+* One flop each drives the map valid and half flags to all four sector
+  pins across both rows, which leaves 17 ps against the budgets. A copy of
+  each flag for each row would give margin.
 * 66 long-wire repeaters placed over the SRAMs were moved up to 225 um to
   the nearest rows by legalization. Slack held.
 * The topology logic is placed in the AHB band next to the register block,
