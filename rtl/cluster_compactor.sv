@@ -19,13 +19,10 @@ module cluster_compactor #(
     output logic [6:0]                     desc_overflow
 );
 
-    // A list entry is a seed's row and its region word
+    // A list holds up to four entries and a thermometer of how many are
+    // valid (bits 3:0). An entry is a seed's row and its region word.
     localparam int ENTRY_BITS = 4 + WORD_BITS;
-
-    typedef struct packed {
-        logic [3:0]                 have;
-        logic [3:0][ENTRY_BITS-1:0] entry;
-    } seed_list_t;
+    localparam int LIST_BITS  = 4 + 4 * ENTRY_BITS;
 
     // Thermometer sum saturating at 4
     function automatic logic [3:0] add_saturated(logic [3:0] a, logic [3:0] b);
@@ -40,39 +37,37 @@ module cluster_compactor #(
     // First four entries of seven lists taken in order
     // Every output slot selects from all candidates at once, so the depth is
     // one prefix over the thermometers and one wide AND-OR.
-    function automatic seed_list_t first_four(seed_list_t [6:0] lists);
-        seed_list_t       result;
-        logic [6:0][3:0]  prefix;
-        logic [6:0][3:0]  earlier;
-        logic [6:0][4:0]  offset;
+    function automatic logic [LIST_BITS-1:0] first_four(logic [7*LIST_BITS-1:0] lists);
+        logic [LIST_BITS-1:0] result;
+        logic [27:0]          prefix;
+        logic [27:0]          earlier;
+        logic [34:0]          offset;
 
         for (int i = 0; i < 7; i++) begin
-            prefix[i] = lists[i].have;
+            prefix[4*i+:4] = lists[i*LIST_BITS+:4];
         end
         for (int level = 0; level < 3; level++) begin
             for (int i = 0; i < 7; i++) begin
                 if (((i >> level) & 1) != 0) begin
-                    prefix[i] = add_saturated(prefix[i], prefix[((i >> level) << level) - 1]);
+                    prefix[4*i+:4] = add_saturated(prefix[4*i+:4], prefix[4*(((i >> level) << level) - 1)+:4]);
                 end
             end
         end
-        earlier[0] = '0;
-        for (int i = 1; i < 7; i++) begin
-            earlier[i] = prefix[i-1];
-        end
+        earlier = {prefix[23:0], 4'b0000};
 
-        // offset[i][m] is 1 when exactly m entries come before list i
+        // Bit 5i+m is 1 when exactly m entries come before list i
         for (int i = 0; i < 7; i++) begin
-            offset[i] = {earlier[i], 1'b1} & ~{1'b0, earlier[i]};
+            offset[5*i+:5] = {earlier[4*i+:4], 1'b1} & ~{1'b0, earlier[4*i+:4]};
         end
 
-        result.have = prefix[6];
+        result = '0;
+        result[3:0] = prefix[27:24];
         for (int k = 0; k < 4; k++) begin
-            result.entry[k] = '0;
             for (int i = 0; i < 7; i++) begin
-                for (int j = 0; j <= k; j++) begin
-                    if (lists[i].have[j] && offset[i][k-j]) begin
-                        result.entry[k] = result.entry[k] | lists[i].entry[j];
+                for (int j = 0; j < 4; j++) begin
+                    if (j <= k && lists[i*LIST_BITS+j] && offset[5*i+k-j]) begin
+                        result[4+k*ENTRY_BITS+:ENTRY_BITS] = result[4+k*ENTRY_BITS+:ENTRY_BITS]
+                                                           | lists[i*LIST_BITS+4+j*ENTRY_BITS+:ENTRY_BITS];
                     end
                 end
             end
@@ -80,11 +75,11 @@ module cluster_compactor #(
         return result;
     endfunction
 
-    function automatic seed_list_t row_list(int row, logic [3:0][WORD_BITS-1:0] words, logic [3:0] have);
-        seed_list_t list;
-        list.have = have;
+    function automatic logic [LIST_BITS-1:0] row_list(int row, logic [4*WORD_BITS-1:0] words, logic [3:0] have);
+        logic [LIST_BITS-1:0] list;
+        list[3:0] = have;
         for (int k = 0; k < 4; k++) begin
-            list.entry[k] = {4'(row), words[k]};
+            list[4+k*ENTRY_BITS+:ENTRY_BITS] = {4'(row), words[k*WORD_BITS+:WORD_BITS]};
         end
         return list;
     endfunction
@@ -97,26 +92,25 @@ module cluster_compactor #(
     endfunction
 
     // Region figures and descriptor of one entry
+    // The window holds at most 15 pixels, so the size needs no saturation.
     function automatic logic [19:0] describe(logic [ENTRY_BITS-1:0] entry);
-        logic [FOOT_Z*SPAN-1:0]      flat;
-        logic [FOOT_Z-1:0][SPAN-1:0] mask;
-        logic [SPAN-1:0]             used;
-        logic [3:0]                  size;
-        int                          xmin;
-        int                          xmax;
-        logic [2:0]                  width;
-        logic [8:0]                  pattern;
-        logic                        oversize;
+        logic [FOOT_Z*SPAN-1:0] mask;
+        logic [SPAN-1:0]        used;
+        logic [3:0]             size;
+        int                     xmin;
+        int                     xmax;
+        logic [2:0]             width;
+        logic [8:0]             pattern;
+        logic                   oversize;
 
-        flat = {entry[WORD_BITS-2:0], 1'b1, (FOOT_W-1)'(0)};
-        mask = flat;
+        mask = (FOOT_Z*SPAN)'({entry, 1'b1, (FOOT_W-1)'(0)});
 
         used = '0;
         size = '0;
         for (int dy = 0; dy < FOOT_Z; dy++) begin
-            used = used | mask[dy];
             for (int x = 0; x < SPAN; x++) begin
-                size = size + 4'(mask[dy][x]);
+                used[x] = used[x] | mask[dy*SPAN+x];
+                size    = size + 4'(mask[dy*SPAN+x]);
             end
         end
 
@@ -137,35 +131,40 @@ module cluster_compactor #(
         pattern = '0;
         for (int dy = 0; dy < FOOT_Z; dy++) begin
             for (int dx = 0; dx < FOOT_W; dx++) begin
-                pattern[dy*FOOT_W+dx] = mask[dy][xmin+dx];
+                pattern[dy*FOOT_W+dx] = mask[dy*SPAN+xmin+dx];
             end
         end
 
-        oversize = entry[WORD_BITS-1] | (width >= 3'(FOOT_W));
-        return {(width > 3'd3) ? 2'd3 : width[1:0], entry[ENTRY_BITS-1:WORD_BITS], size, oversize, pattern};
+        oversize = 1'(entry >> (WORD_BITS - 1)) | (width >= 3'(FOOT_W));
+        return {(width > 3'd3) ? 2'd3 : 2'(width), 4'(entry >> WORD_BITS), size, oversize, pattern};
     endfunction
 
-    logic                 group1_due;
-    logic                 send_first;
-    logic                 send_second;
-    seed_list_t [6:0]     group0_lists;
-    seed_list_t [6:0]     bunch_lists;
-    seed_list_t           group0;
-    logic [4:0]           group0_count;
-    seed_list_t           bunch;
-    logic [5:0]           bunch_count;
-    logic [1:0]           lane_valid;
-    logic [1:0][19:0]     lane_data;
+    logic [24*WORD_BITS-1:0]  words;
+    logic [23:0]              have;
+    logic [7*LIST_BITS-1:0]   group0_lists;
+    logic [7*LIST_BITS-1:0]   bunch_lists;
+    logic                     group1_due;
+    logic                     send_first;
+    logic                     send_second;
+    logic [LIST_BITS-1:0]     group0;
+    logic [4:0]               group0_count;
+    logic [LIST_BITS-1:0]     bunch;
+    logic [5:0]               bunch_count;
+    logic [1:0]               lane_valid;
+    logic [39:0]              lane_data;
+
+    assign words = row_words;
+    assign have  = row_have;
 
     // ------------------------------------------------------------------------
     // Group 0 selection
     // ------------------------------------------------------------------------
 
     always_comb begin
+        group0_lists = '0;
         for (int r = 0; r < 6; r++) begin
-            group0_lists[r] = row_list(r, row_words[r], row_have[r]);
+            group0_lists[r*LIST_BITS+:LIST_BITS] = row_list(r, words[4*r*WORD_BITS+:4*WORD_BITS], have[4*r+:4]);
         end
-        group0_lists[6] = '0;
     end
 
     always_ff @(posedge clk_core) begin
@@ -178,9 +177,9 @@ module cluster_compactor #(
     // ------------------------------------------------------------------------
 
     always_comb begin
-        bunch_lists[0] = group0;
+        bunch_lists[LIST_BITS-1:0] = group0;
         for (int r = 0; r < 6; r++) begin
-            bunch_lists[r+1] = row_list(r + 6, row_words[r], row_have[r]);
+            bunch_lists[(r+1)*LIST_BITS+:LIST_BITS] = row_list(r + 6, words[4*r*WORD_BITS+:4*WORD_BITS], have[4*r+:4]);
         end
     end
 
@@ -209,9 +208,11 @@ module cluster_compactor #(
     // ------------------------------------------------------------------------
 
     always_comb begin
+        logic [ENTRY_BITS-1:0] entry;
         for (int lane = 0; lane < 2; lane++) begin
-            lane_valid[lane] = (send_first & bunch.have[lane]) | (send_second & bunch.have[lane+2]);
-            lane_data[lane]  = lane_valid[lane] ? describe(send_second ? bunch.entry[lane+2] : bunch.entry[lane]) : '0;
+            lane_valid[lane] = (send_first & bunch[lane]) | (send_second & bunch[lane+2]);
+            entry = send_second ? bunch[4+(lane+2)*ENTRY_BITS+:ENTRY_BITS] : bunch[4+lane*ENTRY_BITS+:ENTRY_BITS];
+            lane_data[20*lane+:20] = lane_valid[lane] ? describe(entry) : '0;
         end
     end
 

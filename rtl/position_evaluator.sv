@@ -19,15 +19,22 @@ module position_evaluator #(
     // (found by enumeration): 7 steps in 5 x 3, 3 in 3 x 3 and 4 in 3 x 4.
     localparam int STEPS = (FOOT_W == 3) ? 7 : FOOT_Z;
 
-    // area[j][i] is pixel (dx, dy) = (i - FOOT_W, j - 1) of the position
-    logic [FOOT_Z-1:0][SPAN-1:0] fired;
-    logic [FOOT_Z-1:0][SPAN-1:0] reach [STEPS+1];
-    logic [FOOT_Z-1:0][SPAN-1:0] member;
-    logic [FOOT_Z*SPAN-1:0]      member_flat;
-    logic                        left_clear;
-    logic                        above_touch;
-    logic                        halo_touch;
-    logic                        ring_touch;
+    localparam int AREA_SPAN   = 2 * FOOT_W + 1;
+    localparam int WINDOW_BITS = FOOT_Z * SPAN;
+
+    // Pixel (dx, dy) of the position is area bit (dy + 1) * AREA_SPAN + dx + FOOT_W
+    // and window bit dy * SPAN + dx + FOOT_W - 1.
+    logic [(FOOT_Z+2)*AREA_SPAN-1:0] pixels;
+    logic [WINDOW_BITS-1:0]          fired;
+    logic [WINDOW_BITS-1:0]          reach [STEPS+1];
+    logic [WINDOW_BITS-1:0]          member;
+    logic                            left_fired;
+    logic                            left_clear;
+    logic                            above_touch;
+    logic                            halo_touch;
+    logic                            ring_touch;
+
+    assign pixels = area;
 
     // Window pixels
     // A fired left neighbour already disqualifies the seed, so it is left out
@@ -35,29 +42,28 @@ module position_evaluator #(
     always_comb begin
         for (int dy = 0; dy < FOOT_Z; dy++) begin
             for (int x = 0; x < SPAN; x++) begin
-                fired[dy][x] = area[dy+1][x+1];
+                fired[dy*SPAN+x] = pixels[(dy+1)*AREA_SPAN+x+1];
             end
         end
-        fired[0][FOOT_W-2] = 1'b0;
+        fired[FOOT_W-2] = 1'b0;
     end
 
     // Region fill
     always_comb begin
         logic grow;
-        reach[0] = '0;
-        reach[0][0][FOOT_W-1] = fired[0][FOOT_W-1];
+        reach[0] = fired & (WINDOW_BITS'(1) << (FOOT_W - 1));
         for (int step = 0; step < STEPS; step++) begin
             for (int dy = 0; dy < FOOT_Z; dy++) begin
                 for (int x = 0; x < SPAN; x++) begin
                     grow = 1'b0;
-                    for (int ny = dy - 1; ny <= dy + 1; ny++) begin
-                        for (int nx = x - 1; nx <= x + 1; nx++) begin
-                            if (ny >= 0 && ny < FOOT_Z && nx >= 0 && nx < SPAN) begin
-                                grow = grow | reach[step][ny][nx];
+                    for (int ny = 0; ny < FOOT_Z; ny++) begin
+                        for (int nx = 0; nx < SPAN; nx++) begin
+                            if (ny >= dy - 1 && ny <= dy + 1 && nx >= x - 1 && nx <= x + 1) begin
+                                grow = grow | reach[step][ny*SPAN+nx];
                             end
                         end
                     end
-                    reach[step+1][dy][x] = fired[dy][x] & grow;
+                    reach[step+1][dy*SPAN+x] = fired[dy*SPAN+x] & grow;
                 end
             end
         end
@@ -65,18 +71,20 @@ module position_evaluator #(
     end
 
     // Seed rule
+    assign left_fired = pixels[AREA_SPAN+FOOT_W-1];
+
     always_comb begin
-        left_clear = ~area[1][FOOT_W-1];
+        left_clear = ~left_fired;
         for (int x = 0; x < FOOT_W - 1; x++) begin
-            left_clear = left_clear & ~member[0][x];
+            left_clear = left_clear & ~member[x];
         end
         above_touch = 1'b0;
         for (int x = FOOT_W - 1; x < SPAN; x++) begin
-            above_touch = above_touch | (member[0][x] & (area[0][x] | area[0][x+1] | area[0][x+2]));
+            above_touch = above_touch | (member[x] & (pixels[x] | pixels[x+1] | pixels[x+2]));
         end
     end
 
-    assign seed = area[1][FOOT_W] & left_clear & ~above_touch;
+    assign seed = pixels[AREA_SPAN+FOOT_W] & left_clear & ~above_touch;
 
     // Halo columns and fired neighbours outside the window
     // Row z-1 is left out, corners included: for a seed no fired pixel there
@@ -86,19 +94,22 @@ module position_evaluator #(
         for (int x = 0; x < SPAN; x++) begin
             if (COLUMN + x - (FOOT_W - 1) == 0 || COLUMN + x - (FOOT_W - 1) == 17) begin
                 for (int dy = 0; dy < FOOT_Z; dy++) begin
-                    halo_touch = halo_touch | member[dy][x];
+                    halo_touch = halo_touch | member[dy*SPAN+x];
                 end
             end
         end
         ring_touch = 1'b0;
         for (int x = 0; x < SPAN; x++) begin
-            ring_touch = ring_touch | (member[FOOT_Z-1][x] & (area[FOOT_Z+1][x] | area[FOOT_Z+1][x+1] | area[FOOT_Z+1][x+2]));
+            ring_touch = ring_touch | (member[(FOOT_Z-1)*SPAN+x]
+                                       & (pixels[(FOOT_Z+1)*AREA_SPAN+x]
+                                          | pixels[(FOOT_Z+1)*AREA_SPAN+x+1]
+                                          | pixels[(FOOT_Z+1)*AREA_SPAN+x+2]));
         end
         for (int j = 1; j < FOOT_Z + 2; j++) begin
-            for (int dy = j - 2; dy <= j; dy++) begin
-                if (dy >= 0 && dy < FOOT_Z) begin
-                    ring_touch = ring_touch | (member[dy][0] & area[j][0]);
-                    ring_touch = ring_touch | (member[dy][SPAN-1] & area[j][2*FOOT_W]);
+            for (int dy = 0; dy < FOOT_Z; dy++) begin
+                if (dy >= j - 2 && dy <= j) begin
+                    ring_touch = ring_touch | (member[dy*SPAN] & pixels[j*AREA_SPAN]);
+                    ring_touch = ring_touch | (member[dy*SPAN+SPAN-1] & pixels[j*AREA_SPAN+AREA_SPAN-1]);
                 end
             end
         end
@@ -106,9 +117,8 @@ module position_evaluator #(
 
     assign border = halo_touch | ring_touch;
 
-    // Region word: the window row by row without the position and the pixels
-    // left of it, which are 0 and 1 for every seed
-    assign member_flat = member;
-    assign region = member_flat[FOOT_Z*SPAN-1:FOOT_W];
+    // Region word: the window row by row, less the position itself and the
+    // pixels left of it, which a seed always has at 1 and 0
+    assign region = member[WINDOW_BITS-1:FOOT_W];
 
 endmodule

@@ -51,13 +51,11 @@ module sector_aligner (
     assign halo_hi_out = slice_data[95:90];
 
     // Rows of the half with both halo columns
-    always_comb begin
-        for (int r = 0; r < 6; r++) begin
-            half_rows[r][0]  = halo_lo_in[r];
-            half_rows[r][17] = halo_hi_in[r];
-            for (int c = 0; c < 16; c++) begin
-                half_rows[r][c+1] = slice_data[6*c+r];
-            end
+    for (genvar r = 0; r < 6; r++) begin : half_row
+        assign half_rows[r][0]  = halo_lo_in[r];
+        assign half_rows[r][17] = halo_hi_in[r];
+        for (genvar c = 0; c < 16; c++) begin : column
+            assign half_rows[r][c+1] = slice_data[6*c+r];
         end
     end
 

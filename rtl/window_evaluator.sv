@@ -39,14 +39,12 @@ module window_evaluator #(
     // Group 0 is taken in the cycle after the image load, group 1 in the next
     assign upper_group = band_group0;
 
-    always_comb begin
-        for (int j = 0; j < BAND_ROWS; j++) begin
-            if (upper_group) begin
-                band_next[j] = (j + 5 <= 11) ? image[(j + 5) % 12] : '0;
-            end else begin
-                band_next[j] = (j >= 1) ? image[(j + 11) % 12] : '0;
-            end
-        end
+    for (genvar j = 0; j < BAND_ROWS; j++) begin : band_row
+        logic [17:0] lower;
+        logic [17:0] upper;
+        assign lower        = (j >= 1) ? image[(j + 11) % 12] : '0;
+        assign upper        = (j + 5 <= 11) ? image[(j + 5) % 12] : '0;
+        assign band_next[j] = upper_group ? upper : lower;
     end
 
     // The seed rule is evaluated a second time here, ahead of the region fill
@@ -136,74 +134,62 @@ module window_evaluator #(
     // the right one has a fired left neighbour. Each pair is reduced to one
     // candidate before the selection.
 
-    // Thermometer sum saturating at 4
-    function automatic logic [3:0] add_saturated(logic [3:0] a, logic [3:0] b);
-        logic [3:0] sum;
-        sum[0] = a[0] | b[0];
-        sum[1] = a[1] | b[1] | (a[0] & b[0]);
-        sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
-        sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
-        return sum;
-    endfunction
-
     for (genvar r = 0; r < 6; r++) begin : row_select
-        logic [7:0]                pair_seed;
-        logic [7:0][WORD_BITS-1:0] pair_word;
-        logic [7:0][3:0]           prefix;
-        logic [7:0][3:0]           earlier;
-        logic [3:0][7:0]           pick;
+        logic [15:0]                row_seeds;
+        logic [16*WORD_BITS-1:0]    row_words_flat;
+        logic [7:0]                 pair_seed;
+        logic [8*WORD_BITS-1:0]     pair_word;
+        logic [31:0]                pick;
+        logic [4*WORD_BITS-1:0]     slots;
+        logic [3:0]                 count;
+
+        assign row_seeds      = seeds[r];
+        assign row_words_flat = words[r];
 
         always_comb begin
             for (int p = 0; p < 8; p++) begin
-                pair_seed[p] = seeds[r][2*p] | seeds[r][2*p+1];
-                pair_word[p] = seeds[r][2*p] ? words[r][2*p] : words[r][2*p+1];
+                pair_seed[p] = row_seeds[2*p] | row_seeds[2*p+1];
+                pair_word[p*WORD_BITS+:WORD_BITS] = row_seeds[2*p] ? row_words_flat[2*p*WORD_BITS+:WORD_BITS]
+                                                                   : row_words_flat[(2*p+1)*WORD_BITS+:WORD_BITS];
             end
         end
 
-        // Sklansky prefix over the pairs
+        // Slot k takes the pair with exactly k seeds before it
         always_comb begin
+            logic [2:0] earlier;
             for (int p = 0; p < 8; p++) begin
-                prefix[p] = {3'b000, pair_seed[p]};
-            end
-            for (int level = 0; level < 3; level++) begin
-                for (int p = 0; p < 8; p++) begin
-                    if (((p >> level) & 1) != 0) begin
-                        prefix[p] = add_saturated(prefix[p], prefix[((p >> level) << level) - 1]);
+                earlier = '0;
+                for (int q = 0; q < 7; q++) begin
+                    if (q < p) begin
+                        earlier = earlier + 3'(pair_seed[q]);
                     end
                 end
-            end
-            earlier[0] = '0;
-            for (int p = 1; p < 8; p++) begin
-                earlier[p] = prefix[p-1];
-            end
-        end
-
-        always_comb begin
-            for (int p = 0; p < 8; p++) begin
-                pick[0][p] = pair_seed[p] & ~earlier[p][0];
-                pick[1][p] = pair_seed[p] & earlier[p][0] & ~earlier[p][1];
-                pick[2][p] = pair_seed[p] & earlier[p][1] & ~earlier[p][2];
-                pick[3][p] = pair_seed[p] & earlier[p][2] & ~earlier[p][3];
-            end
-        end
-
-        always_comb begin
-            for (int k = 0; k < 4; k++) begin
-                next_words[r][k] = '0;
-                for (int p = k; p < 8; p++) begin
-                    next_words[r][k] = next_words[r][k] | ({WORD_BITS{pick[k][p]}} & pair_word[p]);
+                for (int k = 0; k < 4; k++) begin
+                    pick[8*k+p] = pair_seed[p] & (earlier == 3'(k));
                 end
             end
         end
 
         always_comb begin
-            next_counts[r] = '0;
-            for (int p = 0; p < 8; p++) begin
-                next_counts[r] = next_counts[r] + 4'(pair_seed[p]);
+            slots = '0;
+            for (int k = 0; k < 4; k++) begin
+                for (int p = 0; p < 8; p++) begin
+                    slots[k*WORD_BITS+:WORD_BITS] = slots[k*WORD_BITS+:WORD_BITS]
+                                                  | ({WORD_BITS{pick[8*k+p]}} & pair_word[p*WORD_BITS+:WORD_BITS]);
+                end
             end
         end
 
-        assign next_have[r] = prefix[7];
+        always_comb begin
+            count = '0;
+            for (int p = 0; p < 8; p++) begin
+                count = count + 4'(pair_seed[p]);
+            end
+        end
+
+        assign next_words[r]  = slots;
+        assign next_counts[r] = count;
+        assign next_have[r]   = {count > 4'd3, count > 4'd2, count > 4'd1, count > 4'd0};
     end
 
     always_ff @(posedge clk_core) begin
