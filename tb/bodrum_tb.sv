@@ -187,7 +187,8 @@ module bodrum_tb;
     end
 
     initial begin
-        #(hclk_phase);
+        #0.001;
+        #(hclk_phase - 0.001);
         forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
     end
 
@@ -798,32 +799,33 @@ module bodrum_tb;
     logic       dut_phase       = 1'b0;
     logic       dut_phase_live  = 1'b0;
     logic       other_phase     = 1'b0;
+    logic       phase_is_read   = 1'b0;
 
     assign hready = dut_phase ? hreadyout : (other_phase ? (other_wait == 8'd0) : 1'b1);
 
-    // data phase owner
-    always @(posedge hclk or negedge hresetn) begin
-        if (!hresetn) begin
-            dut_phase      <= 1'b0;
-            dut_phase_live <= 1'b0;
-            other_phase    <= 1'b0;
-            other_wait     <= '0;
-        end else if (hready) begin
-            dut_phase      <= hsel;
-            dut_phase_live <= hsel && htrans[1];
-            other_phase    <= other_sel && htrans[1];
-            other_wait     <= (other_sel && htrans[1]) ? other_wait_load : 8'd0;
-        end else if (other_wait != 8'd0) begin
-            other_wait <= other_wait - 8'd1;
-        end
-    end
+    // Bus signals are taken 2 ns after the falling edge, where the master
+    // has settled them and the slave's outputs are stable, and applied at
+    // the rising edge. No process then depends on the order of evaluation
+    // at a clock edge, on RTL or on a netlist.
+    logic       next_ready      = 1'b1;
+    logic       next_select     = 1'b0;
+    logic       next_live       = 1'b0;
+    logic       next_other      = 1'b0;
+    logic [7:0] next_other_wait = '0;
+    logic       next_write      = 1'b0;
 
     // slave response rules of section 7.1
-    bit   ahb_check_on    = 1'b0;
-    logic error_first     = 1'b0;
-    logic phase_is_read   = 1'b0;
+    bit   ahb_check_on = 1'b0;
+    logic error_first  = 1'b0;
 
-    always @(posedge hclk) begin
+    always @(negedge hclk) begin
+        #2;
+        next_ready      = hready;
+        next_select     = hsel;
+        next_live       = hsel && htrans[1];
+        next_other      = other_sel && htrans[1];
+        next_other_wait = other_wait_load;
+        next_write      = hwrite;
         if (ahb_check_on && hresetn) begin
             if (!dut_phase_live) begin
                 if (!hreadyout || hresp)
@@ -839,11 +841,25 @@ module bodrum_tb;
                     fail($sformatf("hrdata %08h outside the last cycle of an OKAY read", hrdata));
             end
         end
-        error_first <= hresetn && dut_phase_live && hresp && !hreadyout;
+        error_first = hresetn && dut_phase_live && hresp && !hreadyout;
     end
 
-    always @(posedge hclk) begin
-        if (hready) phase_is_read <= !hwrite;
+    // data phase owner
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            dut_phase      <= 1'b0;
+            dut_phase_live <= 1'b0;
+            other_phase    <= 1'b0;
+            other_wait     <= '0;
+        end else if (next_ready) begin
+            dut_phase      <= next_select;
+            dut_phase_live <= next_live;
+            other_phase    <= next_other;
+            other_wait     <= next_other ? next_other_wait : 8'd0;
+            phase_is_read  <= !next_write;
+        end else if (other_wait != 8'd0) begin
+            other_wait <= other_wait - 8'd1;
+        end
     end
 
     xfer_t xq[$];
@@ -990,7 +1006,7 @@ module bodrum_tb;
         logic        resp;
         logic [31:0] rdata;
         ahb_single(write, addr, wdata, size, 1'b0, resp, rdata);
-        if (!resp) fail($sformatf("%s: %s of %04h (size %0d) ended OKAY, expected ERROR", what, write ? "write" : "read", addr, size));
+        if (!resp) fail($sformatf("%s: %0s of %04h (size %0d) ended OKAY, expected ERROR", what, write ? "write" : "read", addr, size));
         if (rdata != 32'h0) fail($sformatf("%s: refused read of %04h returned %08h", what, addr, rdata));
     endtask
 
@@ -1375,6 +1391,12 @@ module bodrum_tb;
         touched.push_back(10'h155);
         expect_error(1'b1, template_addr(10'h155), {24'h0, ~table_mirror[10'h155]}, SIZE_WORD, "template write while RUN is 1");
         expect_error(1'b0, template_addr(10'h155), 32'h0, SIZE_WORD, "template read while RUN is 1");
+        for (int i = 0; i < 16; i++) begin
+            key = 10'(random_range(0, 1023));
+            touched.push_back(key);
+            expect_error(1'b1, template_addr(key), {24'h0, ~table_mirror[key]}, SIZE_WORD, "template write while RUN is 1");
+            expect_error(1'b0, template_addr(key), 32'h0, SIZE_WORD, "template read while RUN is 1");
+        end
 
         // refused while bunches run; then RUN falls behind the last bunch
         // and a template write follows at once
@@ -1401,7 +1423,7 @@ module bodrum_tb;
                 mirror_write(ADDR_CONTROL, 32'h0);
                 if (xq[2].resp || xq[2].rdata[0])
                     fail($sformatf("STATUS reads %08h (resp %0b) after RUN fell", xq[2].rdata, xq[2].resp));
-                $display("template write right behind the RUN clear: %s", xq[1].resp ? "ERROR" : "OKAY");
+                $display("template write right behind the RUN clear: %0s", xq[1].resp ? "ERROR" : "OKAY");
                 if (!xq[1].resp) table_mirror[key] = ~table_mirror[key];
             end
         join
@@ -1483,7 +1505,9 @@ module bodrum_tb;
         load_case("workload");
         write_templates(0, n_templates);
 
-        // reset during a template write: only that key may change
+        // Reset during a template write: only that key may change. The reset
+        // reaches the fabric side long before the acknowledge can, so the
+        // write must end with ERROR.
         key      = template_line[0][17:8];
         old_code = table_mirror[key];
         new_code = old_code ^ 8'hC3;
@@ -1497,7 +1521,7 @@ module bodrum_tb;
                 mirror_reset();
             end
         join
-        $display("template write cut by the core reset: %s", resp ? "ERROR" : "OKAY");
+        if (!resp) fail("template write pending at the core reset ended OKAY");
         repeat (12) @(negedge clk_core);
         #(1.9);
         rst_core_n = 1'b1;
@@ -1560,7 +1584,7 @@ module bodrum_tb;
                 rule2_value   = 32'h0003_0102;
                 ahb_single(1'b1, ADDR_RULE2, rule2_value, SIZE_WORD, 1'b1, resp, rdata);
                 wait_limit_on = 1'b1;
-                $display("write in the first hclk cycle after rst_core_n rose: %s", resp ? "ERROR" : "OKAY");
+                $display("write in the first hclk cycle after rst_core_n rose: %0s", resp ? "ERROR" : "OKAY");
                 if (!resp) mirror_write(ADDR_RULE2, rule2_value);
                 repeat (24) @(negedge hclk);
             end
@@ -1631,6 +1655,7 @@ module bodrum_tb;
                 wait_limit_on = 1'b1;
                 if (resp) fail("write in the first hclk cycle after hresetn rose ended with ERROR");
                 else mirror_write(ADDR_CONTROL, 32'h0000_0011);
+                $display("write in the first hclk cycle after hresetn rose: %0d wait cycles", xq[0].waits);
                 expect_reg(ADDR_CONTROL, 32'h0000_0011, "CONTROL after the first write following the fabric reset");
                 for (int i = 0; i < 5; i++) read_counter_bounded(i, "counters after a fabric reset");
 
@@ -1665,6 +1690,7 @@ module bodrum_tb;
                 wait_limit_on = 1'b1;
                 if (resp) fail("write in the first hclk cycle after hresetn rose ended with ERROR");
                 else mirror_write(ADDR_CONTROL, 32'h0000_0021);
+                $display("write in the first hclk cycle after hresetn rose: %0d wait cycles", xq[0].waits);
                 expect_reg(ADDR_CONTROL, 32'h0000_0021, "CONTROL after the fabric reset with a read pending");
             end
         join
