@@ -6,7 +6,11 @@
 # Drivers, loads and limits
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off views are written without drivers, because write_timing_model
+# would count the drivers into every arc of the view.
+if {![info exists ::bodrum_view]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # The SRAM's own 0.04 ns limit on its address and mask pins is met by no

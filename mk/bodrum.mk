@@ -11,12 +11,19 @@ BODRUM_RTL      ?= $(addprefix rtl/,bodrum.sv map_input.sv shape_classifier.sv t
 BODRUM_THREADS  := 4
 
 BODRUM_SRAM     := sky130_sram_1kbyte_1rw1r_8x1024_8
-BODRUM_VIEWS    := $(BODRUM_KIT)/$(BODRUM_SRAM).lib $(BODRUM_KIT)/$(BODRUM_SRAM).lef
-SECTOR_VIEWS    := $(SECTOR_ABSTRACT)/sector.lef $(SECTOR_ABSTRACT)/sector_ss_100C_1v60.lib \
-                   $(SECTOR_ABSTRACT)/sector_ff_n40C_1v95.lib $(SECTOR_ABSTRACT)/sector_tt_025C_1v80.lib
+BODRUM_VIEWS    := $(BODRUM_KIT)/$(BODRUM_SRAM).lib $(BODRUM_KIT)/$(BODRUM_SRAM).lef $(BODRUM_KIT)/sector.lef
+BODRUM_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# The sector's views and GDS are named by absolute path, which no rule of
+# sector.mk matches, so a top target redoes its stages when they change and
+# never rebuilds the sector.
+SECTOR_GDS      ?= $(BUILD)/sector/final.gds
+SECTOR_VIEWS    := $(abspath $(SECTOR_ABSTRACT)/sector.lef $(BODRUM_CORNERS:%=$(SECTOR_ABSTRACT)/sector_%.lib))
+SECTOR_LAYOUT   := $(abspath $(SECTOR_GDS))
 BODRUM_SDC      := constraints/bodrum_func.sdc constraints/bodrum_shift.sdc constraints/bodrum_ports.sdc
 BODRUM_COMMON   := flow/bodrum/settings.tcl flow/bodrum/views.tcl flow/common/session.tcl \
                    $(BODRUM_SDC) $(BODRUM_VIEWS) $(SECTOR_VIEWS)
+BODRUM_ROUTED   := flow/bodrum/corners.tcl $(BODRUM_COMMON)
 
 # A stage runs in its own openroad session, reads the previous stage's
 # database and writes its own, and keeps its log and run time.
@@ -24,14 +31,15 @@ define bodrum_stage
 	@mkdir -p $(BODRUM_BUILD)/logs
 	@echo "bodrum: $(1)"
 	@start=$$(date +%s); \
-	SECTOR_ABSTRACT=$(SECTOR_ABSTRACT) BODRUM_BUILD=$(BODRUM_BUILD) $(2) \
+	SECTOR_ABSTRACT=$(SECTOR_ABSTRACT) SECTOR_GDS=$(SECTOR_GDS) BODRUM_BUILD=$(BODRUM_BUILD) $(2) \
 	    openroad -no_init -no_splash -threads $(BODRUM_THREADS) -exit flow/bodrum/$(1).tcl \
-	    > $(BODRUM_BUILD)/logs/$(1).log 2>&1 || { tail -25 $(BODRUM_BUILD)/logs/$(1).log; exit 1; }; \
-	echo "bodrum: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BODRUM_BUILD)/logs/times.txt
+	    > $(BODRUM_BUILD)/logs/$(1)$(3).log 2>&1 || { tail -25 $(BODRUM_BUILD)/logs/$(1)$(3).log; exit 1; }; \
+	echo "bodrum: $(1)$(3) took $$(( $$(date +%s) - start )) s" | tee -a $(BODRUM_BUILD)/logs/times.txt
 endef
 
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
-        bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan
+        bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-cts bodrum-global-route \
+        bodrum-route bodrum-final bodrum-gds bodrum-views handoff bodrum-routed-report
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -39,8 +47,11 @@ endef
 
 bodrum-kit: $(BODRUM_VIEWS)
 
-$(BODRUM_VIEWS) &: flow/bodrum/sram_views.sh
+$(BODRUM_KIT)/$(BODRUM_SRAM).lib $(BODRUM_KIT)/$(BODRUM_SRAM).lef &: flow/bodrum/sram_views.sh flow/bodrum/antenna_lef.sh
 	flow/bodrum/sram_views.sh $(BODRUM_KIT)
+
+$(BODRUM_KIT)/sector.lef: $(abspath $(SECTOR_ABSTRACT)/sector.lef) flow/bodrum/antenna_lef.sh
+	flow/bodrum/antenna_lef.sh $< $@
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -102,3 +113,64 @@ bodrum-report: $(BODRUM_BUILD)/place.odb flow/bodrum/report.tcl
 bodrum-check-floorplan: $(BODRUM_BUILD)/place.odb flow/bodrum/check_floorplan.tcl
 	$(call bodrum_stage,check_floorplan,ODB=$(BODRUM_BUILD)/place.odb)
 	@tail -2 $(BODRUM_BUILD)/logs/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+bodrum-cts:          $(BODRUM_BUILD)/cts.odb
+bodrum-global-route: $(BODRUM_BUILD)/global_route.odb
+bodrum-route:        $(BODRUM_BUILD)/route.odb
+bodrum-final:        $(BODRUM_BUILD)/final.odb
+bodrum-gds:          $(BODRUM_BUILD)/final.gds
+
+$(BODRUM_BUILD)/cts.odb: $(BODRUM_BUILD)/place.odb flow/bodrum/cts.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,cts)
+
+$(BODRUM_BUILD)/global_route.odb: $(BODRUM_BUILD)/cts.odb flow/bodrum/global_route.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,global_route)
+
+$(BODRUM_BUILD)/route.odb: $(BODRUM_BUILD)/global_route.odb flow/bodrum/route.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,route)
+
+$(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(BODRUM_BUILD)/route.odb \
+                                                                                 flow/bodrum/finish.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,finish)
+
+$(BODRUM_BUILD)/final.gds: $(BODRUM_BUILD)/final.def flow/bodrum/gds.sh $(BODRUM_VIEWS) $(SECTOR_LAYOUT)
+	@echo "bodrum: gds"
+	@start=$$(date +%s); \
+	flow/bodrum/gds.sh $(BODRUM_BUILD) $(SECTOR_GDS) > $(BODRUM_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -25 $(BODRUM_BUILD)/logs/gds.log; exit 1; }; \
+	echo "bodrum: gds took $$(( $$(date +%s) - start )) s" | tee -a $(BODRUM_BUILD)/logs/times.txt
+
+# Routed timing, drop, picture and supply feed points
+bodrum-routed-report: $(BODRUM_BUILD)/final.odb flow/bodrum/report.tcl
+	$(call bodrum_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
+	@cat $(BODRUM_BUILD)/reports/final_summary.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+BODRUM_HANDOFF := $(BODRUM_BUILD)/handoff
+BODRUM_HANDOFF_FILES := $(BODRUM_HANDOFF)/bodrum.gds $(BODRUM_HANDOFF)/bodrum.lef $(BODRUM_HANDOFF)/bodrum.v \
+                        $(BODRUM_HANDOFF)/bodrum_func.sdc $(BODRUM_HANDOFF)/bodrum_shift.sdc \
+                        $(BODRUM_CORNERS:%=$(BODRUM_HANDOFF)/bodrum_%.lib) \
+                        $(BODRUM_CORNERS:%=$(BODRUM_HANDOFF)/bodrum_%.spef)
+
+bodrum-views handoff: $(BODRUM_HANDOFF_FILES)
+
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output.
+$(BODRUM_HANDOFF)/bodrum_%.lib $(BODRUM_HANDOFF)/bodrum_%.spef &: $(BODRUM_BUILD)/final.odb flow/bodrum/handoff.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,handoff,CORNER=$*,_$*)
+
+$(BODRUM_HANDOFF)/bodrum.lef $(BODRUM_HANDOFF)/bodrum.v: $(BODRUM_HANDOFF)/bodrum_ss_100C_1v60.lib
+
+$(BODRUM_HANDOFF)/bodrum_%.sdc: $(BODRUM_BUILD)/final.odb flow/bodrum/handoff.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,handoff,MODE=$*,_$*)
+
+$(BODRUM_HANDOFF)/bodrum.gds: $(BODRUM_BUILD)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@

@@ -10,7 +10,8 @@ set plan_orient      {0 R0 1 R0 2 MX 3 MX}
 set plan_channel     30.0
 set plan_sram_gap    60.0
 set plan_ratio       {1.8 2.4}
-set plan_max_layer   met4
+set plan_max_layer   met5
+set plan_grid_layer  met5
 set plan_sides {
     west  {map_data* map_valid map_bcid*}
     east  {result_word* result_bcid* result_valid}
@@ -144,8 +145,33 @@ dict for {index inst} $srams {
 # Die and layers
 # ----------------------------------------------------------------------------
 
-# No top-level signal may cross a partition on met5.
 if {$max_layer ne $plan_max_layer} { fail "settings: signals routed up to $max_layer, the plan stops at $plan_max_layer" }
+
+# No top-level signal may cross a partition on met5, so every routed wire
+# on that layer must stay clear of the sector outlines.
+set shape [odb::dbShape]
+set crossings 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [[$via getTopLayer] getName] ne $plan_grid_layer} continue
+        } elseif {[[$shape getTechLayer] getName] ne $plan_grid_layer} continue
+        set wire_box [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {expr {double($value) / $unit}}]
+        dict for {index inst} $sectors {
+            lassign [gaps $wire_box [box $inst]] across up
+            if {$across < 0.0 && $up < 0.0} {
+                if {[incr crossings] <= 5} { fail "net [$net getName]: $plan_grid_layer wire over sector $index" }
+            }
+        }
+    }
+}
+if {$crossings > 5} { fail "[expr {$crossings - 5}] more $plan_grid_layer wires over sectors" }
 
 set ratio [expr {[lindex $die_box 2] / [lindex $die_box 3]}]
 if {$ratio < [lindex $plan_ratio 0] || $ratio > [lindex $plan_ratio 1]} { fail [format "die: %.2f times as wide as tall, about 2 expected" $ratio] }

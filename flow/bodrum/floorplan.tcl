@@ -36,7 +36,7 @@ set sram_height   [expr {double([$sram getHeight]) / $unit}]
 # Columns, west to east
 set sector_x0 [snap [expr {$west_margin + $strip_width + $strip_gap}] $macro_grid_x up]
 set sector_x1 [snap [expr {$sector_x0 + $sector_width + $channel}] $macro_grid_x down]
-set sram_x0   [snap [expr {$sector_x1 + $sector_width + $sram_gap}] $macro_grid_x up]
+set sram_x0   [snap [expr {$sector_x1 + $sector_width + $sector_sram_gap}] $macro_grid_x up]
 set sram_x1   [snap [expr {$sram_x0 + $sram_width + $sram_gap}] $macro_grid_x up]
 set strip_x   [expr {$sram_x1 + $sram_width + $sram_gap}]
 set die_width [snap [expr {$strip_x + $topology_width + $east_margin}] $macro_grid_x up]
@@ -174,7 +174,7 @@ proc place_north_row {names centre step} {
 
 # Core clock and reset between the partitions and the SRAMs, where the tree
 # is nearest to the sectors, the SRAMs and both strips alike
-set gap_centre [expr {$sector_x1 + $sector_width + $sram_gap / 2}]
+set gap_centre [expr {$sector_x1 + $sector_width + $sector_sram_gap / 2}]
 place_north_row {rst_core_n clk_core} $gap_centre 12
 
 # Sector chains above their column, test controls above the channel

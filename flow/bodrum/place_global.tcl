@@ -12,6 +12,33 @@ set start [clock milliseconds]
 open_top_stage $build_dir/scan.odb
 
 # ----------------------------------------------------------------------------
+# Topology strip
+# ----------------------------------------------------------------------------
+
+# The topology unit keeps to the east strip beside its result pins. Left
+# free, the placer pulls it into the AHB band above the SRAMs, next to the
+# register block that reads its counters.
+set block [ord::get_db_block]
+set unit  [[ord::get_db] getDbuPerMicron]
+set strip_left 0
+foreach inst [instances_of $sram_master] {
+    set strip_left [expr {max($strip_left, [[$inst getBBox] xMax])}]
+}
+set strip_left [expr {$strip_left + round($sram_gap * $unit)}]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block topology_strip]
+odb::dbBox_create $region $strip_left [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region topology_strip]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $topology_cells [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "topology strip: %d cells from x %.2f um" $members [expr {double($strip_left) / $unit}]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

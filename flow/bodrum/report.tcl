@@ -5,10 +5,19 @@
 source flow/bodrum/settings.tcl
 source flow/common/session.tcl
 source flow/bodrum/views.tcl
+source flow/bodrum/corners.tcl
 
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+# Placed stages are judged on placement estimates with ideal clocks, routed
+# ones on the slow corner's extraction with the built tree.
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set routed [expr {$stage in {route final}}]
+if {$routed} { set ::clock_tree_built 1 }
 open_top_stage $build_dir/$stage.odb
-estimate_parasitics -placement
+if {$routed} {
+    extract_corner [lindex [dict keys $corners] 0]
+} else {
+    estimate_parasitics -placement
+}
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -21,7 +30,8 @@ set slow [lindex [dict keys $corners] 0]
 set fast [lindex [dict keys $corners] 1]
 set summary [open $reports/${stage}_summary.txt w]
 puts $summary [format "setup WNS %.3f ns, TNS %.3f ns (worst corner)" [sta::worst_slack -max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold  WNS %.3f ns, TNS %.3f ns (ideal clocks)" [sta::worst_slack -min] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $summary [format "hold  WNS %.3f ns, TNS %.3f ns (%s)" [sta::worst_slack -min] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [expr {$routed ? "built tree, slow-corner extraction" : "ideal clocks"}]]
 
 report_checks -path_delay max -scenes $slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt

@@ -22,22 +22,27 @@ set sram_master  sky130_sram_1kbyte_1rw1r_8x1024_8
 set sector_dir   [expr {[info exists ::env(SECTOR_ABSTRACT)] ? $::env(SECTOR_ABSTRACT) : "build/sector/abstract"}]
 set sector_master sector
 
+# Both macro LEFs are run-time copies with a gate area on every input.
 set lef_files [list $platform_dir/lef/sky130_fd_sc_hd.tlef \
                     $platform_dir/lef/sky130_fd_sc_hd_merged.lef \
                     $kit_dir/$sram_master.lef \
-                    $sector_dir/$sector_master.lef]
+                    $kit_dir/$sector_master.lef]
 
 # Corner name, Liberty; the first corner is the one that setup repair serves
 set corners [list \
     ss_100C_1v60 $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
     ff_n40C_1v95 $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 
+# Hand-off views cover the typical corner too, one corner a session.
+set view_corners [dict merge $corners [list tt_025C_1v80 $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib]]
+
 # Macro views by corner
-# The SRAM has a typical view only, so it serves both corners, with the
+# The SRAM has a typical view only, so it serves every corner, with the
 # SDC's 10% derate.
-set macro_libs [list \
-    ss_100C_1v60 [list $kit_dir/$sram_master.lib $sector_dir/${sector_master}_ss_100C_1v60.lib] \
-    ff_n40C_1v95 [list $kit_dir/$sram_master.lib $sector_dir/${sector_master}_ff_n40C_1v95.lib]]
+set macro_libs {}
+foreach corner [dict keys $view_corners] {
+    dict set macro_libs $corner [list $kit_dir/$sram_master.lib $sector_dir/${sector_master}_$corner.lib]
+}
 
 # Probe and low-power cells carry metal on every layer or need other supplies.
 set dont_use {*probe* *lpflow*}
@@ -48,7 +53,7 @@ set dont_use {*probe* *lpflow*}
 
 set site             unithd
 set min_layer        met1
-set max_layer        met4
+set max_layer        met5
 set clock_layer      met3
 set core_margin      10.0
 
@@ -58,6 +63,10 @@ set strip_width      50.0
 set strip_gap        10.0
 set channel          30.0
 set sram_gap         60.0
+# Every descriptor bus leaves the partitions on their east edges and turns
+# in the gap to the SRAM column, beside the port 0 pins of SRAMs 0 and 3 and
+# the lookup registers. At 60 um its vertical tracks overflowed.
+set sector_sram_gap  100.0
 set topology_width   184.0
 set east_margin      10.0
 
@@ -162,6 +171,7 @@ set scan_no_end      {*sync*stage*}
 # ----------------------------------------------------------------------------
 
 set place_density    0.60
+set topology_cells   u_topology_unit.*
 set slew_margin      20
 set cap_margin       20
 set setup_margin     0.0
@@ -169,3 +179,41 @@ set wire_layers      {met2 met3 met4}
 set port_buffer      sky130_fd_sc_hd__buf_4
 set tie_master       sky130_fd_sc_hd__conb_1
 set tie_separation   5.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
+set sram_clock_pins  {clk0 clk1}
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set hold_margin      0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Track reserve per layer for global routing; the top uses under a fifth of
+# its tracks, so little is held back.
+set route_adjustment {met1 0.20 met2 0.10 met3 0.10 met4 0.05 met5 0.05}
+set route_threads    6
+set diode_master     sky130_fd_sc_hd__diode_2
+set antenna_margin   30
+set antenna_passes   5
+
+# Extraction rules by corner; their cuts carry no resistance, so each via
+# gets the PDK's figure in ohms.
+set rc_scale         {ss_100C_1v60 1.11 tt_025C_1v80 1.00 ff_n40C_1v95 0.89}
+set rcx_rules        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set rcx_corner       {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set cut_ohms         {mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38}
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+set fill_masters     {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set cell_gds         $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set sram_gds         $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_master.gds
+set sector_gds       [expr {[info exists ::env(SECTOR_GDS)] ? $::env(SECTOR_GDS) : "build/sector/final.gds"}]

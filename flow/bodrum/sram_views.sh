@@ -23,16 +23,5 @@ fi
 # LEF with a gate area on every input
 # The kit's LEF has no antenna figures, so nets into the macro would pass
 # the router's antenna check while breaking the rule in the GDS.
-awk '
-    $1 == "PIN" { pin = $2 }
-    { print }
-    $1 == "DIRECTION" && $2 == "INPUT" && pin != "" { print "      ANTENNAGATEAREA 0.06 ;" }
-    $1 == "END" && $2 == pin { pin = "" }
-' "$kit/lef/$macro.lef" >"$out/$macro.lef"
-inputs=$(grep -c 'DIRECTION INPUT' "$out/$macro.lef")
-areas=$(grep -c 'ANTENNAGATEAREA' "$out/$macro.lef")
-if [[ $inputs -ne $areas ]]; then
-    echo "sram_views: $areas gate areas for $inputs inputs in $out/$macro.lef" >&2
-    exit 1
-fi
-echo "sram_views: $out/$macro.lib and $out/$macro.lef written ($inputs inputs)"
+"$(dirname "$0")/antenna_lef.sh" "$kit/lef/$macro.lef" "$out/$macro.lef"
+echo "sram_views: $out/$macro.lib and $out/$macro.lef written"

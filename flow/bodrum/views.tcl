@@ -5,8 +5,8 @@
 # Expects macro_libs beside the settings that flow/common/session.tcl reads.
 
 proc read_macro_views {} {
-    foreach {corner libs} $::macro_libs {
-        foreach lib $libs { read_liberty -corner $corner $lib }
+    foreach corner [dict keys $::corners] {
+        foreach lib [dict get $::macro_libs $corner] { read_liberty -corner $corner $lib }
     }
 }
 

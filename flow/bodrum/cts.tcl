@@ -1,0 +1,157 @@
+# ============================================================================
+# cts.tcl : top-level clock trees and timing repair
+# ============================================================================
+
+source flow/bodrum/settings.tcl
+source flow/common/session.tcl
+source flow/bodrum/views.tcl
+source flow/bodrum/corners.tcl
+set start [clock milliseconds]
+
+open_top_stage $build_dir/place.odb
+set_corner_rc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on the sectors' macro tree, which
+# clocks them well before the registers that read them. Their clock pins
+# are taken off here and hung on the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [instances_of $sram_master] {
+    foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        lappend sram_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# Registers on the same net, whose leaf nets the SRAMs will share
+set sram_neighbours {}
+foreach {iterm net} $sram_clocks {
+    if {[dict exists $sram_neighbours [$net getName]]} continue
+    set sinks {}
+    foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$master getType] eq "CORE" && [$master isSequential]} { lappend sinks $sink }
+    }
+    dict set sram_neighbours [$net getName] $sinks
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The sectors count with the insertion delay of their timing views, so
+# their internal registers are balanced against the top's.
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each pin gets its own buffer beside it, fed from the leaf net that passes
+# nearest, so the SRAM is clocked one buffer after its neighbours.
+proc leaf_nets {sinks} {
+    set nets {}
+    foreach sink $sinks {
+        set net [$sink getNet]
+        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc distance {net x y} {
+    set nearest ""
+    foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found px py
+        if {!$found} continue
+        set length [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest eq "" || $length < $nearest} { set nearest $length }
+    }
+    return $nearest
+}
+
+set unit [[ord::get_db] getDbuPerMicron]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach {iterm net} $sram_clocks {
+    set leaves [leaf_nets [dict get $sram_neighbours [$net getName]]]
+    if {![llength $leaves]} { error "cts: no register shares the clock of [[$iterm getInst] getName]" }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        set length [distance $leaf $x $y]
+        if {$length eq ""} continue
+        if {$best eq "" || $length < $best_length} { set best $leaf; set best_length $length }
+    }
+
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    regsub -all {[.\[\]]} $name _ name
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
+    set output [odb::dbNet_create $block clknet_sram_$name]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_length) / $unit}]]
+}
+global_connect
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the built tree's mean arrival, so the constraints
+# are read again now that the tree exists.
+set ::clock_tree_built 1
+read_timing
+release_test_controls
+set_wire_rc -signal -layers $wire_layers
+set_corner_rc
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+slack_summary "tree built"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_parasitics -placement
+slack_summary "setup repaired"
+
+# Hold is repaired at both corners with margin, never at the cost of setup.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+estimate_parasitics -placement
+slack_summary "hold repaired"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+slack_summary "legalized"
+
+# rst_core_n has a bound and no input delay, so check_setup names it; every
+# other line of this report is a fault.
+set reports $build_dir/reports
+file mkdir $reports
+check_setup -verbose > $reports/cts_check_setup.rpt
+report_clock_skew -digits 3 > $reports/cts_skew.rpt
+
+close_stage $build_dir/cts.odb
+puts "cts: [stage_time $start]"
