@@ -11,6 +11,8 @@ SECTOR_SDC      := constraints/sector_func.sdc constraints/sector_shift.sdc \
                    constraints/sector_ports.sdc constraints/sector_flow.sdc
 SECTOR_COMMON   := flow/sector/settings.tcl flow/common/session.tcl $(SECTOR_SDC)
 SECTOR_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SECTOR_HANDOFF  := $(SECTOR)/views/sector.lef $(SECTOR)/views/sector.v \
+                   $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.lib) $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef)
 SECTOR_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(CURDIR)/flow/sector/config.mk PROJECT_ROOT=$(CURDIR) \
                    SECTOR_RTL="$(SECTOR_RTL)" SECTOR_RTL_DIR=$(abspath $(SECTOR_RTL_DIR)) \
@@ -27,7 +29,8 @@ define sector_stage
 endef
 
 .PHONY: sector-synth sector-footprints sector-floorplan sector-power sector-scan sector-gpl \
-        sector-repair sector-place sector-report sector-check sector-abstract sector-clean
+        sector-repair sector-place sector-report sector-check sector-abstract sector-clean \
+        sector-cts sector-global-route sector-route sector-gds sector-views sector-final-report
 
 sector-synth:      $(SECTOR)/synth.v
 sector-floorplan:  $(SECTOR)/floorplan.odb
@@ -39,6 +42,12 @@ sector-place:      $(SECTOR)/place.odb $(SECTOR)/reports/place_summary.txt
 sector-report:     $(SECTOR)/reports/place_summary.txt
 sector-abstract:   $(SECTOR)/abstract/sector.lef $(SECTOR_CORNERS:%=$(SECTOR)/abstract/sector_%.lib)
 sector-footprints: $(SECTOR)/footprint_3x3.txt $(SECTOR)/footprint_2x3.txt $(SECTOR)/footprint_2x4.txt
+sector-cts:          $(SECTOR)/cts.odb
+sector-global-route: $(SECTOR)/global_route.odb
+sector-route:        $(SECTOR)/final.odb $(SECTOR)/final.gds
+sector-gds:          $(SECTOR)/final.gds
+sector-views:        $(SECTOR_HANDOFF)
+sector-final-report: $(SECTOR)/reports/final_summary.txt
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -100,6 +109,40 @@ $(SECTOR)/reports/place_summary.txt: $(SECTOR)/place.odb flow/sector/report.tcl 
 
 sector-check: $(SECTOR)/place.odb scripts/check_floorplan.tcl
 	SECTOR_BUILD=$(SECTOR) openroad -exit -no_splash -threads $(SECTOR_THREADS) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+$(SECTOR)/cts.odb: $(SECTOR)/place.odb flow/sector/cts.tcl flow/sector/corners.tcl $(SECTOR_COMMON)
+	$(call sector_stage,cts)
+
+$(SECTOR)/global_route.odb: $(SECTOR)/cts.odb flow/sector/global_route.tcl flow/sector/corners.tcl $(SECTOR_COMMON)
+	$(call sector_stage,global_route)
+
+$(SECTOR)/route.odb: $(SECTOR)/global_route.odb flow/sector/route.tcl $(SECTOR_COMMON)
+	$(call sector_stage,route)
+
+$(SECTOR)/final.odb $(SECTOR)/final.def &: $(SECTOR)/route.odb flow/sector/finish.tcl $(SECTOR_COMMON)
+	$(call sector_stage,finish)
+
+$(SECTOR)/final.gds: $(SECTOR)/final.def flow/sector/gds.sh
+	@start=$$(date +%s); \
+	flow/sector/gds.sh $(SECTOR) > $(SECTOR)/logs/gds.log 2>&1 || { tail -25 $(SECTOR)/logs/gds.log; exit 1; }; \
+	echo "sector: gds took $$(( $$(date +%s) - start )) s" | tee -a $(SECTOR)/logs/times.txt
+
+# ----------------------------------------------------------------------------
+# Routed views and report
+# ----------------------------------------------------------------------------
+
+# One openroad session a corner
+$(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(SECTOR)/final.odb flow/sector/views.tcl flow/sector/corners.tcl $(SECTOR_COMMON)
+	$(call sector_stage,views,CORNER=$*,_$*)
+
+$(SECTOR)/views/sector.lef $(SECTOR)/views/sector.v: $(SECTOR)/views/sector_$(firstword $(SECTOR_CORNERS)).lib
+
+$(SECTOR)/reports/final_summary.txt: $(SECTOR)/final.odb $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef) flow/sector/report.tcl $(SECTOR_COMMON)
+	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -110,3 +110,9 @@ reason = "scan flops are swapped in after the floorplan and the four chains stit
 # No [[crossing]]: the sector has one clock, and rst_n is a synchronous reset
 # launched by the top's distribution flop, timed as a clk_core input.
 # No [[macro]]: the sector holds standard cells only.
+
+# power of the top bench's sustained workload, at the sector that stands as
+# dut.u_sector0; the supplies enter at the sector's met4 pins
+[power]
+workload = "test=workload"
+mode     = "func"

@@ -7,8 +7,17 @@ source flow/common/session.tcl
 
 set stage    [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set sdc_file $report_sdc
+set ::clock_tree_built [expr {$stage ni {place repair place_global}}]
 open_stage $build_dir/$stage.odb
-estimate_parasitics -placement
+
+# Routed figures rest on the extracted views, the others on estimates.
+if {$stage eq "final"} {
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $build_dir/views/${design}_$corner.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 set reports  $build_dir/reports
 file mkdir $reports
 

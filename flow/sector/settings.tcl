@@ -83,7 +83,7 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-set place_density    0.70
+set place_density    0.65
 set place_overflow   0.05
 set pin_registers    {halo_lo_out* halo_hi_out* desc_valid* desc_data* desc_overflow*}
 set pin_inset        2.0
@@ -93,6 +93,40 @@ set tie_master       sky130_fd_sc_hd__conb_1
 set slew_margin      20
 set cap_margin       20
 set setup_margin     0.2
+
+# ----------------------------------------------------------------------------
+# Parasitics by corner
+# ----------------------------------------------------------------------------
+
+# The platform's layer values are nominal. Slow corners take them 11% higher
+# and fast ones 11% lower, close to the PDK's max and min extraction rules.
+set rc_scale   {ss_100C_1v60 1.11 tt_025C_1v80 1.00 ff_n40C_1v95 0.89}
+set rcx_rules  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set rcx_corner {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+
+# The extraction rules hold no via resistance, so each cut gets the PDK's
+# nominal technology LEF value (ohms a cut).
+set cut_ohms   {mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set hold_margin     0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing
+set route_adjustment {met1 0.60 met2 0.45 met3 0.20 met4 0.15}
+set diode_master     sky130_fd_sc_hd__diode_2
+set antenna_margin   30
+set antenna_passes   5
+set route_threads    6
+set fill_masters     {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # ----------------------------------------------------------------------------
 # Hand-off views

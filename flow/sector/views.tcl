@@ -1,0 +1,45 @@
+# ============================================================================
+# views.tcl : sector hand-off views of one corner, routed
+# ============================================================================
+
+source flow/sector/settings.tcl
+source flow/common/session.tcl
+source flow/sector/corners.tcl
+set start [clock milliseconds]
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+set corner   $::env(CORNER)
+set corners  [list $corner [dict get $abstract_corners $corner]]
+set views    $build_dir/views
+file mkdir $views
+
+# Views are written without port drivers, which write_timing_model would
+# count into every arc.
+set sector_abstract 1
+set ::clock_tree_built 1
+set sdc_file $report_sdc
+open_stage $build_dir/final.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+set_cut_resistance
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $rcx_rules.[dict get $rcx_corner $corner].calibre
+write_spef $views/${design}_$corner.spef
+puts [format "views %s: setup %.3f ns, hold %.3f ns" $corner [corner_slack $corner max] [corner_slack $corner min]]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+if {$corner eq [lindex [dict keys $abstract_corners] 0]} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_verilog $views/$design.v
+    write_sdc -no_timestamp $views/${design}_func.sdc
+}
+puts "views $corner: [stage_time $start]"
