@@ -33,7 +33,7 @@ module window_evaluator #(
     logic [5:0][3:0]                 next_counts;
 
     // ------------------------------------------------------------------------
-    // Stage 1: row band and seed flags of the group
+    // Stage 1: row band of the group
     // ------------------------------------------------------------------------
 
     // Group 0 is taken in the cycle after the image load, group 1 in the next
@@ -45,35 +45,6 @@ module window_evaluator #(
         assign lower        = (j >= 1) ? image[(j + 11) % 12] : '0;
         assign upper        = (j + 5 <= 11) ? image[(j + 5) % 12] : '0;
         assign band_next[j] = upper_group ? upper : lower;
-    end
-
-    // The seed rule is evaluated a second time here, ahead of the region fill
-    // of stage 2, so that the row selection can start at the stage 2 edge.
-    for (genvar r = 0; r < 6; r++) begin : seed_row
-        for (genvar c = 1; c <= 16; c++) begin : column
-            logic [FOOT_Z+1:0][2*FOOT_W:0] area;
-
-            for (genvar j = 0; j < FOOT_Z + 2; j++) begin : area_row
-                for (genvar i = 0; i <= 2 * FOOT_W; i++) begin : area_column
-                    if (c - FOOT_W + i >= 0 && c - FOOT_W + i <= 17) begin : in_image
-                        assign area[j][i] = band_next[r+j][c-FOOT_W+i];
-                    end else begin : off_image
-                        assign area[j][i] = 1'b0;
-                    end
-                end
-            end
-
-            position_evaluator #(
-                .FOOT_W (FOOT_W),
-                .FOOT_Z (FOOT_Z),
-                .COLUMN (c)
-            ) evaluator (
-                .area   (area),
-                .seed   (next_seeds[r][c-1]),
-                .region (),
-                .border ()
-            );
-        end
     end
 
     always_ff @(posedge clk_core) begin
@@ -92,23 +63,29 @@ module window_evaluator #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: regions of the positions
+    // Position evaluators: seed flags in stage 1, regions in stage 2
     // ------------------------------------------------------------------------
 
-    // Row z-1 is not needed here: it only decides the seed rule.
-    for (genvar r = 0; r < 6; r++) begin : region_row
+    // Every position is evaluated twice. The seed flags come from the band
+    // before its register, so the row selection of stage 2 starts from
+    // registered flags, and stage 2 repeats the region fill for the region
+    // words. Row z-1 only decides the seed rule, so stage 2 reads it as 0.
+    for (genvar r = 0; r < 6; r++) begin : row
         for (genvar c = 1; c <= 16; c++) begin : column
-            logic [FOOT_Z+1:0][2*FOOT_W:0] area;
+            logic [FOOT_Z+1:0][2*FOOT_W:0] seed_area;
+            logic [FOOT_Z+1:0][2*FOOT_W:0] region_area;
 
-            for (genvar i = 0; i <= 2 * FOOT_W; i++) begin : area_column
-                assign area[0][i] = 1'b0;
-            end
-            for (genvar j = 1; j < FOOT_Z + 2; j++) begin : area_row
+            for (genvar j = 0; j < FOOT_Z + 2; j++) begin : area_row
                 for (genvar i = 0; i <= 2 * FOOT_W; i++) begin : area_column
-                    if (c - FOOT_W + i >= 0 && c - FOOT_W + i <= 17) begin : in_image
-                        assign area[j][i] = band[r+j][c-FOOT_W+i];
-                    end else begin : off_image
-                        assign area[j][i] = 1'b0;
+                    if (c - FOOT_W + i < 0 || c - FOOT_W + i > 17) begin : off_image
+                        assign seed_area[j][i]   = 1'b0;
+                        assign region_area[j][i] = 1'b0;
+                    end else if (j == 0) begin : above_window
+                        assign seed_area[j][i]   = band_next[r][c-FOOT_W+i];
+                        assign region_area[j][i] = 1'b0;
+                    end else begin : in_window
+                        assign seed_area[j][i]   = band_next[r+j][c-FOOT_W+i];
+                        assign region_area[j][i] = band[r+j][c-FOOT_W+i];
                     end
                 end
             end
@@ -117,8 +94,19 @@ module window_evaluator #(
                 .FOOT_W (FOOT_W),
                 .FOOT_Z (FOOT_Z),
                 .COLUMN (c)
-            ) evaluator (
-                .area   (area),
+            ) seed_check (
+                .area   (seed_area),
+                .seed   (next_seeds[r][c-1]),
+                .region (),
+                .border ()
+            );
+
+            position_evaluator #(
+                .FOOT_W (FOOT_W),
+                .FOOT_Z (FOOT_Z),
+                .COLUMN (c)
+            ) region_check (
+                .area   (region_area),
                 .seed   (),
                 .region (words[r][c-1][WORD_BITS-2:0]),
                 .border (words[r][c-1][WORD_BITS-1])
