@@ -1492,6 +1492,17 @@ module bodrum_tb;
         drive_idle(1);
     endtask
 
+    // Results already on their way may still appear for three edges, then
+    // none until the case is started again.
+    task automatic assert_core_reset(input string what);
+        rst_core_n = 1'b0;
+        pairing_on = 1'b0;
+        cut_active = 1'b1;
+        cut_edge   = core_edge + 3;
+        mirror_reset();
+        $display("core reset %0s at edge %0d, after %0d bunches and %0d results", what, core_edge, paired_bunches, seen_bunches);
+    endtask
+
     task automatic test_core_reset();
         logic [9:0]  key;
         logic [7:0]  old_code;
@@ -1559,13 +1570,7 @@ module bodrum_tb;
                         wait (accepted_count == accepted + 1);
                         @(negedge hclk);
                         #(0.3);
-                        rst_core_n = 1'b0;
-                        pairing_on = 1'b0;
-                        cut_active = 1'b1;
-                        cut_edge   = core_edge + 3;
-                        mirror_reset();
-                        $display("core reset at edge %0d with a write pending, after %0d bunches, %0d results",
-                                 core_edge, paired_bunches, seen_bunches);
+                        assert_core_reset("with a write pending");
                     end
                 join
                 if (!xq[0].resp) fail("write pending at the core reset ended OKAY");
@@ -1596,7 +1601,27 @@ module bodrum_tb;
         check_counters(0, 0, 0, 0, 0, "counters after the core reset");
         check_case_keys(0, "case keys after the core reset");
 
-        // reconfigure without reloading the table and replay the case
+        // reconfigure without reloading the table, replay the case and cut
+        // it with a reset of the minimum width
+        apply_config();
+        start_run();
+        release_edge = 0;
+        fork
+            traffic_through_core_reset();
+            begin
+                while (paired_bunches < n_bunches / 2) @(negedge clk_core);
+                #(core_period * 0.37);
+                assert_core_reset("of eight cycles");
+                #(8.0 * core_period + 0.9);
+                rst_core_n   = 1'b1;
+                release_edge = core_edge + 1;
+                repeat (24) @(negedge hclk);
+            end
+        join
+        check_config("registers after the short core reset");
+        check_counters(0, 0, 0, 0, 0, "counters after the short core reset");
+
+        // the whole case once more
         apply_config();
         start_run();
         play_maps(0, n_maps);
