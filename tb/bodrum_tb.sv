@@ -1443,7 +1443,7 @@ module bodrum_tb;
             end
         end
         set_copy(0);
-        $display("templates: %0d keys refused while running, checked in all four copies", touched.size());
+        $display("templates: %0d keys of refused or late accesses checked in all four copies", touched.size());
 
         // accepted again once stopped
         key  = template_line[3][17:8];
