@@ -432,7 +432,11 @@ returns some value between the counts before and after the transfer.
 ``clk_core`` cycles. It is synchronized in the top, and a flop clocked by
 ``clk_core`` launches both the assertion and the release of the distributed
 core reset, so every core register and SRAM pin changes only at a clock edge.
-Let edge k be the first rising edge of ``clk_core`` that samples
+Let edge j be the first rising edge of ``clk_core`` after ``rst_core_n``
+falls. The distributed reset is asserted at edge j, and every core register
+takes its reset value at edge j+1, so a result word that the result register
+holds after edge j is still driven until edge j+1 and ``result_valid`` is 0
+from edge j+1 on. Let edge k be the first rising edge that samples
 ``rst_core_n`` high. The distributed reset is released at edge k+2, map cycles
 sampled up to edge k+2 are ignored, and a map cycle sampled at edge k+3 or
 later is processed.
