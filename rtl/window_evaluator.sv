@@ -144,17 +144,13 @@ module window_evaluator #(
 
         // Slot k takes the pair with exactly k seeds before it
         always_comb begin
-            logic [2:0] earlier;
+            logic [4:0] earlier;
+            earlier = 5'b00001;
             for (int p = 0; p < 8; p++) begin
-                earlier = '0;
-                for (int q = 0; q < 7; q++) begin
-                    if (q < p) begin
-                        earlier = earlier + 3'(pair_seed[q]);
-                    end
-                end
                 for (int k = 0; k < 4; k++) begin
-                    pick[8*k+p] = pair_seed[p] & (earlier == 3'(k));
+                    pick[8*k+p] = pair_seed[p] & earlier[k] & ~earlier[k+1];
                 end
+                earlier = earlier | ((earlier << 1) & {5{pair_seed[p]}});
             end
         end
 
