@@ -51,9 +51,15 @@ def random_codes(seed):
 TEMPLATE_CASE_MASK = (0x00, 0xA5, 0x5A, 0xFF)
 
 
+def parity(value):
+    return bin(value).count("1") & 1
+
+
 def template_case_code(key):
-    # every single-bit address error changes the code
-    return (key & 0xFF) ^ TEMPLATE_CASE_MASK[key >> 8]
+    # Every single-bit address error changes the code, and every single-bit
+    # key error changes the class: key bits 2 to 7 also fold into bits 1:0.
+    code = (key & 0xFF) ^ TEMPLATE_CASE_MASK[key >> 8]
+    return code ^ parity(key & 0x54) ^ parity(key & 0xA8) << 1
 
 
 # -----------------------------------------------------------------------------
@@ -482,6 +488,56 @@ def templates_case():
     return case
 
 
+def patch(rng, sector):
+    """A random rectangle of up to 7 x 5 pixels at a random density near a sector."""
+    columns, rows = rng.randrange(3, 8), rng.randrange(2, 6)
+    phi = model.SECTOR_COLUMNS * sector + rng.randrange(-2, model.SECTOR_COLUMNS)
+    row = rng.randrange(model.ROWS)
+    density = rng.uniform(0.25, 0.75)
+    return {((phi + dx) % model.PHI, row + dz) for dx in range(columns) for dz in range(rows)
+            if row + dz < model.ROWS and rng.random() < density}
+
+
+NARROW_SHAPES = [s for s in FIT_SHAPES if shapes.span(s)[0] <= 2]
+
+
+def seed_row(rng, sector):
+    """Four to eight clusters seeded in one row, nothing below it in the sector."""
+    base = model.SECTOR_COLUMNS * sector
+    row = rng.randrange(model.ROWS)
+    pixels = set()
+    for pair in sorted(rng.sample(range(8), rng.randrange(4, 9))):
+        shape = rng.choice(NARROW_SHAPES)
+        offset = rng.randrange(3 - shapes.span(shape)[0])
+        pixels |= place(shape, base + 2 * pair + offset, row)
+    if rng.random() < 0.5 and row + 4 < model.ROWS:
+        pixels |= random_fill(rng, rng.uniform(0.05, 0.3), phis=range(base, base + 16),
+                              rows=range(row + 4, model.ROWS))
+    return pixels
+
+
+def dense_case():
+    case = Case("dense", registers(noise=0x01000028, looper=0x00000603, zwindow=0x00000B00,
+                                   rules=(0x80000304, 0x80030000, 0x80020202, 0x80000006)),
+                template_case_code)
+    rng = case.rng
+    for index in range(600):
+        kind = index % 3
+        if kind == 0:
+            pixels = random_fill(rng, rng.uniform(0.05, 0.6))
+        elif kind == 1:
+            pixels = set()
+            for sector in range(model.SECTORS):
+                for _ in range(rng.choice((1, 1, 2, 3))):
+                    pixels |= patch(rng, sector)
+        else:
+            pixels = set()
+            for sector in range(model.SECTORS):
+                pixels |= seed_row(rng, sector) if rng.random() < 0.75 else patch(rng, sector)
+        case.bunch(pixels)
+    return case
+
+
 CASES = {
     "workload":   workload_case,
     "random":     random_case,
@@ -491,6 +547,7 @@ CASES = {
     "backtoback": backtoback_case,
     "noise":      noise_case,
     "templates":  templates_case,
+    "dense":      dense_case,
 }
 
 

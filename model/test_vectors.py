@@ -59,6 +59,8 @@ class CommittedCases(unittest.TestCase):
         self.assertTrue(all(codes[key] != codes[key ^ 1 << bit]
                             for key in range(1024) for bit in range(10)))
         self.assertTrue(all(codes.count(code) == 4 for code in range(256)))
+        self.assertTrue(all(codes[key] & 3 != codes[key ^ 1 << bit] & 3
+                            for key in range(1024) for bit in range(10)))
 
 
 if __name__ == "__main__":

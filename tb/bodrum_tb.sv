@@ -700,7 +700,13 @@ module bodrum_tb;
 
         edge_index = core_edge;
 
+        // Section 8.1: the result register still loads at edge j and is
+        // cleared at edge j+1, so every word due up to edge j must appear.
         if (cut_active && edge_index > cut_edge) begin
+            foreach (flight_q[i])
+                if (int'(flight_q[i].e0) + LATENCY - 1 <= cut_edge)
+                    fail($sformatf("bunch %03h: result word 0 due at edge %0d, before the core reset took effect, is missing",
+                                   flight_q[i].bcid, int'(flight_q[i].e0) + LATENCY - 1));
             flight_q.delete();
             word1_due  = 1'b0;
             cut_active = 1'b0;
@@ -728,8 +734,7 @@ module bodrum_tb;
                 word1_count++;
                 return;
             end
-            if (!cut_active)
-                fail($sformatf("bunch %03h: result word 1 missing one cycle after word 0", word1_bunch.bcid));
+            fail($sformatf("bunch %03h: result word 1 missing one cycle after word 0", word1_bunch.bcid));
         end
 
         if (result_valid) begin
@@ -1043,16 +1048,22 @@ module bodrum_tb;
         return ADDR_TEMPLATE | {2'b00, key, 2'b00};
     endfunction
 
+    // Keys that the table is known to hold already are not written again.
     task automatic write_templates(input int first, input int count);
-        int done_count;
-        done_count = 0;
-        while (done_count < count) begin
+        int          index;
+        logic [9:0]  key;
+        logic [7:0]  code;
+        index = first;
+        while (index < first + count) begin
             xq.delete();
-            for (int j = 0; j < TEMPLATE_BATCH && done_count + j < count; j++) begin
-                xq.push_back(make_xfer(TRANS_NONSEQ, 1'b1, 1'b1, SIZE_WORD,
-                                       template_addr(template_line[first + done_count + j][17:8]),
-                                       {24'h0, template_line[first + done_count + j][7:0]}));
+            while (xq.size() < TEMPLATE_BATCH && index < first + count) begin
+                key  = template_line[index][17:8];
+                code = template_line[index][7:0];
+                if (!table_known[key] || table_mirror[key] != code)
+                    xq.push_back(make_xfer(TRANS_NONSEQ, 1'b1, 1'b1, SIZE_WORD, template_addr(key), {24'h0, code}));
+                index++;
             end
+            if (xq.size() == 0) continue;
             ahb_run(1'b0);
             foreach (xq[j]) begin
                 if (xq[j].resp) fail($sformatf("template write to %04h ended with ERROR", xq[j].addr));
@@ -1061,7 +1072,6 @@ module bodrum_tb;
                     table_known[xq[j].addr[11:2]]  = 1'b1;
                 end
             end
-            done_count += xq.size();
         end
     endtask
 
@@ -1452,6 +1462,10 @@ module bodrum_tb;
         if (resp) fail("template write after stopping ended with ERROR");
         table_mirror[key] = code;
         for (int copy = 0; copy < 4; copy++) check_table(copy, int'(key), 1, "key written after stopping");
+
+        // dense maps on the loaded table, which the core reset keeps
+        core_reset_quiet();
+        run_case("dense");
     endtask
 
     // ========================================================================
@@ -1492,13 +1506,14 @@ module bodrum_tb;
         drive_idle(1);
     endtask
 
-    // Results already on their way may still appear for three edges, then
-    // none until the case is started again.
+    // Edge j is the first rising edge after rst_core_n falls. Results due up
+    // to edge j still appear, and none from edge j+1 until the case is
+    // started again.
     task automatic assert_core_reset(input string what);
         rst_core_n = 1'b0;
         pairing_on = 1'b0;
         cut_active = 1'b1;
-        cut_edge   = core_edge + 3;
+        cut_edge   = core_edge + 1;
         mirror_reset();
         $display("core reset %0s at edge %0d, after %0d bunches and %0d results", what, core_edge, paired_bunches, seen_bunches);
     endtask
