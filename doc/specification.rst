@@ -77,6 +77,19 @@ that a different footprint can be chosen after trial synthesis without a new
 architecture. The region, seed rule, oversize test and shape key are defined
 in sections 3.1 to 3.5 of the interface specification.
 
+Each position evaluator resolves its region and decides the seed rule, and
+passes on the region mask with the part of the oversize test that needs the
+ring of pixels around the window. The figures that follow from the mask
+alone (size, bounding box, pattern, width and key) are encoded only for the
+four forwarded seeds, one encoder per lane, because a descriptor encoder is
+larger than a whole position evaluator. This saves about 5,500 cells per
+sector and gives the same descriptors bit for bit.
+
+Two limits of the interface specification are never reached, so no logic is
+built for them. Two seeds are never 8-adjacent, so a bunch has at most 48
+seeds per sector and ``desc_overflow`` never exceeds 44, and a region holds
+at most 13 pixels, so ``size`` never saturates.
+
 The compactor collects the seeds of both groups before it forwards anything.
 It then sends seeds 0 and 1 on the two lanes in the first cycle and seeds 2
 and 3 in the second, and it reports the number of further seeds once per
