@@ -516,6 +516,37 @@ def seed_row(rng, sector):
     return pixels
 
 
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def ring_tests(width=3, depth=3):
+    """For every position, a region reaching each window border pixel, with
+    one fired pixel just outside the window beside it (image coordinates)."""
+    tests = []
+    for z in range(model.ROWS):
+        for c in range(1, model.SECTOR_COLUMNS + 1):
+            left, right, top = c - (width - 1), c + (width - 1), z + depth - 1
+            for mx in range(left, right + 1):
+                for mz in range(z, top + 1):
+                    if (mz == z and mx < c) or not (mx in (left, right) or mz == top):
+                        continue
+                    path = [(c, z)]
+                    x, y = c, z
+                    while (x, y) != (mx, mz):
+                        x, y = x + sign(mx - x), y + sign(mz - y)
+                        path.append((x, y))
+                    if any(not 1 <= px <= model.SECTOR_COLUMNS or pz >= model.ROWS for px, pz in path):
+                        continue
+                    for dx, dz in model.NEIGHBOURS:
+                        qx, qz = mx + dx, mz + dz
+                        inside = left <= qx <= right and z <= qz <= top
+                        if inside or qz < z or qz >= model.ROWS or not 0 <= qx < model.IMAGE_COLUMNS:
+                            continue
+                        tests.append(tuple(path) + ((qx, qz),))
+    return tests
+
+
 def dense_case():
     case = Case("dense", registers(noise=0x01000028, looper=0x00000603, zwindow=0x00000B00,
                                    rules=(0x80000304, 0x80030000, 0x80020202, 0x80000006)),
@@ -534,6 +565,18 @@ def dense_case():
             pixels = set()
             for sector in range(model.SECTORS):
                 pixels |= seed_row(rng, sector) if rng.random() < 0.75 else patch(rng, sector)
+        case.bunch(pixels)
+
+    # one ring test per sector and bunch, each in a random sector
+    queues = [[] for _ in range(model.SECTORS)]
+    for test in ring_tests():
+        queues[rng.randrange(model.SECTORS)].append(test)
+    while any(queues):
+        pixels = set()
+        for sector, queue in enumerate(queues):
+            if queue:
+                base = model.SECTOR_COLUMNS * sector - 1
+                pixels |= {((base + x) % model.PHI, z) for x, z in queue.pop()}
         case.bunch(pixels)
     return case
 
