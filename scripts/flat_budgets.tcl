@@ -57,7 +57,19 @@ proc port_names {sector patterns} {
     return $names
 }
 
+# Clock arrival at each sector's clock pin, where its own tree starts
 set table [open $out/budgets.txt w]
+foreach sector $sectors {
+    set pin [port_cell_pin $sector clk_core]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] end] rise] clk_core]
+    set arrival [lindex [dict values $arrival] 0]
+    set mean [dict get $sector_mean $sector]
+    set line [format "%-10s clock pin %.3f ns, register mean %.3f ns, own tree %.3f ns" $sector \
+        [sta::time_sta_ui $arrival] [sta::time_sta_ui $mean] [sta::time_sta_ui [expr {$mean - $arrival}]]]
+    puts $table $line
+    note $line
+}
+
 set heading [format "%-10s %-10s %8s %8s %8s %8s  %s" sector group mean_ns budget figure margin "worst port"]
 puts $table $heading
 note $heading

@@ -226,10 +226,11 @@ proc on_sram {term patterns} {
     return ""
 }
 
+# Data pins only, so that scan stitching and clock gate enables do not count
 proc register_in {term unit} {
-    if {[string match *dbBTerm* $term]} { return 0 }
+    if {[string match *dbBTerm* $term] || [[$term getMTerm] getName] ne "D"} { return 0 }
     set inst [$term getInst]
-    return [expr {[string match $unit.* [$inst getName]] && [sequential [$inst getMaster]] && ![[$inst getMaster] isBlock]}]
+    return [expr {[string match $unit.* [$inst getName]] && [sequential [$inst getMaster]]}]
 }
 
 proc map_target   {term} { expr {[on_sector $term {map_in_*}] ne ""} }

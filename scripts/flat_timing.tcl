@@ -179,8 +179,17 @@ foreach side {max min} check {setup hold} {
             if {$wns eq "" || $slack < $wns} { set wns $slack }
             if {$slack < 0} { set tns [expr {$tns + $slack}]; incr count }
         }
-        note [format "%-5s %-5s %-12s %-8s WNS %8.3f ns  TNS %9.3f ns  %5d failing endpoints" \
+        note [format "%-5s %-5s %-12s %-9s WNS %8.3f ns  TNS %9.3f ns  %5d failing endpoints" \
             $check $mode $corner $class $wns $tns $count]
+    }
+
+    # Endpoints inside each sector, whatever their start
+    foreach sector $sectors {
+        set wns ""
+        dict for {key slack} $worst {
+            if {[string match $sector/* [lindex $key 1]] && ($wns eq "" || $slack < $wns)} { set wns $slack }
+        }
+        note [format "%-5s %-5s %-12s %-9s WNS %8.3f ns at endpoints inside the sector" $check $mode $corner $sector $wns]
     }
 }
 
