@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. flat_timing.rst : flat timing of both levels and the sector budgets
+.. ===========================================================================
+
+=========================================
+Flat timing on the global-routed levels
+=========================================
+
+The top ``bodrum`` was timed flat with its four sectors as netlists, in sta,
+one session for each mode and corner (``make flat-timing``). Neither level
+was routed yet, so the inputs are provisional. ``make flat-estimate`` wrote
+each level's netlist and global-route parasitics from the databases below,
+in the layout that a sign-off run leaves, and the same target runs on the
+sign-off runs' ``layout/final.v`` and ``parasitics/CORNER.spef`` once they
+exist. The SRAMs count by the run-time Liberty copy with the SDC's 10%
+derate, and every figure that rests on them is an estimate.
+
+==========  ===============================  ================  =============================
+Level       Database                         Written           Parasitics
+==========  ===============================  ================  =============================
+``bodrum``  ``build/bodrum/global_route``    2026-12-22 01:43  Global-route estimate by
+                                                               corner, 88,044 drivers
+``sector``  ``build/sector/global_route``    2026-12-22 01:09  Global-route estimate by
+                                                               corner, read four times
+==========  ===============================  ================  =============================
+
+Both databases were built from commit ``e78703f``, the top with changes to
+its flow files that were not yet committed. An earlier top database
+(global route of 01:02) was timed the same way, and its figures are given
+beside the later ones where they differ.
+
+1 Setup and hold
+================
+
+The committed SDC of each mode was read with clocks propagated. Its port
+budgets refer to the register nearest the mean clock arrival, and in a flat
+netlist that mean takes in the sectors' registers (4.935 ns at the slow
+corner, against 3.653 ns over the top's 1,835 registers), so port paths are
+reported apart. The slack of every mode and corner is given below.
+
+======  ============  =====  ==================  ==================  ==================  ==================
+Mode    Corner        Check  Internal WNS (ns)   Internal TNS (ns)   Port WNS (ns)       Port TNS (ns)
+======  ============  =====  ==================  ==================  ==================  ==================
+func    ss_100C_1v60  setup  0.039               0.000               -0.896              -2.511
+func    ss_100C_1v60  hold   -1.093              -74.347 (132)       -0.467              -8.327 (24)
+func    ff_n40C_1v95  setup  3.616               0.000               0.893               0.000
+func    ff_n40C_1v95  hold   -0.466              -40.085 (174)       -0.235              -5.293 (39)
+shift   ss_100C_1v60  setup  8.163               0.000               -0.241              -0.241 (1)
+shift   ss_100C_1v60  hold   -1.093              -74.347 (132)       -0.467              -8.327 (24)
+shift   ff_n40C_1v95  setup  11.174              0.000               0.893               0.000
+shift   ff_n40C_1v95  hold   -0.466              -40.085 (174)       -0.235              -5.293 (39)
+======  ============  =====  ==================  ==================  ==================  ==================
+
+The figure in parentheses is the number of failing endpoints. Setup inside
+every sector has at least 2.392 ns at the slow corner in all four contexts.
+The worst internal setup path runs from port 0 of SRAM 3 to
+``u_register_block.response_data[1]`` (template read), and rests on the
+typical-only SRAM view. The port figures are not the top's sign-off figures,
+because the top's own run refers its ports to its own registers.
+
+2 Sector boundary
+=================
+
+Each crossing was taken at the sector pin where it enters a sector, or where
+it leaves for the top. The worst setup slack at the slow corner and hold
+slack at the fast corner are given below, by sector (func mode).
+
+===================  ==================================  ==================================
+Crossing             Setup, ss (sectors 0, 1, 2, 3)      Hold, ff (sectors 0, 1, 2, 3)
+===================  ==================================  ==================================
+Map slice            9.038, 7.542, 7.365, 8.634          -0.369, -0.017, -0.080, -0.466
+Map feedthrough      7.542, -, -, 7.365                  -0.017, -, -, -0.080
+Halo inputs          8.448, 8.589, 8.456, 8.566          0.505, 0.521, 0.498, 0.514
+Descriptors          4.800, 5.825, 6.225, 4.922          1.101, 0.718, 0.706, 1.097
+Desc. feedthrough    -, 4.800, 4.922, -                  -, 1.101, 1.097, -
+Reset                6.646, 6.994, 5.535, 5.564          0.351, 0.245, 0.715, 0.700
+Scan                 6.710, 6.698, 6.215, 6.304          -0.098, -0.094, 0.115, 0.195
+===================  ==================================  ==================================
+
+A dash marks a feedthrough whose inputs are tied. The slice registers in
+the map input strip are clocked 2.27 ns before the sector registers that
+capture them at the slow corner, as the worst hold path shows.
+
+.. code-block:: text
+
+   Startpoint: u_map_input.slice_data[375]$_DFF_P_
+   Endpoint: u_sector3/aligner.slice_data[87]$_DFF_P_
+      0.107    0.001    3.340 ^ u_map_input.slice_data[375]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_2)
+      0.057    0.292    4.339 v u_sector3/input1765/X (sky130_fd_sc_hd__buf_4)
+      0.102    0.465    2.332 ^ delaybuf_4_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+      0.488    0.669    3.735 ^ clkbuf_leaf_4_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+      0.099    0.003    5.611 ^ u_sector3/aligner.slice_data[87]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                       -1.093   slack (VIOLATED)
+
+3 Partition budgets
+===================
+
+The budgets of the sector's port constraints were measured in each context
+against the mean clock arrival at that sector's registers. An input is taken
+at the first cell inside the sector and an output at the cell that drives
+the pin, which the sector places beside its pins. A feedthrough is the delay from its input
+cell to its output cell. The latest figures at the slow corner are given
+below, with the margin to each budget.
+
+==========  ======  =========  =========  =========  =========  =========
+Group       Budget  Sector 0   Sector 1   Sector 2   Sector 3   Least
+                                                                margin
+==========  ======  =========  =========  =========  =========  =========
+map_in      4.5     1.102      2.477      2.653      1.340      1.847
+map_thru    2.5     1.951      tied       tied       1.744      0.549
+desc_thru   2.5     tied       1.585      1.544      tied       0.915
+desc_out    2.0     1.472      1.590      1.601      1.475      0.399
+halo_out    1.5     1.275      1.287      1.290      1.294      0.206
+halo_in     4.5     1.877      1.859      1.886      1.889      2.611
+==========  ======  =========  =========  =========  =========  =========
+
+The hold budgets of the same constraints (inputs arrive at least 0.1 ns and
+outputs leave at least 0.0 ns after the edge) were measured with the
+earliest figures at the fast corner, as given below.
+
+==========  ======  =========  =========  =========  =========  =========
+Group       Budget  Sector 0   Sector 1   Sector 2   Sector 3   Least
+                                                                margin
+==========  ======  =========  =========  =========  =========  =========
+map_in      0.1     -0.435     -0.077     -0.156     -0.505     -0.605
+desc_out    0.0     0.164      0.161      0.160      0.165      0.160
+halo_out    0.0     0.133      0.143      0.133      0.142      0.133
+halo_in     0.1     0.146      0.138      0.139      0.131      0.031
+==========  ======  =========  =========  =========  =========  =========
+
+Every setup budget holds in all four contexts, so one set serves them. The
+``map_in`` hold budget fails in all four. The sector's clock pin is reached
+at 3.60 ns at the slow corner, beside the top's registers (mean 3.65 ns),
+and the sector's own tree adds 1.81 ns (0.65 ns at the fast corner), so the
+sector registers are clocked about 1.8 ns after the strip that launches the
+map. The top's tree must reach the sector clock pins earlier by the sector's
+own tree delay. The three delay buffers on that branch (about 1.2 ns at the
+slow corner) work the other way. If the tree stays as it is, the ``map_in``
+hold budget must move from 0.1 ns to -0.51 ns, by 0.61 ns, and the sector
+must hold its map inputs for that long.
+
+4 Before and after
+==================
+
+The two top databases differ in the top's repair and repeaters. The figures
+that moved are given below.
+
+==============================================  ===============  ===============
+Figure                                          Top of 01:02     Top of 01:43
+==============================================  ===============  ===============
+Internal setup WNS, func, ss (ns)               0.055            0.039
+Internal hold WNS, func, ss (ns)                -0.616           -1.093
+Internal hold WNS, func, ff (ns)                -0.269           -0.466
+Port setup WNS, func, ss (ns)                   -1.468           -0.896
+``halo_out`` least margin, ss (ns)              0.002            0.206
+``map_in`` hold least margin, ff (ns)           -0.474           -0.605
+Sector clock pin, ss (ns)                       3.67             3.60
+==============================================  ===============  ===============
+
+With the earlier top, the 550 um halo links along the middle channel had no
+repeater and loaded the sector's halo drivers, which left 2 ps of the
+1.5 ns budget. The later top buffers them twice.
+
+5 Checks
+========
+
+The script stops with a non-zero exit when a file is missing, when a
+netlist does not link, or when more than 0.1% of the drivers that load a
+net have no parasitics. Drivers that carry a constant are left out, because
+a tie cell next to its pin has no global route. Each case was run once on a
+bad input, as given below.
+
+==========================================  ==========================================================
+Input                                       Result (exit 1)
+==========================================  ==========================================================
+Sector run folder that does not exist       ``FAILED: flat: build/flat/nowhere/layout/final.v is
+                                            missing``
+Sector netlist with its module renamed      ``FAILED: flat: link: Warning 198: ... module sector not
+                                            found. Creating black box for u_sector0.``
+Sector SPEF cut after half of its nets      ``parasitics: 33909 of 86432 drivers with loads
+                                            unannotated (limit 86)``
+==========================================  ==========================================================
+
+A net that crosses a sector pin is stitched from the top's network and the
+sector's only when the top SPEF is read first. On a two-level test the
+driver saw 0.302 pF in that order, as with one hand-merged SPEF, and 0.200
+pF, the top's part alone, in the other order. The script reads the top
+first, and again after the SDC so that the SDC's port loads are timed.
+
+6 Run times
+===========
+
+``make flat-estimate`` took 14 s for both levels and both corners.
+``make flat-timing`` took 50 s for its four sessions, run side by side with
+one thread each, of which about 31 s each is reading. ``make bus-plan``
+took 7 s.
+
+7 Open items
+============
+
+* The inputs are global-route estimates. The same targets must run on the
+  sign-off runs' netlists and extracted SPEF of both levels once they exist.
+* The ``map_in`` hold budget fails in every context, with 132 to 174
+  failing endpoints, until the top's tree accounts for the sector's own
+  tree.
+* Port paths are judged by the top's own sign-off, not here.
+* The SRAM timing rests on its typical-only view.
