@@ -23,7 +23,7 @@ newest_database = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb ro
 FLAT_TOP_DB     ?= $(call newest_database,bodrum)
 FLAT_SECTOR_DB  ?= $(call newest_database,sector)
 
-.PHONY: flat-timing flat-estimate bus-plan
+.PHONY: flat-timing flat-check flat-estimate bus-plan
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -45,7 +45,14 @@ $(FLAT_BUILD)/flat_timing.txt: $(FLAT_INPUTS) $(FLAT_SCRIPTS)
 	     [ $$code -eq 0 ] || { tail -5 $(FLAT_BUILD)/{}.log; exit 1; }'
 	@{ echo "top    $$(cat $(FLAT_TOP_RUN)/source.txt 2>/dev/null || echo $(FLAT_TOP_RUN))"; \
 	   echo "sector $$(cat $(FLAT_SECTOR_RUN)/source.txt 2>/dev/null || echo $(FLAT_SECTOR_RUN))"; \
-	   for session in $(FLAT_SESSIONS); do echo; cat $(FLAT_BUILD)/$$session/summary.txt; done; } > $@
+	   for session in $(FLAT_SESSIONS); do echo; cat $(FLAT_BUILD)/$$session/summary.txt; done; } > $@.new
+	@mv $@.new $@
+
+# The verdict: no failing endpoint inside the design and every sector
+# budget held, in every mode and corner
+flat-check: $(FLAT_BUILD)/flat_timing.txt
+	@grep "verdict" $<
+	@! grep -q "verdict FAIL" $<
 
 # Provisional inputs from the newest databases, global-route estimates
 # until a level is routed

@@ -181,6 +181,18 @@ Sector SPEF cut after half of its nets      ``parasitics: 33909 of 86432 drivers
                                             unannotated (limit 86)``
 ==========================================  ==========================================================
 
+``make flat-check`` gives the verdict: it passes when no endpoint fails
+inside the design and every sector budget holds, in every mode and corner,
+and leaves the port paths to the top's own sign-off. On these inputs it
+fails, as given below.
+
+.. code-block:: text
+
+   flat func ss_100C_1v60: verdict FAIL, hold 132 endpoints
+   flat func ff_n40C_1v95: verdict FAIL, hold 174 endpoints, u_sector0 map_in budget, u_sector1 map_in budget, u_sector2 map_in budget, u_sector3 map_in budget
+   flat shift ss_100C_1v60: verdict FAIL, hold 132 endpoints
+   flat shift ff_n40C_1v95: verdict FAIL, hold 174 endpoints
+
 A net that crosses a sector pin is stitched from the top's network and the
 sector's only when the top SPEF is read first. On a two-level test the
 driver saw 0.302 pF in that order, as with one hand-merged SPEF, and 0.200
@@ -191,7 +203,7 @@ first, and again after the SDC so that the SDC's port loads are timed.
 ===========
 
 ``make flat-estimate`` took 14 s for both levels and both corners.
-``make flat-timing`` took 50 s for its four sessions, run side by side with
+``make flat-timing`` took 50 to 56 s for its four sessions, run side by side with
 one thread each, of which about 31 s each is reading. ``make bus-plan``
 took 7 s.
 

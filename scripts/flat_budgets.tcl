@@ -109,6 +109,7 @@ foreach sector $sectors {
             set margin [expr {$side eq "max" ? $budget - $figure : $figure - $budget}]
             set line [format "%-10s %-10s %8.3f %8.1f %8.3f %8.3f  %s (%d ports)" $sector $group \
                 [sta::time_sta_ui $mean] $budget $figure $margin $worst_port $measured]
+            if {$margin < 0} { lappend failures "$sector $group budget" }
         }
         puts $table $line
         note $line

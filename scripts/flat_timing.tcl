@@ -81,8 +81,17 @@ note "flat $mode $corner: linked $leaves leaf instances, sectors from $sector_ne
 # the sector's only when the top SPEF is read first; the other order keeps
 # the top's part alone.
 proc read_parasitics {} {
-    read_spef $::top_spef
-    foreach sector $::sectors { read_spef -path $sector $::sector_spef }
+    spef_with_divider $::top_spef
+    foreach sector $::sectors { spef_with_divider $::sector_spef -path $sector }
+}
+
+# Names in the SPEF use its own divider, the netlist's use /.
+proc spef_with_divider {file args} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    sta::set_path_divider $divider
+    set failed [catch {read_spef {*}$args $file} message]
+    sta::set_path_divider /
+    if {$failed} { error "flat: $file: $message" }
 }
 
 # Unannotated drivers that load something and do not carry a constant
@@ -161,6 +170,9 @@ proc is_port {object} {
     return [expr {[get_property $object is_port]}]
 }
 
+# Port paths are left to the top's own sign-off, which refers them to its
+# own registers.
+set failures {}
 foreach side {max min} check {setup hold} {
     set worst {}
     foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 \
@@ -181,6 +193,7 @@ foreach side {max min} check {setup hold} {
         }
         note [format "%-5s %-5s %-12s %-9s WNS %8.3f ns  TNS %9.3f ns  %5d failing endpoints" \
             $check $mode $corner $class $wns $tns $count]
+        if {$class eq "internal" && $count} { lappend failures "$check $count endpoints" }
     }
 
     # Endpoints inside each sector, whatever their start
@@ -252,6 +265,7 @@ close $boundary
 if {$mode eq "func"} { source scripts/flat_budgets.tcl }
 
 note "flat $mode $corner: done in [expr {([clock milliseconds] - $start) / 1000}] s"
+note "flat $mode $corner: verdict [expr {[llength $failures] ? "FAIL, [join $failures {, }]" : "PASS"}]"
 
 } message]} {
     note "FAILED: $message"
