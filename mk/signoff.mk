@@ -1,0 +1,20 @@
+# ============================================================================
+# signoff.mk : full sign-off of both levels from a clean checkout
+# ============================================================================
+
+SIGNOFF_OUT     := $(BUILD)/signoff
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff signoff-sector signoff-bodrum
+
+# Both levels to GDS, the command at each level, then the project's own checks
+signoff: signoff-bodrum four-state flat-check
+	$(MAKE) --no-print-directory scan-shift SCAN_SECTOR=$(SIGNOFF_OUT)/sector/layout/final.v \
+	    SCAN_BODRUM=$(SIGNOFF_OUT)/bodrum/layout/final.v
+
+signoff-sector: sector-gds sector-views
+	signoff run signoff/sector.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sector
+
+# The top's levels check reads the sector's run, so the sector goes first.
+signoff-bodrum: signoff-sector bodrum-gds
+	signoff run signoff/bodrum.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/bodrum
