@@ -13,13 +13,17 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 FLAT_TOP_RUN    ?= $(BUILD)/signoff/bodrum
 FLAT_SECTOR_RUN ?= $(BUILD)/signoff/sector
 FLAT_SRAM_LIB   ?= $(BUILD)/bodrum/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
-FLAT_INPUTS     := $(FLAT_TOP_RUN)/layout/final.v $(FLAT_SECTOR_RUN)/layout/final.v $(FLAT_SRAM_LIB) \
+# Inputs are named by absolute path, which no rule of the levels' fragments
+# matches, so these targets never rebuild a level or its run-time views.
+FLAT_INPUTS     := $(abspath $(FLAT_TOP_RUN)/layout/final.v $(FLAT_SECTOR_RUN)/layout/final.v $(FLAT_SRAM_LIB) \
                    $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_RUN)/parasitics/$(corner).spef \
-                                                   $(FLAT_SECTOR_RUN)/parasitics/$(corner).spef)
+                                                   $(FLAT_SECTOR_RUN)/parasitics/$(corner).spef))
 FLAT_SCRIPTS    := scripts/flat_timing.tcl scripts/flat_budgets.tcl \
                    constraints/bodrum_func.sdc constraints/bodrum_shift.sdc constraints/bodrum_ports.sdc
 
-newest_database = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb route.odb global_route.odb)))
+# The latest of a level's routed stages, so that a stale later stage of an
+# earlier run is not taken
+newest_database = $(firstword $(shell ls -t $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb route.odb global_route.odb)) 2>/dev/null))
 FLAT_TOP_DB     ?= $(call newest_database,bodrum)
 FLAT_SECTOR_DB  ?= $(call newest_database,sector)
 
@@ -78,13 +82,13 @@ flat-estimate:
 bus-plan: $(FLAT_BUILD)/bus/bus_plan.txt
 	@cat $<
 
-$(FLAT_BUILD)/bus/feedthroughs.tsv: $(FLAT_SECTOR_DB) scripts/flat_bus_plan.tcl
+$(FLAT_BUILD)/bus/feedthroughs.tsv: $(abspath $(FLAT_SECTOR_DB)) scripts/flat_bus_plan.tcl
 	@mkdir -p $(dir $@)
 	BUS_LEVEL=sector BUS_DB=$(FLAT_SECTOR_DB) BUS_OUT=$(dir $@) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/flat_bus_plan.tcl > $(FLAT_BUILD)/bus/sector.log 2>&1 \
 	    || { tail -5 $(FLAT_BUILD)/bus/sector.log; exit 1; }
 
-$(FLAT_BUILD)/bus/bus_plan.txt: $(FLAT_TOP_DB) $(FLAT_BUILD)/bus/feedthroughs.tsv scripts/flat_bus_plan.tcl
+$(FLAT_BUILD)/bus/bus_plan.txt: $(abspath $(FLAT_TOP_DB)) $(FLAT_BUILD)/bus/feedthroughs.tsv scripts/flat_bus_plan.tcl
 	BUS_LEVEL=bodrum BUS_DB=$(FLAT_TOP_DB) BUS_OUT=$(dir $@) BUS_FEEDTHROUGHS=$(FLAT_BUILD)/bus/feedthroughs.tsv \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/flat_bus_plan.tcl > $(FLAT_BUILD)/bus/top.log 2>&1 \
 	    || { tail -5 $(FLAT_BUILD)/bus/top.log; exit 1; }
