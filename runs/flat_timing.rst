@@ -25,9 +25,9 @@ Level       Database                         Written           Parasitics
 ==========  ===============================  ================  =============================
 
 Both databases were built from commit ``e78703f``, the top with changes to
-its flow files that were not yet committed. An earlier top database
-(global route of 01:02) was timed the same way, and its figures are given
-beside the later ones where they differ.
+its flow files that were not yet committed. Sections 1 to 3 give the
+figures of this top. Its global routes of 01:02 and 02:12 were timed the
+same way, and section 4 sets the three side by side.
 
 1 Setup and hold
 ================
@@ -142,24 +142,38 @@ must hold its map inputs for that long.
 4 Before and after
 ==================
 
-The two top databases differ in the top's repair and repeaters. The figures
-that moved are given below.
+The top was timed flat on three of its global-route databases. The later
+one of 02:12 was placed against a sector view that carries the sector's own
+tree (1.50 to 1.77 ns at the slow corner). The figures that moved are given
+below.
 
-==============================================  ===============  ===============
-Figure                                          Top of 01:02     Top of 01:43
-==============================================  ===============  ===============
-Internal setup WNS, func, ss (ns)               0.055            0.039
-Internal hold WNS, func, ss (ns)                -0.616           -1.093
-Internal hold WNS, func, ff (ns)                -0.269           -0.466
-Port setup WNS, func, ss (ns)                   -1.468           -0.896
-``halo_out`` least margin, ss (ns)              0.002            0.206
-``map_in`` hold least margin, ff (ns)           -0.474           -0.605
-Sector clock pin, ss (ns)                       3.67             3.60
-==============================================  ===============  ===============
+==============================================  ============  ============  ============
+Figure                                          Top 01:02     Top 01:43     Top 02:12
+==============================================  ============  ============  ============
+Sector clock pin, ss (ns)                       3.67          3.60          2.62
+Sector register mean, ss (ns)                   5.48          5.41          4.43
+Top register mean, ss (ns)                      3.82          3.65          4.70
+Internal setup WNS, func, ss (ns)               0.055         0.039         -3.410
+Internal hold WNS, func, ss (ns)                -0.616        -1.093        0.172
+Internal hold WNS, func, ff (ns)                -0.269        -0.466        -0.015
+Port setup WNS, func, ss (ns)                   -1.468        -0.896        -0.183
+``halo_out`` least margin, ss (ns)              0.002         0.206         0.255
+``map_in`` least margin, ss (ns)                1.731         1.847         -4.047
+``map_in`` hold least margin, ff (ns)           -0.474        -0.605        0.232
+==============================================  ============  ============  ============
 
-With the earlier top, the 550 um halo links along the middle channel had no
+With the earliest top, the 550 um halo links along the middle channel had no
 repeater and loaded the sector's halo drivers, which left 2 ps of the
-1.5 ns budget. The later top buffers them twice.
+1.5 ns budget. The later tops buffer them twice.
+
+With the sector's tree in its view, the top reaches the sector clock pins
+1 ns earlier, the sector registers are clocked 0.27 ns before the top's,
+and every hold budget holds. The same database misses the ``map_in`` setup
+budget in all four contexts, by 0.79 to 4.05 ns, and setup at 10 endpoints
+of the pixel counter in the strip, by up to 3.41 ns. Both come from the
+top's own repair, which leaves a ``sky130_fd_sc_hd__buf_2`` (``place2655``)
+driving 0.76 pF at a 5.8 ns slew on the slice nets, and the top's own run
+reports the same miss (-3.785 ns). No partition budget needs to move for it.
 
 5 Checks
 ========
@@ -212,8 +226,9 @@ took 7 s.
 
 * The inputs are global-route estimates. The same targets must run on the
   sign-off runs' netlists and extracted SPEF of both levels once they exist.
-* The ``map_in`` hold budget fails in every context, with 132 to 174
-  failing endpoints, until the top's tree accounts for the sector's own
-  tree.
+* On the top of 01:43 the ``map_in`` hold budget fails in every context,
+  with 132 to 174 failing endpoints. The top of 02:12, placed against a
+  sector view with the sector's tree, clears it and misses the ``map_in``
+  setup budget instead through one overloaded buffer of its own repair.
 * Port paths are judged by the top's own sign-off, not here.
 * The SRAM timing rests on its typical-only view.
