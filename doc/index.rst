@@ -19,4 +19,6 @@ Document                                        Contents
 `Integration notes <integration.rst>`_          Hand-off views, pins, boundary timing, template loading
                                                 and power for chip integration
 `Design review <design_review.rst>`_            Findings of the plan reviews, their fixes and their cover
+`Bus plan <bus_plan.rst>`_                      Measured route of every bus between the levels, compared
+                                                with the plan
 ==============================================  ==============================================================
