@@ -4,18 +4,17 @@
 # =============================================================================
 
 import argparse
+import os
 import pathlib
 import re
 import subprocess
 import sys
 import time
 
-PDK = pathlib.Path(__import__("os").environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
-CELLS = PDK / "sky130_fd_sc_hd" / "verilog"
+CELLS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM = pathlib.Path("tb/sky130_sram_1kbyte_1rw1r_8x1024_8.sv")
 
 CHAINS = {"sector": 4, "bodrum": 20}
-SECTOR_CHAINS = 4
 SHIFT_EXTRA = 256
 
 # cells that pass a chain on unchanged or inverted, by name prefix

@@ -1594,6 +1594,20 @@ module bodrum_tb;
                 repeat (4) @(negedge hclk);
                 expect_error(1'b0, ADDR_NOISE, 32'h0, SIZE_WORD, "read during the core reset");
                 expect_error(1'b1, ADDR_RULE1, 32'h8000_0101, SIZE_WORD, "write during the core reset");
+
+                // A fabric reset while the core is still in reset: the
+                // crossing cannot settle, so an access in the first hclk
+                // cycle after it waits out the settling and ends with ERROR.
+                fabric_reset_pulse(3.1);
+                @(negedge hclk);
+                hresetn       = 1'b1;
+                wait_limit_on = 1'b0;
+                ahb_single(1'b0, ADDR_NOISE, 32'h0, SIZE_WORD, 1'b1, resp, rdata);
+                wait_limit_on = 1'b1;
+                if (!resp) fail("read in the first hclk cycle after a fabric reset within a core reset ended OKAY");
+                if (rdata != 32'h0) fail($sformatf("refused read after a fabric reset within a core reset returned %08h", rdata));
+                $display("read in the first hclk cycle after a fabric reset within the core reset: ERROR after %0d wait cycles",
+                         xq[0].waits);
                 repeat (2) @(negedge hclk);
 
                 // release with an access in the first hclk cycle
