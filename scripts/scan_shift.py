@@ -306,9 +306,7 @@ def simulate(level, netlists, chains, out, timeout):
     return lines
 
 
-def run_level(level, sources, out, timeout, sector_lengths):
-    netlists = [netlist_of(source, out, f"{level}_{index}" if index else level)
-                for index, source in enumerate(sources)]
+def run_level(level, netlists, out, timeout, sector_lengths):
     modules = {}
     for netlist in netlists:
         modules.update(read_netlist(netlist))
@@ -346,12 +344,12 @@ def main():
     passed = True
     start = time.time()
     try:
-        sector_passed, sector_chains = run_level("sector", [arguments.sector], arguments.out,
-                                                 arguments.timeout, None)
+        sector = netlist_of(arguments.sector, arguments.out, "sector")
+        sector_passed, sector_chains = run_level("sector", [sector], arguments.out, arguments.timeout, None)
         passed &= sector_passed
         if arguments.bodrum:
-            top_passed, _ = run_level("bodrum", [arguments.bodrum, arguments.sector], arguments.out,
-                                      arguments.timeout, sector_chains)
+            top = netlist_of(arguments.bodrum, arguments.out, "bodrum")
+            top_passed, _ = run_level("bodrum", [top, sector], arguments.out, arguments.timeout, sector_chains)
             passed &= top_passed
     except (ChainError, OSError) as error:
         print(f"ERROR: {error}")
