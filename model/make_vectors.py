@@ -567,10 +567,12 @@ def dense_case():
                 pixels |= seed_row(rng, sector) if rng.random() < 0.75 else patch(rng, sector)
         case.bunch(pixels)
 
-    # one ring test per sector and bunch, each in a random sector
-    queues = [[] for _ in range(model.SECTORS)]
-    for test in ring_tests():
-        queues[rng.randrange(model.SECTORS)].append(test)
+    # every border test in every sector, one test per sector and bunch
+    queues = []
+    for _ in range(model.SECTORS):
+        queue = ring_tests()
+        rng.shuffle(queue)
+        queues.append(queue)
     while any(queues):
         pixels = set()
         for sector, queue in enumerate(queues):

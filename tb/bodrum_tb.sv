@@ -13,7 +13,7 @@ module bodrum_tb;
     localparam int  LATENCY        = 14;
     localparam real HCLK_PERIOD    = 20.0;
     localparam int  MAX_MAP_LINES  = 16384;
-    localparam int  MAX_EXPECT     = 8192;
+    localparam int  MAX_EXPECT     = 16384;
     localparam int  MAX_TEMPLATES  = 1024;
     localparam int  MAX_CONFIG     = 64;
     localparam int  MAX_ERRORS     = 20;
