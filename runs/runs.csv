@@ -1,0 +1,17 @@
+run,date_utc,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+bodrum-cts-1,2026-12-21T23:53,f93130b+,bodrum,cts,-1.454,-110.389,0.037,,,,sector abstract before its tree (4.08 ns clock path): register tree delayed to 9.4 ns; check_setup names rst_core_n
+bodrum-grt-1,2026-12-21T23:58,f93130b+,bodrum,global_route,,,,not converged,,,same tree; stopped after 117 extra iterations that dropped clock non-default rules one net at a time
+bodrum-grt-2,2026-12-22T00:16,f93130b+,bodrum,global_route,,,,1084,,,trial with sector 100 um from the SRAMs and topology strip; abstract tree added 1613 hold buffers
+bodrum-grt-3,2026-12-22T00:27,f93130b+,bodrum,global_route,-0.614,-2.543,0.003,0,,,sector budget view in place of the abstract; trial after the tree
+bodrum-route-1,2026-12-22T00:31,ba7cf82,bodrum,route,-1.465,-5.672,0.037,0,0,,budget view; 1625 diodes at global route and 404 antenna nets after detailed route (325 on sector inputs driven by sector outputs); stopped in the second antenna pass
+bodrum-grt-4,2026-12-22T00:50,ba7cf82+,bodrum,global_route,,,,,,,budget view; GRT-0228 edge usage underflow in repair on clock nets with non-default rules
+bodrum-grt-5,2026-12-22T00:57,ba7cf82+,bodrum,global_route,-1.200,-7.172,0.060,0,,,budget view; fabric tree by hand and sector outputs with diffusion: 1642 diodes then 28 slew violations up to 2.7 ns
+bodrum-grt-6,2026-12-22T01:20,ba7cf82+,bodrum,global_route,,,,70,,,budget view; 470 macro input buffers and 300 um repeaters; overflow in the channel between the SRAM rows; 0 with no reserve on met3 to met5
+bodrum-grt-7,2026-12-22T01:27,ba7cf82+,bodrum,global_route,-1.110,,,0,,,budget view; GRT-0228 edge usage underflow when setup repair removed a buffer during incremental routing
+bodrum-route-2,2026-12-22T01:33,ba7cf82+,bodrum,route,-1.249,-6.574,0.015,0,3806,,budget view; 0 antenna nets at global route with 512 jumpers and 424 diodes; detailed route stopped at its 5th pass to change views
+bodrum-cts-2,2026-12-22T02:10,ba7cf82+,bodrum,cts,-0.199,-0.199,0.056,,,,interim sector views written from the sector's clock tree database: 1.77 ns insertion at ss; 18 delay buffers and 458 hold buffers
+bodrum-grt-8,2026-12-22T02:14,ba7cf82+,bodrum,global_route,-3.785,-19.951,-0.105,0,,,interim views; diodes after repair took one net's slew to 8.86 ns
+bodrum-grt-9,2026-12-22T02:25,ba7cf82+,bodrum,global_route,-0.212,-0.255,0.019,0,,,interim views; EST-0104 on routed estimates after the first diode round
+bodrum-grt-10,2026-12-22T02:33,ba7cf82+,bodrum,global_route,,,,GRT-0232,,,interim views; five rounds of diodes and repair; antenna nets 150 17 5 2 21 then the incremental route stopped on congestion
+sector-place-rel,2026-12-22T02:20,3dd0213,sector,place,0.060,0.000,0.154,,,119749,clean clone; make sector-place sector-report; 21042 instances with 2960 taps; utilization 55.0%; hold at ff with ideal clocks
+bodrum-place-rel,2026-12-22T02:27,3dd0213,bodrum,place,-0.007,-0.007,-0.183,,,105319,clean clone; make sector-abstract bodrum-place bodrum-report; 10334 top cells; hold with ideal clocks and no repair; sector by its pre-tree abstract
