@@ -13,8 +13,11 @@ test: ci-function ci-flow vectors-check
 ci-function: ci-function-bodrum ci-function-sector
 
 # RTL checks of each level: locked limits, design description, bench and mutants
-ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/ci-function-$*
+ci-function-bodrum:
+	signoff run signoff/bodrum.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/ci-function-bodrum
+
+ci-function-sector:
+	signoff run signoff/sector.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_OUT)/ci-function-sector
 
 # Sector through global placement, held to the plan, then both levels' constraints
 ci-flow: ci-early-sector ci-early-bodrum
