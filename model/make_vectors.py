@@ -567,18 +567,39 @@ def dense_case():
                 pixels |= seed_row(rng, sector) if rng.random() < 0.75 else patch(rng, sector)
         case.bunch(pixels)
 
-    # every border test in every sector, one test per sector and bunch
+    # Every border test in every sector. Two tests share a sector and bunch
+    # when two empty rows part them and the sector keeps to four seeds.
+    finder = model.ClusterFinder()
     queues = []
     for _ in range(model.SECTORS):
         queue = ring_tests()
         rng.shuffle(queue)
         queues.append(queue)
     while any(queues):
-        pixels = set()
-        for sector, queue in enumerate(queues):
-            if queue:
+        chosen = []
+        for queue in queues:
+            tests = [queue.pop()] if queue else []
+            if tests:
+                low = min(z for _, z in tests[0])
+                high = max(z for _, z in tests[0])
+                for index in range(len(queue) - 1, max(-1, len(queue) - 200), -1):
+                    rows = [z for _, z in queue[index]]
+                    if min(rows) >= high + 2 or max(rows) <= low - 2:
+                        tests.append(queue.pop(index))
+                        break
+            chosen.append(tests)
+        while True:
+            pixels = set()
+            for sector, tests in enumerate(chosen):
                 base = model.SECTOR_COLUMNS * sector - 1
-                pixels |= {((base + x) % model.PHI, z) for x, z in queue.pop()}
+                for test in tests:
+                    pixels |= {((base + x) % model.PHI, z) for x, z in test}
+            crowded = [s for s, seeds in enumerate(finder.seeds(pixels))
+                       if len(seeds) > model.FORWARDED and len(chosen[s]) > 1]
+            if not crowded:
+                break
+            for sector in crowded:
+                queues[sector].append(chosen[sector].pop())
         case.bunch(pixels)
     return case
 
