@@ -15,3 +15,9 @@ bodrum-grt-9,2026-12-22T02:25,ba7cf82+,bodrum,global_route,-0.212,-0.255,0.019,0
 bodrum-grt-10,2026-12-22T02:33,ba7cf82+,bodrum,global_route,,,,GRT-0232,,,interim views; five rounds of diodes and repair; antenna nets 150 17 5 2 21 then the incremental route stopped on congestion
 sector-place-rel,2026-12-22T02:20,3dd0213,sector,place,0.060,0.000,0.154,,,119749,clean clone; make sector-place sector-report; 21042 instances with 2960 taps; utilization 55.0%; hold at ff with ideal clocks
 bodrum-place-rel,2026-12-22T02:27,3dd0213,bodrum,place,-0.007,-0.007,-0.183,,,105319,clean clone; make sector-abstract bodrum-place bodrum-report; 10334 top cells; hold with ideal clocks and no repair; sector by its pre-tree abstract
+bodrum-route-3,2026-12-22T02:40,ba7cf82+,bodrum,route,-0.198,-0.198,0.027,0,71,,interim views; 323 diodes and 704 jumpers at global route; detailed route stalled at 71 violations after 14 passes (met1 and met2 shorts at the topology strip's west edge and in the map strip); stopped
+sector-route-u45,2026-12-22T01:57,e8183bd+,sector,route,,,,0,43969,,trial at 45% utilization (exp/u45); 44806 violations after the first pass and 43969 after the second; stopped
+sector-route-u40,2026-12-22T02:23,e8183bd+,sector,route,,,,0,46495,,trial at 40% utilization (exp/u40); 45995 after the first pass, 46495 in the second; stopped
+sector-route-1,2026-12-22T03:34,e8183bd+,sector,route,,,,0,49760,,50% utilization, global route of 01:09 with met1 0.25 met2 0.10 reserve; 50740 then 51206 then 49760 violations, 29016 met1 shorts after the first pass; not converging
+bodrum-place-1,2026-12-22T03:30,ba7cf82+,bodrum,place,,,,,,,interim views; one site of padding on every cell: the legalizer crashed in checkPadding (signal 11) with the topology group in place
+bodrum-grt-11,2026-12-22T03:40,ba7cf82+,bodrum,global_route,-0.621,-0.839,0.041,3401,,,interim views; padding in global placement and legalization; met1 1693 and met2 1092 of the overflow
