@@ -25,11 +25,14 @@ sdc  = ["constraints/bodrum_shift.sdc"]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/bodrum/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
-# sector: the abstract that the top was placed with (make sector-abstract)
+# sector: its routed views and GDS; the LEF is the run-time copy with a gate
+# area on every input (make bodrum-kit), as the top was routed with it
 [[macro]]
-name = "sector"
-lef  = "build/sector/abstract/sector.lef"
-lib  = { slow = "build/sector/abstract/sector_ss_100C_1v60.lib", typical = "build/sector/abstract/sector_tt_025C_1v80.lib", fast = "build/sector/abstract/sector_ff_n40C_1v95.lib" }
+name   = "sector"
+lef    = "build/bodrum/kit/sector.lef"
+gds    = "build/sector/final.gds"
+lib    = { slow = "build/sector/views/sector_ss_100C_1v60.lib", typical = "build/sector/views/sector_tt_025C_1v80.lib", fast = "build/sector/views/sector_ff_n40C_1v95.lib" }
+report = "build/signoff/sector/report.json"
 
 [[timing.macro_pin]]
 name   = ["u_shape_classifier.u_template_ram*.u_sram/addr0*", "u_shape_classifier.u_template_ram*.u_sram/addr1*",

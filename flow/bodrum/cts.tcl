@@ -45,11 +45,55 @@ foreach {iterm net} $sram_clocks {
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# hresetn reaches the core-side synchronizer 11 ns after the fabric clock's
+# mean arrival, and one core period bounds that crossing, so every
+# picosecond of fabric latency comes off it. The fabric tree is built by
+# hand below with one level, so its sinks are taken off the port here.
+set fabric_net [$block findNet $fabric_clock_port]
+set fabric_sinks {}
+foreach iterm [$fabric_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend fabric_sinks $iterm }
+}
+foreach iterm $fabric_sinks { $iterm disconnect }
+
 # The sectors count with the insertion delay of their timing views, so
-# their internal registers are balanced against the top's.
+# their internal registers are balanced against the top's. The tree's nets
+# get no non-default rule, which global routing would otherwise drop one net
+# at a time, with 50 more iterations each, while any overflow remained.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Fabric clock
+# ----------------------------------------------------------------------------
+
+# A few buffers off the port, each beside an equal share of the sinks by x
+set fabric_sinks [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+}}} $fabric_sinks]
+set share [expr {int(ceil(double([llength $fabric_sinks]) / $fabric_leaves))}]
+set buffer_master [[ord::get_db] findMaster $cts_root_buffer]
+for {set leaf 0} {$leaf < $fabric_leaves} {incr leaf} {
+    set group [lrange $fabric_sinks [expr {$leaf * $share}] [expr {($leaf + 1) * $share - 1}]]
+    if {![llength $group]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_leaf_${leaf}_$fabric_clock_port]
+    set net [odb::dbNet_create $block clknet_leaf_${leaf}_$fabric_clock_port]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $fabric_net
+    [$buffer findITerm X] connect $net
+    foreach iterm $group { $iterm connect $net }
+    puts "cts: [llength $group] $fabric_clock_port sinks on clkbuf_leaf_${leaf}_$fabric_clock_port"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree

@@ -44,13 +44,26 @@ estimate_parasitics -global_routing
 slack_summary "global route"
 
 # ----------------------------------------------------------------------------
+# Jumpers
+# ----------------------------------------------------------------------------
+
+# The macro LEF copies state a gate area on every input, so nets into the
+# SRAMs and sectors are judged here as in the GDS. Jumpers to a higher layer
+# go first, because they load no net: diodes alone came to over 1,600 and
+# cost the slow corner 0.76 ns on the nets that they guarded.
+repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin -jumper_only
+
+# ----------------------------------------------------------------------------
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
+# Buffers stay: removing one during incremental routing stopped the stage
+# on an edge usage underflow (GRT-0228).
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -58,16 +71,28 @@ estimate_parasitics -global_routing
 slack_summary "repaired"
 
 # ----------------------------------------------------------------------------
-# Antennas
+# Diodes
 # ----------------------------------------------------------------------------
 
-# The macro LEF copies state a gate area on every input, so nets into the
-# SRAMs and sectors are judged here as in the GDS.
+# Diodes load the nets that they guard, and on a weak driver a few of them
+# took the slew past 8 ns, so the diodes are followed by electrical repair.
+# Routed estimates are not available once diodes are in (EST-0104,
+# inconsistent parasitics state), so that repair and the summary below use
+# placement estimates, which carry the diodes' pin loads. Rounds of diodes
+# and repair in turn kept adding buffers with new violations until the
+# incremental route gave up on congestion (GRT-0232), so there is one of
+# each, and the router's own passes take what remains.
 repair_antennas $diode_master -iterations $antenna_passes -ratio_margin $antenna_margin
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
+estimate_parasitics -placement
+slack_summary "diodes placed (placement estimates)"
+
 check_placement -verbose
 check_antennas -report_file $reports/antenna_global.rpt
-estimate_parasitics -global_routing
-slack_summary "antennas repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 close_stage $build_dir/global_route.odb

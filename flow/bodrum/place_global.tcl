@@ -43,6 +43,29 @@ puts [format "topology strip: %d cells from x %.2f um" $members [expr {double($s
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density -timing_driven -routability_driven
+
+# ----------------------------------------------------------------------------
+# Registers at their pins
+# ----------------------------------------------------------------------------
+
+# The core-side fabric reset synchronizer samples hresetn, whose crossing
+# bound leaves about a nanosecond after the AHB input delay, so its stages
+# are moved to the pin on the north edge; legalization seats them there.
+# A placement region this small makes the global placer diverge.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {port pattern} $pin_registers {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[$core yMax] - 2 * $row_height}]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        $inst setLocation $x [expr {$y - $members * $row_height}]
+        incr members
+    }
+    if {!$members} { error "place_global: no register matches $pattern" }
+    puts "pin registers: $members cells moved beside $port"
+}
 estimate_parasitics -placement
 puts "global placement: setup WNS [format %.3f [sta::worst_slack -max]] ns"
 

@@ -17,7 +17,85 @@ repair_tie_fanout -separation $tie_separation $tie_library/$tie_master/HI
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# ----------------------------------------------------------------------------
+# Macro input buffers
+# ----------------------------------------------------------------------------
+
+# A sector or SRAM input is taken as a gate of 0.06 um2 with no diode, so
+# more than a few tens of microns of met3 on it breaks the antenna rule, and
+# no diode can lift the limit far enough for the 720 um halo links. Every
+# input whose net reaches further than the limit below gets a buffer of its
+# own beside the pin, and the long wire ends on that buffer instead.
+proc net_span {net} {
+    set box ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        if {$box eq ""} { set box [list $x $y $x $y]; continue }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+    foreach bterm [$net getBTerms] {
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+                      [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+    lassign $box x0 y0 x1 y1
+    return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
+
+proc driven_by_tie {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::tie_master]} { return 1 }
+    }
+    return 0
+}
+
+set block  [ord::get_db_block]
+set unit   [[ord::get_db] getDbuPerMicron]
+set master [[ord::get_db] findMaster $macro_input_buffer]
+set reach  [expr {round($macro_input_reach * $unit)}]
+set step   [expr {round($macro_input_inset * $unit)}]
+set added  0
+foreach macro [concat [instances_of $sector_master] [instances_of $sram_master]] {
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [driven_by_tie $net]} continue
+        if {[net_span $net] <= $reach} continue
+
+        # Just outside the macro edge nearest the pin
+        lassign [$iterm getAvgXY] found x y
+        set edges [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+                        [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+        set nearest [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+        switch $nearest {
+            0 { set x [expr {[$outline xMin] - $step - [$master getWidth]}] }
+            1 { set x [expr {[$outline xMax] + $step}] }
+            2 { set y [expr {[$outline yMin] - $step - [$master getHeight]}] }
+            3 { set y [expr {[$outline yMax] + $step}] }
+        }
+
+        set name   [regsub -all {[.\[\]/]} "[$macro getName]_[[$iterm getMTerm] getName]" _]
+        set buffer [odb::dbInst_create $block $master macro_input_$name]
+        set inner  [odb::dbNet_create $block macro_input_net_$name]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+}
+global_connect
+puts "macro inputs: $added buffers beside sector and SRAM pins"
+estimate_parasitics -placement
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 estimate_parasitics -placement
 puts "repair_design: setup WNS [format %.3f [sta::worst_slack -max]] ns"
 

@@ -13,8 +13,8 @@ set_thread_count $route_threads
 set reports $build_dir/reports
 file mkdir $reports
 
-set route_options [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+# The layers come from set_routing_layers, which read_timing sets.
+set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
 # Nets that the router lengthened can break the antenna rule again; each

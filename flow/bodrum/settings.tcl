@@ -171,12 +171,28 @@ set scan_no_end      {*sync*stage*}
 # ----------------------------------------------------------------------------
 
 set place_density    0.60
+
 set topology_cells   u_topology_unit.*
-set slew_margin      20
+
+# Registers moved beside the port that they sample
+set pin_registers    {hresetn u_register_block.u_fabric_reset_sync.*}
+# Diodes added by antenna repair load the nets after their repair, so slew
+# keeps half its limit in reserve.
+set slew_margin      50
 set cap_margin       20
 set setup_margin     0.0
 set wire_layers      {met2 met3 met4}
 set port_buffer      sky130_fd_sc_hd__buf_4
+
+# Macro inputs on nets that reach further than this get a buffer at the
+# pin, a few microns outside the macro (um).
+set macro_input_buffer sky130_fd_sc_hd__buf_4
+set macro_input_reach  60.0
+set macro_input_inset  4.0
+
+# Longest wire before a repeater (um). At 300 um of met3 a repeater's input
+# stays inside the antenna ratio with the upstream driver's diffusion.
+set max_wire_length  300
 set tie_master       sky130_fd_sc_hd__conb_1
 set tie_separation   5.0
 
@@ -184,6 +200,8 @@ set tie_separation   5.0
 # Clock tree
 # ----------------------------------------------------------------------------
 
+set fabric_clock_port hclk
+set fabric_leaves    2
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set sram_clock_pins  {clk0 clk1}
@@ -195,8 +213,10 @@ set hold_margin      0.05
 # ----------------------------------------------------------------------------
 
 # Track reserve per layer for global routing; the top uses under a fifth of
-# its tracks, so little is held back.
-set route_adjustment {met1 0.20 met2 0.10 met3 0.10 met4 0.05 met5 0.05}
+# its tracks, so only the pin layers keep some back. With 0.1 on met3 and
+# 0.05 on met4 the channel between the SRAM rows overflowed by 70 once the
+# SRAM inputs had their own buffers.
+set route_adjustment {met1 0.15 met2 0.05 met3 0.0 met4 0.0 met5 0.0}
 set route_threads    6
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
