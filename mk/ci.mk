@@ -31,4 +31,4 @@ ci-early-sector: $(BUILD)/sector/place_global.odb
 ci-early-bodrum: ci-early-sector
 	$(MAKE) --no-print-directory sector-abstract
 	$(MAKE) --no-print-directory $(BUILD)/bodrum/place.odb
-	signoff run signoff/bodrum.toml --early $(BUILD)/bodrum/place.odb -j $(CI_THREADS) --out $(CI_OUT)/ci-early-bodrum
+	signoff run signoff/bodrum.toml --early $(BUILD)/bodrum/place.odb -D sector_views=$(BUILD)/sector/abstract -j $(CI_THREADS) --out $(CI_OUT)/ci-early-bodrum

@@ -6,6 +6,11 @@ include  = "signoff/bodrum.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The sector's timing views: its routed views for sign-off; CI's early run,
+# which has only the placed sector, points this at the abstract.
+[vars]
+sector_views = "build/sector/views"
+
 [files]
 synth = "build/bodrum/synth/1_2_yosys.v"
 odb   = "build/bodrum/final.odb"
@@ -31,7 +36,7 @@ lef  = "build/bodrum/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 name   = "sector"
 lef    = "build/bodrum/kit/sector.lef"
 gds    = "build/sector/final.gds"
-lib    = { slow = "build/sector/views/sector_ss_100C_1v60.lib", typical = "build/sector/views/sector_tt_025C_1v80.lib", fast = "build/sector/views/sector_ff_n40C_1v95.lib" }
+lib    = { slow = "$sector_views/sector_ss_100C_1v60.lib", typical = "$sector_views/sector_tt_025C_1v80.lib", fast = "$sector_views/sector_ff_n40C_1v95.lib" }
 report = "build/signoff/sector/report.json"
 
 [[timing.macro_pin]]
