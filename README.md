@@ -42,7 +42,7 @@ that rest on the SRAM's typical-only view are estimates.
 | clk_core 12.5 ns, top placed | WNS no worse than -0.6 ns | -0.007 ns setup, TNS -0.007 ns (estimate: sector abstract) | `make bodrum-report`, 3dd0213 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 100% | `make ci-function` from a clean clone, 593713e |
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 85% | `make ci-function` from a clean clone, 593713e |
-| Bench run time | ten runs under 40 s together | 43 s under CI load (signoff note) | `make ci-function`, 593713e |
+| Bench run time | ten runs under 40 s together | 31.0 s at the final vectors; 43 s at 593713e under heavy CI load | `signoff --only bench`, afa4e73; `make ci-function`, 593713e |
 | Sign-off | SIGNOFF PASS at both levels | not run in full; not signed off | see Status |
 
 ## Status
@@ -65,7 +65,8 @@ run on global-route estimates alone and shows hold misses at the sector
 boundary (`runs/flat_timing.rst`), and the bus plan is measured on the top's
 global route (`doc/bus_plan.rst`). The scan shift simulation
 (`make scan-shift`, on the placed netlists) passes the top's four chains and
-fails every sector chain. RTL freeze is not declared. Each miss stands in
+fails every sector chain, because the sector's scan stitch leaves a second
+driver on each `scan_out` port. RTL freeze is not declared. Each miss stands in
 `signoff/pending` with its figure.
 
 ## Build and test
