@@ -120,12 +120,20 @@ set hold_margin     0.10
 # Routing
 # ----------------------------------------------------------------------------
 
-# Share of each layer's tracks held back from global routing
-set route_adjustment {met1 0.60 met2 0.45 met3 0.20 met4 0.15}
+# Share of each layer's tracks held back from global routing. The sector's
+# wire demand is about 65% of met1 to met4, so a reserve on every layer
+# overflows (0.2 each left 932 overflows after 30 passes). The reserve is
+# kept on met1 and met2 for pin access, and met3 and met4 are given whole.
+set route_adjustment {met1 0.25 met2 0.10 met3 0.00 met4 0.00}
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
 set antenna_passes   5
-set route_threads    6
+set route_threads    3
+# The router makes no headway on this placement after its third pass (about
+# 50,000 markers), so it stops there and the markers are reported.
+set route_passes     3
+# Antenna repairs after detailed routing, each followed by another route
+set antenna_route_passes 0
 set fill_masters     {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # ----------------------------------------------------------------------------
