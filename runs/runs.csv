@@ -21,3 +21,19 @@ sector-route-u40,2026-12-22T02:23,e8183bd+,sector,route,,,,0,46495,,trial at 40%
 sector-route-1,2026-12-22T03:34,e8183bd+,sector,route,,,,0,49760,,50% utilization, global route of 01:09 with met1 0.25 met2 0.10 reserve; 50740 then 51206 then 49760 violations, 29016 met1 shorts after the first pass; not converging
 bodrum-place-1,2026-12-22T03:30,ba7cf82+,bodrum,place,,,,,,,interim views; one site of padding on every cell: the legalizer crashed in checkPadding (signal 11) with the topology group in place
 bodrum-grt-11,2026-12-22T03:40,ba7cf82+,bodrum,global_route,-0.621,-0.839,0.041,3401,,,interim views; padding in global placement and legalization; met1 1693 and met2 1092 of the overflow
+sector-place-1,2026-12-21T23:39,ab6de6d,sector,place,0.212,0.000,,,,,RTL 8b0af7c rebuilt from the commit; routability mode at density 0.70
+sector-cts-1,2026-12-21T23:44,ab6de6d+,sector,cts,0.183,0.000,0.100,,,,first tree: 1246 sinks through both clock gates; 109 hold buffers; legalization moved a cell 178 um
+sector-grt-1,2026-12-21T23:46,ab6de6d+,sector,global_route,,,,not converged,,,reserve 0.60 0.45 0.20 0.15; stopped after 6 min of extra passes; trial: 23672 after 3 passes with the north-west third at 80 to 100% cell density
+sector-grt-2,2026-12-21T23:57,ab6de6d+,sector,global_route,,,,3815,,,trial: reserve 0.20 on every layer; 50 passes
+sector-grt-3,2026-12-22T00:00,ab6de6d+,sector,global_route,,,,953,,,trial: global placement without routability mode at density 0.65; reserve 0.20; 10 passes; wire 1.31 to 1.13 m
+sector-place-2,2026-12-22T00:09,ab6de6d+,sector,place,0.206,0.000,,,,116626,RTL 6492ad4; no routability mode at density 0.65; die 521.18 x 440.80 um
+sector-cts-2,2026-12-22T00:10,30c70b8,sector,cts,0.202,0.000,0.101,,,122798,163 hold buffers; hold margin 0.10 ns at ss and ff with wire values 11% apart
+sector-grt-4,2026-12-22T00:16,30c70b8+,sector,global_route,0.130,0.000,0.082,0,,,reserve 0.10 on every layer; 791 diodes
+sector-route-2,2026-12-22T00:20,30c70b8+,sector,route,,,,0,57858,,first pass 17.5 min at 6 threads; no headway in the second (57747 at 80%); stopped
+sector-grt-5,2026-12-22T01:09,30c70b8+,sector,global_route,0.135,0.000,0.076,0,,125575,reserve 0.25 0.10 0 0; 828 diodes and 45 jumpers
+sector-route-3,2026-12-22T01:10,30c70b8+,sector,route,,,,0,50740,,first pass 14 min at 6 threads; stopped in the second
+sector-route-u40d50,2026-12-22T03:51,cb2764a+,sector,route,,,,0,31098,,trial at 40% utilization and density 0.50: 33695 then 31098 markers
+sector-route-4,2026-12-22T03:51,cb2764a,sector,route,,,,0,49760,,bounded at 3 threads: same markers; stopped at the start of pass 3 since the bound counts from pass 0
+sector-grt-orfs,2026-12-22T04:57,cb2764a,sector,global_route,,,,1100,,,ORFS's own flow on the same RTL at 50% with met4 on top: GRT-0116 after 30 passes
+sector-route-stock,2026-12-22T04:40,cb2764a+,sector,route,0.199,0.000,0.100,0,,,trial with the stock ABC script (12397 cells; 91002 um2): global-route usage 61% (63.7% before); first pass at 60% 22273 markers against 23213; stopped
+sector-route-5,2026-12-22T05:23,cb2764a+,sector,route,0.195,0.000,0.082,0,51206,125542,recorded run: two passes at 6 threads (39 min); GDS and views from it; sign-off figures (extracted): 8109 KLayout markers; 356 LVS shorts; 20 antenna nets; 6.67 mW; IR drop 0.0076%

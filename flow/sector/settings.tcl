@@ -128,10 +128,11 @@ set route_adjustment {met1 0.25 met2 0.10 met3 0.00 met4 0.00}
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
 set antenna_passes   5
-set route_threads    3
-# The router makes no headway on this placement after its third pass (about
-# 50,000 markers), so it stops there and the markers are reported.
-set route_passes     3
+set route_threads    6
+# The router makes no headway on this placement (50,740 markers after its
+# first pass, 51,206 and 49,760 after the next two), so it is bounded and
+# the markers are reported. Its bound counts from pass 0, so 1 runs two.
+set route_passes     1
 # Antenna repairs after detailed routing, each followed by another route
 set antenna_route_passes 0
 set fill_masters     {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

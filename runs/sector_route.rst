@@ -1,0 +1,257 @@
+.. ===========================================================================
+.. sector_route.rst : sector partition from clock tree to GDS
+.. ===========================================================================
+
+=====================================
+Sector partition routed, first passes
+=====================================
+
+The sector partition at RTL 6492ad4 was taken from synthesis through the
+project's own stages to a routed database, GDS and hand-off views with
+``make sector-route sector-views sector-final-report``. Clock tree and global
+routing close timing at both corners. Detailed routing on met1 to met4 does
+not converge at the outline that 50% utilization gives: the router stops
+after its third pass with about 50,000 markers, so the GDS and the views
+come from a database that is not DRC clean. Sections 3 and 4 give the cause
+as far as it was found, and section 7 what remains open.
+
+.. image:: sector_final.png
+
+The picture (``make sector-final-report``, reduced to 16 colours with
+ImageMagick ``convert -colors 16``) shows the routed sector without the
+supply nets.
+
+1 Stages and run times
+======================
+
+Each stage reads the previous stage's database and writes its own under
+``build/sector/``. The stages after placement and their times in the
+recorded run are given below (4 threads, detailed routing 6).
+
+==================  ===================================  ==========
+Stage               Database or files                    Time
+==================  ===================================  ==========
+Clock tree, repair  ``cts.odb``                          28 s
+Global route        ``global_route.odb``                 60 s
+Detailed route      ``route.odb``                        2,313 s (2 passes)
+Fill, connect       ``final.odb``, ``final.def``         6 s
+GDS (KLayout)       ``final.gds``                        6 s
+Views, 3 corners    ``views/``                           38 s
+==================  ===================================  ==========
+
+2 Clock tree and repair
+=======================
+
+The tree is built by ``clock_tree_synthesis`` on ``clkbuf_4`` to
+``clkbuf_16`` from the placed database. It reaches through the aligner's two
+``sdlclkp`` gates, so all 1,246 flops are sinks (922 on the free tree, 108
+behind the half-0 gate and 216 behind the image gate). The constraints are
+then read again with ``clock_tree_built`` set, so that every port budget
+counts from the register nearest the tree's mean arrival, and setup and
+hold are repaired with both corners loaded (ss_100C_1v60 with wire values
+11% above the platform's, ff_n40C_1v95 11% below) and a hold margin of
+0.10 ns. The figures of the stage are given below.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+Mean insertion delay, ss and ff        about 2.2 and 0.8 ns
+Register spread around the mean        within 0.15 ns at ss
+Setup WNS after the tree, ss           +0.155 ns (0.002 ns hold at ss)
+Hold buffers                           109
+Setup WNS, hold WNS after repair       +0.202 ns (ss), +0.101 ns (ff)
+=====================================  =====================================
+
+3 Global routing
+================
+
+Global routing reserves a share of each layer (layer adjustment) before
+``global_route``, then repairs timing on routed estimates and repairs
+antennas with ``repair_antennas -iterations 5 -ratio_margin 30``. The
+first attempt, with a reserve of 0.60, 0.45, 0.20 and 0.15 on met1 to met4,
+did not converge and was stopped. The congestion report showed the overflow
+in the north-west third of the core (x below 160 um, y above 280 um), where
+cells stood at 80% to 100% of the area in 40 um windows against 25% to 45%
+in the east half.
+
+Two causes were found. The placer's routability mode estimated more demand
+than met1 to met4 hold, so it inflated every cell and raised its target
+density step by step to 0.97::
+
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+    [INFO GPL-1014] Final placement area: 191034.96 (+50.49%)
+
+and the reserve itself left less than the design needs, since its demand is
+about 65% of all tracks on met1 to met4. Global placement now runs without
+routability mode at a target density of 0.65, and the reserve is held on
+met1 and met2 only. The trials are given below (each on the database after
+the clock tree).
+
+===  =======  ==========================================  ======  ========  ========
+#    RTL      Placement, reserve on met1 to met4          Passes  Overflow  Wire (m)
+===  =======  ==========================================  ======  ========  ========
+1    8b0af7c  routability mode, 0.60 0.45 0.20 0.15       3       23,672    1.31
+2    8b0af7c  routability mode, 0.20 each                 50      3,815     1.31
+3    8b0af7c  no routability mode, 0.20 each              10      953       1.13
+4    6492ad4  no routability mode, 0.20 each              30      932       1.25
+5    6492ad4  no routability mode, 0.10 each              30      0         1.10
+6    6492ad4  no routability mode, 0.50 0.20 0 0          30      1,357     1.24
+7    6492ad4  no routability mode, 0.25 0.10 0 0          50      0         1.09
+===  =======  ==========================================  ======  ========  ========
+
+Padding every cell by one site in global and detailed placement (and,
+separately, routability mode capped at a density of 0.75) did not help:
+overflow rose from 109 to 221 and 227 with a reserve of 0.35 and 0.15 on
+met1 and met2, and the padded cells moved up to 282 um in legalization,
+which cost 1.1 ns of setup. Routability mode with global-route estimates
+crashed in the placer's timing-driven repair (signal 8 in
+``dpl::Opendp::pointOffMacro``).
+
+Row 7 is the recorded run. Antenna repair then inserted 828 diodes and 45
+jumpers, and the final report of the stage reads::
+
+    met1             48107         36865           76.63%             0 /  0 /  0
+    met2             51612         36435           70.59%             0 /  0 /  0
+    met3             44918         25896           57.65%             0 /  0 /  0
+    met4             30212         12198           40.37%             0 /  0 /  0
+    Total           174849        111394           63.71%             0 /  0 /  0
+
+with setup WNS +0.135 ns at ss and hold WNS +0.076 ns at ff on routed
+estimates.
+
+4 Detailed routing
+==================
+
+Detailed routing on met1 to met4 leaves about 50,000 markers after its
+first pass, nearly all shorts and spacing on met1 and met2 between signal
+nets, spread over the whole core with a peak over the compactor. The later
+passes make no headway. The counts of each attempt are given below (markers
+after each pass; 18,876 nets). Row 1 stood at 57,747 when 80% of its
+second pass was done.
+
+===  ==============================  =======  =======  =======  =============
+#    Outline, density, reserve       Pass 0   Pass 1   Pass 2   Pass 3
+===  ==============================  =======  =======  =======  =============
+1    50%, 0.65, 0.10 each            57,858   stopped
+2    50%, 0.65, 0.25 0.10 0 0        50,740   51,206   49,760   46,852 at 40%
+3    40%, 0.65, 0.25 0.10 0 0        45,995   46,869
+4    40%, 0.50, 0.25 0.10 0 0        33,695   31,098
+===  ==============================  =======  =======  =======  =============
+
+Rows 3 and 4 were trials in ``build/sector/exp/`` with a larger outline
+(581.44 x 492.48 um), outside the plan. A larger outline alone changed
+little while cells still clustered at the target density of 0.65. With the
+density at 0.50 the first pass left a third fewer markers, and the second
+pass was the first to reduce them, by 8%. The netlist from ABC's stock script
+(12,397 cells, 91,002 um2, setup +0.20 ns after the tree) lowered
+global-route usage from 63.7% to 61.2% but left as many markers in the
+first pass (22,273 at 60% against 23,213). ORFS's own flow on the same RTL
+at 50% with met4 on top did not finish global routing (1,100 overflows
+after 30 passes). As a reference for the router on this machine, the ORFS
+example ``gcd`` on sky130hd left 154 markers on 504 nets after its first
+pass (0.3 a net, against 2.7 here) and none after its fifth.
+
+The sector's netlist is unusually dense in wiring: 17,396 cells of 5.8 um2
+on average (the plan assumed 11 um2) and about 59,500 pins in 0.22 mm2.
+Each image bit feeds the seed and oversize logic of the positions up to two
+columns away, and the compactor gathers all 96 positions. The outline rule
+of the plan counts cell area only, so the core gives each cell half the
+routing area that the plan expected. The recorded run repeats row 2 with
+the router bounded (``route_passes`` in the settings; the router's bound
+counts from pass 0, so a bound of 1 runs two passes), which wrote
+``route.odb`` with 51,206 markers.
+
+5 Final figures
+===============
+
+The figures of the final database, from the sign-off run (parasitics
+extracted with the PDK's rules, one mode and corner a session, OCV derates
+of the SDC), are given below. Timing on a layout with shorts is an
+estimate, since a shorted or detoured net carries wrong parasitics.
+
+=======================================  =====================================
+Figure                                   Value
+=======================================  =====================================
+Setup WNS, ss_100C_1v60 (func, shift)    +0.195 ns, TNS 0
+Hold WNS, ff_n40C_1v95                   +0.082 ns (ss +0.288, tt +0.150)
+Clock latency, skew, port skew           2.16 ns, 0.274 ns, 0.178 ns
+Clock slew at the pins (tt)              102 ps
+Slew, capacitance over limit             10 pins (worst 2.319 ns), 4 pins
+Router markers, sign-off's checker       51,206 in the flow, 17,727 in the
+                                         sign-off check
+KLayout DRC markers                      8,109 (m1.2 4,663, m2.2 1,946,
+                                         m3.2 733, m1.7 576)
+LVS                                      356 shorts
+Antenna nets                             20 (worst ratio 515.8 against 400)
+Cells without fill and taps              19,553, 125,542 um2
+Utilization with taps                    59.3% of 217,850 um2
+Wire length                              833,639 um (met1 282,853, met2
+                                         276,968, met3 185,743, met4 88,074)
+Power, workload at tt                    6.67 mW (clock 3.28 mW)
+Static IR drop, supplies at met4 pins    0.0076% (0.14 mV), share 1.0%
+=======================================  =====================================
+
+The hand-off views are written from ``final.odb`` in one openroad session a
+corner, with parasitics extracted by the PDK's calibre rules (max at ss, nom
+at tt, min at ff) and the SDC read without port drivers. They are listed
+below.
+
+========================================  ==================================
+File                                      Content
+========================================  ==================================
+``build/sector/final.gds``                GDS, the kit's cells merged
+``build/sector/final.odb``, ``.def``      routed database and DEF
+``build/sector/views/sector.lef``         abstract (``write_abstract_lef``)
+``build/sector/views/sector_*.lib``       timing views at ss, tt and ff
+``build/sector/views/sector_*.spef``      parasitics at ss, tt and ff
+``build/sector/views/sector.v``           final netlist
+``build/sector/views/sector_func.sdc``    constraints as read (func mode)
+========================================  ==================================
+
+The views' own sessions read setup +0.147 ns at ss and hold +0.005 ns at
+ff, against +0.195 and +0.082 ns in sign-off, so hold at the sector's pins
+in the fast view has little margin.
+
+6 Sign-off
+==========
+
+``signoff run signoff/sector.toml -j 6 --out build/signoff/sector`` took
+11 minutes and ended ``SIGNOFF FAIL``. Lock, design, bench, coverage,
+mutants, gate simulation, size, structure, equivalence, crossings,
+placement, grid, power, IR drop, parasitics, corners, slack, clocks, sdc,
+constrained and exceptions passed. The failed checks are given below.
+
+============  ===============================================================
+Check         Items
+============  ===============================================================
+routing       16 rules, among them ``Short/met1`` 6,686, ``Metal_Spacing``
+              on met1 5,763, met2 2,283 and met3 929
+drc           12 rules, ``m1.2`` 4,663, ``m2.2`` 1,946, ``m3.2`` 733
+lvs           ``shorts``, 356
+antenna       ``nets``, 20
+electrical    slew and capacitance in both modes at ss (row_words[221]
+              and the compactor cells it feeds)
+record        no row for the sector in ``runs/signoff.csv`` before the
+              first ``--record`` run
+============  ===============================================================
+
+The scan outputs first left a second driver on each ``scan_out`` net (the
+RTL's tie buffer, which the stitch disconnected but kept). The final stage
+now removes those four buffers and their tie, and structure passes.
+
+7 Not done or failed
+====================
+
+- Detailed routing is not clean, so drc, lvs, routing and antenna fail, and
+  the GDS and the views come from a shorted layout. The plan's outline rule
+  (50% of the cell area) leaves too little routing for this netlist on
+  met1 to met4. The trials point to a larger outline together with a lower
+  placement density (row 4 of section 4), which changes the top floorplan
+  and needs the plan's outline to be revised.
+- No antenna repair follows the bounded routing (``antenna_route_passes``
+  is 0), which leaves the 20 antenna nets.
+- The die grew by two sites in width (520.26 to 521.18 um) with RTL 6492ad4,
+  since the outline follows the synthesized area.
+- The timing of section 5 and the views rest on parasitics of shorted and
+  detoured nets and are estimates.
+- Trials were run in ``build/sector/exp/`` and are not part of the flow.
