@@ -215,24 +215,29 @@ in the fast view has little margin.
 6 Sign-off
 ==========
 
-``signoff run signoff/sector.toml -j 6 --out build/signoff/sector`` took
-11 minutes and ended ``SIGNOFF FAIL``. Lock, design, bench, coverage,
-mutants, gate simulation, size, structure, equivalence, crossings,
-placement, grid, power, IR drop, parasitics, corners, slack, clocks, sdc,
-constrained and exceptions passed. The failed checks are given below.
+``signoff run signoff/sector.toml -j 6 --out build/signoff/sector`` takes
+about 11 minutes. The first run ended ``SIGNOFF FAIL``, a second with
+``--record`` wrote ``runs/signoff.csv``, and the last, with the pending rows
+below, ended::
+
+    SIGNOFF OPEN sector (not signed off): 23 passed; open: routing, antenna, drc, lvs, electrical; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+Lock, design, bench, coverage, mutants, gate simulation, size, structure,
+equivalence, rtl, crossings, placement, grid, power, IR drop, parasitics,
+corners, slack, clocks, sdc, constrained, exceptions and record passed. The
+open checks are given below, each under its row in ``signoff/pending``.
 
 ============  ===============================================================
 Check         Items
 ============  ===============================================================
 routing       16 rules, among them ``Short/met1`` 6,686, ``Metal_Spacing``
-              on met1 5,763, met2 2,283 and met3 929
+              on met1 5,763, met2 2,283 and met3 929, and 18,698 ``shorts``
+              in the wire trace
 drc           12 rules, ``m1.2`` 4,663, ``m2.2`` 1,946, ``m3.2`` 733
 lvs           ``shorts``, 356
 antenna       ``nets``, 20
 electrical    slew and capacitance in both modes at ss (row_words[221]
               and the compactor cells it feeds)
-record        no row for the sector in ``runs/signoff.csv`` before the
-              first ``--record`` run
 ============  ===============================================================
 
 The scan outputs first left a second driver on each ``scan_out`` net (the
