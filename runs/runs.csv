@@ -37,3 +37,4 @@ sector-route-4,2026-12-22T03:51,cb2764a,sector,route,,,,0,49760,,bounded at 3 th
 sector-grt-orfs,2026-12-22T04:57,cb2764a,sector,global_route,,,,1100,,,ORFS's own flow on the same RTL at 50% with met4 on top: GRT-0116 after 30 passes
 sector-route-stock,2026-12-22T04:40,cb2764a+,sector,route,0.199,0.000,0.100,0,,,trial with the stock ABC script (12397 cells; 91002 um2): global-route usage 61% (63.7% before); first pass at 60% 22273 markers against 23213; stopped
 sector-route-5,2026-12-22T05:23,cb2764a+,sector,route,0.195,0.000,0.082,0,51206,125542,recorded run: two passes at 6 threads (39 min); GDS and views from it; sign-off figures (extracted): 8109 KLayout markers; 356 LVS shorts; 20 antenna nets; 6.67 mW; IR drop 0.0076%
+sector-cts-3,2026-12-22T06:47,98bfe75,sector,cts,0.201,0.000,0.100,,,,trial of RTL e8183bd (exp/newrtl): 17284 cells; die 520.72 x 440.80 um; not routed

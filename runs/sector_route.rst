@@ -259,4 +259,9 @@ now removes those four buffers and their tie, and structure passes.
   since the outline follows the synthesized area.
 - The timing of section 5 and the views rest on parasitics of shorted and
   detoured nets and are estimates.
+- The RTL moved to e8183bd after the recorded run. The sign-off ``rtl``
+  check proves the routed netlist equal to it, but the GDS and views were
+  not rebuilt from it. A trial of e8183bd through the clock tree gave
+  17,284 cells (101,297 um2), a die of 520.72 x 440.80 um and setup +0.201
+  ns at ss and hold +0.100 ns at ff after repair.
 - Trials were run in ``build/sector/exp/`` and are not part of the flow.
