@@ -4,7 +4,10 @@
 
 BODRUM_BUILD    := $(BUILD)/bodrum
 BODRUM_KIT      := $(BODRUM_BUILD)/kit
-SECTOR_ABSTRACT ?= $(BUILD)/sector/abstract
+# The sector's routed views once its flow has written them, else its placed
+# abstract (CI). Chosen when make starts, so a sector built in the same call
+# is not seen: build the sector's views first.
+SECTOR_ABSTRACT ?= $(if $(wildcard $(BUILD)/sector/views/sector.lef),$(BUILD)/sector/views,$(BUILD)/sector/abstract)
 BODRUM_RTL      ?= $(addprefix rtl/,bodrum.sv map_input.sv shape_classifier.sv template_ram.sv \
                    topology_unit.sv ahb_slave.sv register_block.sv reset_sync.sv sync_bit.sv \
                    sync_bit_reset.sv clock_gate.sv)
@@ -39,7 +42,7 @@ endef
 
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
         bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-cts bodrum-global-route \
-        bodrum-route bodrum-final bodrum-gds bodrum-views handoff bodrum-routed-report
+        bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views handoff bodrum-routed-report
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -121,6 +124,7 @@ bodrum-check-floorplan: $(BODRUM_BUILD)/place.odb flow/bodrum/check_floorplan.tc
 bodrum-cts:          $(BODRUM_BUILD)/cts.odb
 bodrum-global-route: $(BODRUM_BUILD)/global_route.odb
 bodrum-route:        $(BODRUM_BUILD)/route.odb
+bodrum-route-repair: $(BODRUM_BUILD)/route_repair.odb
 bodrum-final:        $(BODRUM_BUILD)/final.odb
 bodrum-gds:          $(BODRUM_BUILD)/final.gds
 
@@ -133,7 +137,10 @@ $(BODRUM_BUILD)/global_route.odb: $(BODRUM_BUILD)/cts.odb flow/bodrum/global_rou
 $(BODRUM_BUILD)/route.odb: $(BODRUM_BUILD)/global_route.odb flow/bodrum/route.tcl $(BODRUM_ROUTED)
 	$(call bodrum_stage,route)
 
-$(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(BODRUM_BUILD)/route.odb \
+$(BODRUM_BUILD)/route_repair.odb: $(BODRUM_BUILD)/route.odb flow/bodrum/route_repair.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,route_repair,$(if $(SIGNOFF_PARASITICS),SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)))
+
+$(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(BODRUM_BUILD)/route_repair.odb \
                                                                                  flow/bodrum/finish.tcl $(BODRUM_ROUTED)
 	$(call bodrum_stage,finish)
 

@@ -36,5 +36,8 @@ sector-route-u40d50,2026-12-22T03:51,cb2764a+,sector,route,,,,0,31098,,trial at 
 sector-route-4,2026-12-22T03:51,cb2764a,sector,route,,,,0,49760,,bounded at 3 threads: same markers; stopped at the start of pass 3 since the bound counts from pass 0
 sector-grt-orfs,2026-12-22T04:57,cb2764a,sector,global_route,,,,1100,,,ORFS's own flow on the same RTL at 50% with met4 on top: GRT-0116 after 30 passes
 sector-route-stock,2026-12-22T04:40,cb2764a+,sector,route,0.199,0.000,0.100,0,,,trial with the stock ABC script (12397 cells; 91002 um2): global-route usage 61% (63.7% before); first pass at 60% 22273 markers against 23213; stopped
+bodrum-grt-12,2026-12-22T03:55,ba7cf82+,bodrum,global_route,-0.201,-0.201,0.045,402,,,interim views; padding at legalization only; overflow in the map strip
+bodrum-route-4,2026-12-22T04:02,9b689f6+,bodrum,route,-0.198,-0.198,0.051,0,0,142761,interim views; topology cells padded; 0 antenna nets at global route (264 diodes and 533 jumpers); detailed route clean after 3 antenna passes (95 then 7 then 1 antenna nets); 6577 s
+bodrum-signoff-1,2026-12-22T06:05,9b689f6+,bodrum,signoff,-0.086,-0.143,-0.0002,0,,142761,interim views; --only logic timing layout: antenna 1 net; slew 15 pins to 2.34 ns; hclk pin slew 178 ps at tt; shift hresetn -0.045 ns; power and ir need the sector's run
 sector-route-5,2026-12-22T05:23,cb2764a+,sector,route,0.195,0.000,0.082,0,51206,125542,recorded run: two passes at 6 threads (39 min); GDS and views from it; sign-off figures (extracted): 8109 KLayout markers; 356 LVS shorts; 20 antenna nets; 6.67 mW; IR drop 0.0076%
 sector-cts-3,2026-12-22T06:47,98bfe75,sector,cts,0.201,0.000,0.100,,,,trial of RTL e8183bd (exp/newrtl): 17284 cells; die 520.72 x 440.80 um; not routed

@@ -149,7 +149,7 @@ foreach {iterm net} $sram_clocks {
 }
 global_connect
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 detailed_placement
 
 # ----------------------------------------------------------------------------

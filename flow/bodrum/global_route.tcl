@@ -59,7 +59,7 @@ repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin -jumpe
 
 # Buffers stay: removing one during incremental routing stopped the stage
 # on an edge usage underflow (GRT-0228).
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -27,7 +27,7 @@ if {[info exists ::env(MODE)]} {
     read_timing
     write_sdc -no_timestamp $handoff/bodrum_$mode.sdc
     puts "handoff $mode: [stage_time $start]"
-    return
+    exit
 }
 
 # ----------------------------------------------------------------------------

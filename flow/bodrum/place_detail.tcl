@@ -9,8 +9,7 @@ set start [clock milliseconds]
 
 open_top_stage $build_dir/repair.odb
 
-# A tie cell abutting some cells breaks npc.2, so it keeps a site either side.
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

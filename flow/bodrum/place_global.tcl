@@ -66,6 +66,12 @@ foreach {port pattern} $pin_registers {
     if {!$members} { error "place_global: no register matches $pattern" }
     puts "pin registers: $members cells moved beside $port"
 }
+# The strip's region has done its work once its cells stand in it. The
+# legalizer crashes on a group together with cell padding (signal 11 in
+# checkPadding), so the group and its region go.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
 estimate_parasitics -placement
 puts "global placement: setup WNS [format %.3f [sta::worst_slack -max]] ns"
 

@@ -45,3 +45,21 @@ proc instance_index {inst} {
     }
     return $index
 }
+
+# Padding for every legalization. A tie cell abutting some cells breaks
+# npc.2, so it keeps a site either side. The topology cells pack against the
+# west edge of their strip, and detailed routing dwelt there for hours on
+# met1 and met2 shorts, so they keep a site either side too. Padding on
+# every cell overflowed global routing in the map strip (402, and 3,401 with
+# the same padding in global placement).
+proc set_cell_padding {} {
+    set_placement_padding -masters $::tie_master -left 1 -right 1
+    set_placement_padding -instances [get_cells $::topology_cells] -left 1 -right 1
+}
+
+# No padding, for the placement check after a legalization that kept cells
+# locked beside padded ones
+proc clear_cell_padding {} {
+    set_placement_padding -masters $::tie_master -left 0 -right 0
+    set_placement_padding -instances [get_cells $::topology_cells] -left 0 -right 0
+}

@@ -1,0 +1,194 @@
+.. ===========================================================================
+.. bodrum_route.rst : top level from clock tree to routed database
+.. ===========================================================================
+
+================================
+Top level from clock tree to GDS
+================================
+
+The top level ``bodrum`` was taken from the placed database through its own
+stages: clock trees (``make bodrum-cts``), global routing with repair and
+antenna repair (``bodrum-global-route``), detailed routing
+(``bodrum-route``), fill and the final database (``bodrum-final``), and the
+GDS merge (``bodrum-gds``). The sector's routed views did not exist during
+these runs, so the sector was represented first by its placed abstract, then
+by a view made from the partition budgets, and last by views written from
+the sector's clock-tree database. Every figure below that crosses a sector
+pin, or rests on the typical-only SRAM view, is an estimate.
+
+1 Clock trees
+=============
+
+The core tree is built by the tree builder from ``clk_core``. The sectors
+are sinks with the insertion delay of their timing views, so their internal
+registers are balanced against the top's registers. The eight SRAM clock
+pins are taken off the net before the tree is built and hung afterwards on
+the register tree, each behind its own ``clkbuf_8`` fed from the leaf net
+that passes nearest. Left on the net, the tree builder puts them on the
+sectors' macro tree.
+
+The fabric tree is built by hand with one level, two ``clkbuf_16`` off the
+``hclk`` port, each beside half of the 84 sinks. ``hresetn`` reaches the
+core-side fabric reset synchronizer 11 ns after the fabric clock's mean
+arrival, and one core period bounds that crossing, so the fabric latency is
+taken straight off the crossing's slack. The synchronizer's two stages are
+moved beside the ``hresetn`` pin after global placement. A placement region
+of that size made the global placer diverge (GPL-0304).
+
+The tree's nets carry no non-default rule. With the rule, global routing
+dropped it one net at a time, with 50 more iterations each, while any
+overflow remained. Repair during incremental routing also stopped once on an
+edge usage underflow (GRT-0228) when setup repair removed a buffer, so setup
+repair at that stage keeps its buffers.
+
+The trees on the different sector views are compared below (slow corner,
+placement estimates, after repair and legalization).
+
+=================================  =========  =========  ===============  ============
+Sector view                        Setup WNS  Hold WNS   Delay buffers    Hold buffers
+                                   (ss, ns)   (ff, ns)   in the tree
+=================================  =========  =========  ===============  ============
+Abstract before the sector's tree  -1.454     0.037      89               1,613
+Partition budgets (no insertion)   -0.614     0.003      9                176
+Views from the sector's tree       -0.199     0.056      18               458
+=================================  =========  =========  ===============  ============
+
+The placed abstract states a 4.08 ns clock path behind a 1.59 pF clock pin.
+Balanced against it, the register tree reached 9.4 ns of latency, and the
+trial global route that followed never converged. The views written from
+the sector's clock-tree database state 1.50 to 1.77 ns at ss and
+0.58 to 0.69 ns at ff, behind a 0.108 pF pin.
+
+2 Global routing
+================
+
+The top routes signals on met1 to met5. met5 carries no signal over a
+sector: each sector outline gets a routing adjustment of 1.0 on met5, and
+the floorplan check fails on any met5 wire or via over a sector outline.
+
+The first global routes on the abstract overflowed at the mouth of the 60 um
+gap between the partitions and the SRAM column, where every descriptor bus
+leaves the sectors' east edges beside the port 0 pins of SRAMs 0 and 3 and
+the lookup registers, and in the AHB band, where the topology logic had been
+placed beside the register block. The partitions now keep 100 um from the
+SRAM column, and the topology unit is held in the east strip by a placement
+region (836 cells). The die grew from 2426.96 to 2469.28 um in width (2.06
+times as wide as tall).
+
+Macro input buffers (section 3) later crowded the channel between the SRAM
+rows, which overflowed by 70 with 10% held back on met3 and 5% on met4.
+The top uses under a fifth of its tracks, so only met1 and met2 keep a
+reserve now (15% and 5%).
+
+===================================================  ==========  ==========
+Run                                                  Overflow    Sector view
+===================================================  ==========  ==========
+60 um gap, topology in the AHB band                  835         abstract
+100 um gap, topology strip                           1,084       abstract
+100 um gap, topology strip                           0           budgets
+Macro input buffers, 10% on met3                     70          budgets
+Macro input buffers, no reserve on met3 to met5      0           budgets
+===================================================  ==========  ==========
+
+The abstract's tree added 1,613 hold buffers, which explains the second row.
+
+3 Antennas
+==========
+
+Neither the SRAM LEF nor the sector's abstract states antenna figures, so
+the flow routes against run-time copies (``flow/bodrum/antenna_lef.sh``)
+that give every input a gate area of 0.06 um2 and every output the
+diffusion of a ``sky130_fd_sc_hd__buf_1`` (0.3406 um2). Without the output
+figure, each net between two abutting sectors counted as a gate with no
+diode at all, and 325 of the 404 antenna nets after the first detailed
+route were such nets (ratio 841 against 400 on met3).
+
+A 0.06 um2 gate allows only a few tens of microns of met3 without a diode,
+and the 720 um halo links along the middle channel reached a ratio of
+14,554 where even 22.5 um2 of diffusion allows 11,600. Every sector or SRAM
+input whose net spans more than 60 um now gets its own ``buf_4`` just
+outside the macro edge (538 buffers), and repair inserts a repeater every
+300 um. The remaining violations are repaired at global routing, jumpers
+first, because a jumper loads no net, then diodes.
+
+==============================================  ==========  ========  ========
+Run (budget or interim sector view)             Antenna     Jumpers   Diodes
+                                                nets at GR
+==============================================  ==========  ========  ========
+Diodes only, gate area alone on the macros      404 after   0         1,625
+                                                routing
+Output diffusion on the macros, diodes only     3           0         1,642
+Jumpers first                                   0           512       424
+Macro input buffers, 300 um repeaters           5           704       323
+==============================================  ==========  ========  ========
+
+Diodes on a weak driver took one net's slew to 8.86 ns and setup to
+-3.785 ns, so the diodes are followed by one round of electrical repair.
+Routed estimates were refused after diodes (EST-0104, inconsistent
+parasitics state), so that repair uses placement estimates, which carry the
+diodes' pin loads. Five rounds of diodes and repair in turn kept adding
+buffers with new violations (150, 17, 5, 2, then 21 nets) until the
+incremental route stopped on congestion (GRT-0232), so there is one round of
+each, and the detailed router's own antenna passes take what remains.
+
+4 Detailed routing
+==================
+
+Detailed routing first dwelt for hours on met1 and met2 shorts at two spots:
+the west edge of the topology strip beside the mouth of the channel between
+the SRAM rows, where the topology cells packed against their region's edge,
+and the north end of the map strip. After 14 passes it stood at 71 markers
+and was stopped. The topology cells now keep a site either side at every
+legalization. The same padding on every cell overflowed global routing in
+the map strip (402 with legalization padding alone, 3,401 with it in global
+placement too). The legalizer crashes on a placement group together with
+padding (signal 11 in ``checkPadding``), so the strip's region is removed
+once global placement has put its cells in it.
+
+With that, the first detailed route was clean after 22 passes. Its antenna
+check found 95 nets (ordinary cells, whose routed layers differ from the
+global route's), and two rounds of diodes and rerouting left one.
+
+=========================================  ========  ========  ==========
+Pass                                       Markers   Antenna   Diodes
+                                                     nets      added
+=========================================  ========  ========  ==========
+First route                                0         95        178
+After the first antenna round              0         7         29
+After the second antenna round             0         1
+=========================================  ========  ========  ==========
+
+The stage took 6,577 s on six threads. Routed wire: met1 494 mm, met2
+385 mm, met3 184 mm, met4 98 mm, met5 7 mm, with 102,625 vias.
+
+5 Repair after routing
+======================
+
+The first sign-off run of the routed top (interim sector views, checks of
+the logic, timing and layout groups) failed on six items, which a repair
+stage on the routed database (``flow/bodrum/route_repair.tcl``) addresses.
+It reads the sign-off run's parasitics (``SIGNOFF_PARASITICS``), with which
+its slack equals sign-off's. The slow corner's own extraction had read
+0.47 ns more setup slack on the SRAM read path than sign-off did.
+
+* The 84 fabric clock pins had 178 ps of slew at the typical corner, over
+  the 150 ps limit, with 42 sinks on each leaf buffer. Each leaf is split by
+  x and its eastern half gets a buffer of its own off the port.
+* 15 pins at the slow corner carried up to 2.34 ns of slew, behind a
+  diode-laden net.
+* A template read from SRAM 3 into the register block missed setup by
+  0.086 ns at ss, ``hresetn`` into its core-side synchronizer by 0.045 ns
+  in shift mode, and one lookup register hold by 0.24 ps at ff.
+* One net kept an antenna violation on met3 (ratio 3,590 against 400).
+
+Legalization with the other cells locked, as an ECO would keep them, could
+not seat 18 of the new cells (DPL-0033), so neighbours may move, and every
+net whose pins changed or moved is routed again.
+
+The sector's routed views arrived only after the top was routed. Their
+insertion delay is 1.05 to 1.47 ns at ss, against the 1.50 to 1.77 ns of the
+interim views that the tree was balanced with, and its pin 0.016 pF against
+0.108 pF. The repair stage was run against the routed views; it found hold
+at -0.517 ns (ss) and -0.278 ns (ff) and inserted 283 hold buffers. The tree
+itself was not rebuilt, because a new tree costs another full detailed
+route.
