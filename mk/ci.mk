@@ -4,7 +4,7 @@
 
 CI_OUT      := $(BUILD)/signoff
 CI_THREADS  := 6
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: test ci-function ci-function-bodrum ci-function-sector ci-flow ci-early-sector ci-early-bodrum
 
