@@ -31,7 +31,12 @@ set dont_use {*probe* *lpflow*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization  0.50
+# The outline follows the cell area after scan insertion. At 50% the
+# netlist does not route on met1 to met4 (51,206 router markers after two
+# passes), because its cells average 5.8 um2 against the planned 11 um2 and
+# so carry twice the pins and wires per um2. 30% gives the plan's outline
+# of about 690 x 580 um.
+set utilization  0.30
 set aspect_ratio [expr {580.0 / 690.0}]
 set site         unithd
 set core_margin  5.52
@@ -83,7 +88,8 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-set place_density    0.65
+# Just above the utilization with taps, so that cells spread evenly
+set place_density    0.38
 set place_overflow   0.05
 set pin_registers    {halo_lo_out* halo_hi_out* desc_valid* desc_data* desc_overflow*}
 set pin_inset        2.0
@@ -120,21 +126,17 @@ set hold_margin     0.10
 # Routing
 # ----------------------------------------------------------------------------
 
-# Share of each layer's tracks held back from global routing. The sector's
-# wire demand is about 65% of met1 to met4, so a reserve on every layer
-# overflows (0.2 each left 932 overflows after 30 passes). The reserve is
-# kept on met1 and met2 for pin access, and met3 and met4 are given whole.
-set route_adjustment {met1 0.25 met2 0.10 met3 0.00 met4 0.00}
+# Share of each layer's tracks held back from global routing. Pins and
+# rails crowd met1 and met2, where detailed routing left most of its
+# shorts, so those two keep half and a third of their tracks.
+set route_adjustment {met1 0.50 met2 0.30 met3 0.00 met4 0.00}
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
 set antenna_passes   5
-set route_threads    6
-# The router makes no headway on this placement (50,740 markers after its
-# first pass, 51,206 and 49,760 after the next two), so it is bounded and
-# the markers are reported. Its bound counts from pass 0, so 1 runs two.
-set route_passes     1
+set route_threads    8
+set route_passes     64
 # Antenna repairs after detailed routing, each followed by another route
-set antenna_route_passes 0
+set antenna_route_passes 2
 set fill_masters     {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # ----------------------------------------------------------------------------
