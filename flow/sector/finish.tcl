@@ -19,7 +19,13 @@ set block [ord::get_db_block]
 proc remove_dead_drivers {net} {
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver ""
+        set diodes {}
         foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq $::diode_master} {
+                lappend diodes [$iterm getInst]
+                continue
+            }
             if {[$iterm isInputSignal]} { return }
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
@@ -32,6 +38,10 @@ proc remove_dead_drivers {net} {
             if {[$iterm isInputSignal]} { lappend inputs $other }
         }
         if {[llength $inputs] > 1} { return }
+        # Antenna diodes on such a net protect nothing once it is gone
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+        }
         puts "finish: removed [$driver getName], which drove [$net getName] alone"
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
