@@ -265,3 +265,37 @@ now removes those four buffers and their tie, and structure passes.
   17,284 cells (101,297 um2), a die of 520.72 x 440.80 um and setup +0.201
   ns at ss and hold +0.100 ns at ff after repair.
 - Trials were run in ``build/sector/exp/`` and are not part of the flow.
+
+8 Outline from 30% utilization
+==============================
+
+The outline was then taken from 30% utilization of the same cell area
+(101,297 um2 and 7,795 um2 for scan), which gives 668.84 x 565.92 um, close
+to the plan's 690 x 580 um. Placement density was set to 0.38 so that cells
+spread evenly, and global routing holds back half of met1 and a third of
+met2. Trials at 42% and 36% overflowed in global routing (4,477 and 2,084)
+with a similar reserve, and a reserve of 0.65 on met1 overflowed at 30%.
+The figures of the recorded run (commit de35b42, 8 routing threads) are
+given below.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+Global route                           0 overflow, 57.2% of the tracks
+Router markers by pass                 15,699, 8,267, 7,465, 410, 219, ... 0
+Antenna nets after routing             48, then 6, then 0
+Detailed routing time                  1,752 s
+Wire length                            1,019,414 um
+Setup WNS, ss (flow's extraction)      -0.083 ns (map_thru_in[15] to
+                                       map_thru_out[15])
+Hold WNS, ff                           +0.100 ns
+=====================================  =====================================
+
+Sign-off on that database passed routing shorts, LVS and antenna. It failed
+output setup on the feedthrough above, by 0.083 ns, and left 16 slew and 3
+capacitance pins open. Four li1 min-area markers came from antenna diodes
+left on the scan-out tie's net when the final stage removed the tie buffers.
+The final stage now removes those diodes with the tie. A repair stage on the
+routed database (extraction, repair_design and repair_timing, then rerouting
+of the 488 changed nets) was tried and stopped in incremental global routing
+on congestion (GRT-0116), so it is not part of the flow.

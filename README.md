@@ -36,8 +36,8 @@ that rest on the SRAM's typical-only view are estimates.
 | Sector cells, placed | about 18,000 | 18,082 (21,042 instances with 2,960 taps) | `make sector-place`, 3dd0213 |
 | Top cells | about 10,000 | 7,979 synthesized, 10,334 placed | `make bodrum-place`, 3dd0213 |
 | All cells, placed | about 82,000 | 82,662 | 4 x sector + top, 3dd0213 |
-| Sector outline | from 50% utilization after scan | 520.72 x 440.80 um, 55.0% placed | `make sector-place`, 3dd0213 |
-| Die | about twice as wide as tall | 2467.44 x 1196.12 um (2.06 : 1) | `make bodrum-place`, 3dd0213 |
+| Sector outline | from 50% utilization after scan | 668.84 x 565.92 um from 30% (miss: 50% gives 520.72 x 440.80 um, which does not route on met1 to met4) | `make sector-route`, de35b42 |
+| Die | about twice as wide as tall | 2763.68 x 1292.68 um (2.14 : 1), placed, not routed | `make bodrum-place`, de35b42 |
 | clk_core 12.5 ns, sector placed | WNS no worse than -0.6 ns | +0.060 ns setup, TNS 0 | `make sector-report`, 3dd0213 |
 | clk_core 12.5 ns, top placed | WNS no worse than -0.6 ns | -0.007 ns setup, TNS -0.007 ns (estimate: sector abstract) | `make bodrum-report`, 3dd0213 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 100% | `make ci-function` from a clean clone, 593713e |
@@ -56,18 +56,19 @@ scan-plan checks. Coverage at both levels is above 90% of lines and
 branches (`signoff run --only coverage`, not yet in CI). The four-state run
 (`make four-state`) passes.
 
-Open: the design is not signed off, and no full `signoff run` is on record
-at either level. The sector's clock tree and global route run, but its
-detailed route on met1 to met4 does not converge at 50% utilization (about
-50,000 violations after each pass, mostly met1 shorts). The top has been
-taken to a detailed route with interim sector views only. Flat timing has
-run on global-route estimates alone and shows hold misses at the sector
-boundary (`runs/flat_timing.rst`), and the bus plan is measured on the top's
-global route (`doc/bus_plan.rst`). The scan shift simulation
-(`make scan-shift`, on the placed netlists) passes the top's four chains and
-fails every sector chain, because the sector's scan stitch leaves a second
-driver on each `scan_out` port. RTL freeze is not declared. Each miss stands in
-`signoff/pending` with its figure.
+Open: the design is not signed off. The sector is routed clean on met1 to
+met4 at an outline from 30% utilization (668.84 x 565.92 um): 0 router
+markers after 9 passes and 0 antenna nets (commit de35b42). At the specified
+50% it did not route in three attempts, so the outline target is a listed
+miss. Its sign-off run at 673b84f leaves output setup at -0.083 ns on one
+feedthrough, 16 slew and 3 capacitance pins open; no repair after routing is
+in the flow yet. The top is placed at the new sector size but not routed
+(first global route: 281 overflows). Flat timing has run on global-route
+estimates of the earlier outline only, the scan shift simulation has not
+been rerun on the routed sector, and the bus plan still describes the
+earlier outline. RTL freeze is taken at e8183bd and coverage runs in CI; the
+die outline is not yet fixed, since the top is not routed. Each miss stands
+in `signoff/pending` with its figure.
 
 ## Build and test
 
