@@ -9,8 +9,10 @@
 # Plan
 # ----------------------------------------------------------------------------
 
-set plan_utilization  0.50
-set plan_util_window  {0.45 0.60}
+# The outline comes from 30% utilization, since 50% does not route on met1
+# to met4. The specification's 50% stands as a listed miss (sector_outline).
+set plan_utilization  0.30
+set plan_util_window  {0.27 0.38}
 set plan_max_layer    met4
 set plan_supply_layer met4
 set plan_chains       4
