@@ -41,3 +41,11 @@ bodrum-route-4,2026-12-22T04:02,9b689f6+,bodrum,route,-0.198,-0.198,0.051,0,0,14
 bodrum-signoff-1,2026-12-22T06:05,9b689f6+,bodrum,signoff,-0.086,-0.143,-0.0002,0,,142761,interim views; --only logic timing layout: antenna 1 net; slew 15 pins to 2.34 ns; hclk pin slew 178 ps at tt; shift hresetn -0.045 ns; power and ir need the sector's run
 sector-route-5,2026-12-22T05:23,cb2764a+,sector,route,0.195,0.000,0.082,0,51206,125542,recorded run: two passes at 6 threads (39 min); GDS and views from it; sign-off figures (extracted): 8109 KLayout markers; 356 LVS shorts; 20 antenna nets; 6.67 mW; IR drop 0.0076%
 sector-cts-3,2026-12-22T06:47,98bfe75,sector,cts,0.201,0.000,0.100,,,,trial of RTL e8183bd (exp/newrtl): 17284 cells; die 520.72 x 440.80 um; not routed
+sector-grt-u42,2026-12-22T07:30,4161450+,sector,global_route,,,,4477,,,trial: 42% utilization; density 0.50; reserve 0.55 0.35 0.05 0 on met1 to met4
+sector-grt-u36,2026-12-22T07:30,4161450+,sector,global_route,,,,2084,,,trial: 36% utilization; density 0.44; same reserve
+sector-grt-u30,2026-12-22T07:30,4161450+,sector,global_route,,,,4,,,trial: 30% utilization; density 0.38; same reserve; stopped in incremental routing (GRT-0232)
+sector-grt-u30r65,2026-12-22T07:50,de35b42+,sector,global_route,,,,95,,,trial: 30% with 0.65 0.35 0 0; overflow
+sector-route-6,2026-12-22T07:58,de35b42,sector,route,-0.083,-0.083,0.100,0,0,131920,recorded run: 30% utilization (668.84 x 565.92 um); reserve 0.50 0.30 0 0; 0 markers after 9 passes; 0 antenna nets after 2 rounds; 1752 s at 8 threads
+sector-repair-1,2026-12-22T14:20,de35b42+,sector,route_repair,0.342,,0.083,,,,trial repair after routing (slow-corner extraction): 488 nets rerouted; stopped in incremental global routing (GRT-0116); not in the flow
+sector-signoff-2,2026-12-22T15:30,673b84f,sector,signoff,-0.083,-0.083,0.100,0,0,131910,SIGNOFF OPEN: 25 passed; slack (map_thru 15) and electrical (16 slew, 3 capacitance pins) open; 7.21 mW
+bodrum-grt-13,2026-12-22T10:26,de35b42,bodrum,global_route,,,,281,,,top at the 668.84 um sector: die 2763.68 x 1292.68 um; routed sector views; overflow on 5 edges

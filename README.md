@@ -43,7 +43,8 @@ that rest on the SRAM's typical-only view are estimates.
 | Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 100% | `make ci-function` from a clean clone, 593713e |
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 85% | `make ci-function` from a clean clone, 593713e |
 | Bench run time | ten runs under 40 s together | 31.0 s at the final vectors; 43 s at 593713e under heavy CI load | `signoff --only bench`, afa4e73; `make ci-function`, 593713e |
-| Sign-off | SIGNOFF PASS at both levels | not run in full; not signed off | see Status |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup -0.083 ns (one feedthrough), hold +0.100 ns at ff; 16 slew and 3 capacitance pins over | `signoff run signoff/sector.toml --record`, 673b84f |
+| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF OPEN (25 checks pass; slack and electrical open); top not run at the new outline; not signed off | `signoff run`, 673b84f |
 
 ## Status
 
@@ -52,9 +53,10 @@ D1 to D5), the reference model with the exhaustive shape enumeration, the
 full RTL at full size, the self-checking bench (ten runs, all passing),
 mutants at both levels, the constraints of both modes at both levels, and
 the flow through detailed placement at both levels with the floorplan and
-scan-plan checks. Coverage at both levels is above 90% of lines and
-branches (`signoff run --only coverage`, not yet in CI). The four-state run
-(`make four-state`) passes.
+scan-plan checks. Coverage at both levels passes its 90% bars for lines and
+branches and runs in CI (`make ci-function` from a clean clone, de35b42).
+The sector is routed clean to GDS (0 router markers, 0 antenna nets, DRC and
+LVS pass in sign-off). The four-state run (`make four-state`) passes.
 
 Open: the design is not signed off. The sector is routed clean on met1 to
 met4 at an outline from 30% utilization (668.84 x 565.92 um): 0 router
