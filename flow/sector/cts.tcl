@@ -36,7 +36,7 @@ slack_summary "tree built"
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -35,7 +35,7 @@ slack_summary "global route"
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
@@ -47,6 +47,8 @@ slack_summary "repaired"
 # Antennas
 # ----------------------------------------------------------------------------
 
+# Jumpers first, since a jumper loads no net, then diodes
+repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin -jumper_only
 repair_antennas $diode_master -iterations $antenna_passes -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/antenna_global.rpt

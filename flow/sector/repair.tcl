@@ -22,7 +22,7 @@ foreach port [get_ports $feedthrough_inputs] {
 global_connect
 estimate_parasitics -placement
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 estimate_parasitics -placement
 puts "repair_design: setup WNS [format %.3f [sta::worst_slack -max]] ns"
 

@@ -96,8 +96,17 @@ set pin_inset        2.0
 set port_buffer      sky130_fd_sc_hd__buf_4
 set feedthrough_inputs {map_thru_in* desc_thru_in*}
 set tie_master       sky130_fd_sc_hd__conb_1
-set slew_margin      20
-set cap_margin       20
+# Routed nets came out longer than their estimates: at margins of 20% the
+# routed sector at 30% utilization kept 16 slew and 3 capacitance pins over
+# their limits (one Q pin at 115.7 fF against 102.5 fF, 41% over its
+# estimate), so repair keeps 40% in hand.
+set slew_margin      40
+set cap_margin       40
+# Wires across the sector, such as each feedthrough (about 560 um), broke
+# the antenna rule on met3 and took up to 17 diodes each at global routing,
+# which cost 0.385 ns of setup there. A repeater every 250 um keeps them
+# under the rule.
+set max_wire_length  250
 set setup_margin     0.2
 
 # ----------------------------------------------------------------------------
