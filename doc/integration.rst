@@ -7,13 +7,13 @@ Bodrum-CST integration notes
 ================================
 
 Bodrum-CST is delivered as one hard block, ``bodrum``, with four instances of
-the hardened ``sector`` partition inside it. The planned die is 2770 by
-1310 um. The block has two asynchronous clock inputs, a core reset and a
-fabric reset, a 384-bit map input on the west edge, a result output on the
-east edge, an AHB-Lite slave and 20 scan chains on the north edge, and one
-core supply with its ground. The ports and registers are defined in the
-interface specification. Its architecture, floorplan and budgets are given in
-the specification.
+the hardened ``sector`` partition inside it. The die is 2763.68 by 1292.68 um
+(specification, section 7.2). The block has two asynchronous clock inputs, a
+core reset and a fabric reset, a 384-bit map input on the west edge, a result
+output on the east edge, an AHB-Lite slave and 20 scan chains on the north
+edge, and one core supply with its ground. The ports and registers are defined
+in the interface specification. Its architecture, floorplan and budgets are
+given in the specification.
 
 1 Hand-off views
 ================

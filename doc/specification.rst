@@ -280,10 +280,9 @@ to draw 3 mW for the power grid and the IR analysis.
 7.1 Partition outline
 ---------------------
 
-The partition outline is set from 50% utilization of the sector's cell area
-after scan insertion. Until the first synthesis the cell area rests on the
-plan's estimate, as derived below. The first synthesis replaces the estimate,
-and the outline is fixed at RTL freeze.
+The statement of work sets the partition outline from 50% utilization of the
+sector's cell area after scan insertion. The plan's estimate below gave the
+first outline; the synthesized netlist then replaced the estimate.
 
 ==============================  ==============  ===========================================
 Quantity                        Value           Basis
@@ -298,9 +297,29 @@ Outline height                  580 um          Chosen so that the die is about 
 Outline width                   690 um          0.40 mm2 / 580 um
 ==============================  ==============  ===========================================
 
+The netlist of the RTL freeze has 17,284 cells of 5.8 um2 on average,
+about half the planned area per cell, so it has about twice the pins and
+wires per um2 that the plan assumed. The outline from its cell area is
+given below for both utilizations. The aspect ratio is the plan's 580 / 690,
+and both edges are rounded to the placement grid.
+
+==============================  ======================  ======================
+Quantity                        Specified, 50%          Built, 30%
+==============================  ======================  ======================
+Outline (um)                    520.72 x 440.80         668.84 x 565.92
+Outline area                    0.230 mm2               0.379 mm2
+Routes on met1 to met4          No (three attempts)     Yes, 0 router markers
+==============================  ======================  ======================
+
+At 50% detailed routing did not converge on met1 to met4 (51,206 router
+markers after two passes at the best reserve; the flow's own defaults
+overflowed at global routing), while 30% routes clean. The sector is built
+at 30%, and the 50% outline stands as a miss in the sign-off pending list.
+The sector's flow settings and its route record give the runs.
+
 The pin load of each partition edge in R0 is given below. At the met3 pitch
-of 0.68 um a 580 um edge offers about 850 tracks, so even the west edge uses
-fewer than a third of them.
+of 0.68 um the built 565.92 um edge offers about 830 tracks, so even the
+west edge uses fewer than a third of them.
 
 =======  =====  ================================================================
 Edge     Pins   Ports
@@ -324,46 +343,55 @@ is as short as the other links. The bottom row is mirrored about the x axis,
 so every halo pin faces the middle channel. The objects of the top are placed
 as follows.
 
-===============================  ==============================  ====================
-Object                           Place (lower left, um)          Orientation
-===============================  ==============================  ====================
-Map input strip                  x 10 to 60, full partition
-                                 height
-Sector 3, sector 0               (70, 60), (70, 670)             MX, R0
-Sector 2, sector 1               (790, 60), (790, 670)           MX, R0
-SRAM 3, SRAM 2                   (1540, 180), (2060, 180)        Chosen by pin access
-SRAM 0, SRAM 1                   (1540, 690), (2060, 690)        Chosen by pin access
-AHB slave and registers          North of the SRAMs, below the
-                                 AHB pins
-Topology and result strip        x 2576 to 2760
-Die                              2770 x 1310
-===============================  ==============================  ====================
+=======================================  ==============================  ====================
+Object                                   Place (lower left, um)          Orientation
+=======================================  ==============================  ====================
+Map input strip                          x 10 to 60, full partition
+                                         height
+Sector 3, sector 0                       (70.84, 60.36), (70.84, 656.20) MX, R0
+Sector 2, sector 1                       (769.12, 60.36), (769.12,       MX, R0
+                                         656.20)
+SRAM 3, SRAM 2                           (1538.24, 161.54), (2054.36,    MX
+                                         161.54)
+SRAM 0, SRAM 1                           (1538.24, 672.14), (2054.36,    R0
+                                         672.14)
+AHB slave and registers                  North of the SRAMs, below the
+                                         AHB pins
+Topology and result strip                x 2569.66 to 2753.66
+Die                                      2763.68 x 1292.68
+=======================================  ==============================  ====================
 
-The die size follows from the objects across and up the die. The sums are
+The die size follows from the objects across and up the die. Partition
+origins snap to 0.92 um in x and 0.68 um in y, and each SRAM top edge lies
+0.8 um above a multiple of 6.9 um. The sums for the built 30% outline are
 given below.
 
-=========================================  ============  =========================================
-Item                                       Across (um)   Up (um)
-=========================================  ============  =========================================
-Edge margin                                10            60
-Map input strip and its gap                50 + 10
-Sector, channel, sector                    690 + 30      580 + 30 + 580
-                                           + 690
-Gap to the SRAMs                           60
-SRAM, gap, SRAM, gap                       455.3 + 64.7
-                                           + 455.3
-                                           + 60.7
+=========================================  =================  =========================================
+Item                                       Across (um)        Up (um)
+=========================================  =================  =========================================
+Edge margin                                10                 60.36 (partitions), 161.54 (SRAMs)
+Map input strip and its gap                50 + 10.84
+Sector, channel, sector                    668.84 + 29.44     565.92 + 29.92 + 565.92
+                                           + 668.84
+Gap to the SRAMs                           100.28
+SRAM, gap, SRAM, gap                       455.30 + 60.82     446.46 + 64.14 + 446.46
+                                           + 455.30 + 60.00
 Topology and result strip                  184
-Edge margin                                10            60
-Total                                      2770          1310
-=========================================  ============  =========================================
+AHB band above the SRAMs                                      173.5 (to 1292.1, rounded up)
+Edge margin                                10
+Total                                      2763.68            1292.68
+=========================================  =================  =========================================
 
-The die is 2.11 times as wide as tall. The SRAMs keep at least 60 um from
-each other, from the partitions and from the topology strip, which leaves
-room for the lane 1 routes around each macro. In height the SRAM column
-spans y 180 to 1136.5 with 63.5 um between the macros, and the 173.5 um above
-it holds the AHB slave below its pins. Soft blockages keep logic out of the
-SRAM channels.
+The die is 2.14 times as wide as tall and covers 3.573 mm2. The partitions
+and the SRAM column share one middle line, and the AHB band above the SRAMs
+sets the height. The SRAMs keep at least 60 um from each other and from the
+topology strip and 100 um from the partitions, where every descriptor bus
+turns; soft blockages keep logic out of the SRAM channels.
+
+At the specified 50% outline (520.72 x 440.80 um) the same arrangement gave
+a die of 2469.28 x 1196.12 um (2.95 mm2, 2.06 times as wide as tall), on
+which the top routed clean with an earlier sector view; that outline is the
+listed miss of section 7.1.
 
 7.3 Channels
 ------------
