@@ -172,45 +172,48 @@ reason = "reserved in every register of the map, so writes ignore them"
 # routed database into build/bodrum/reports/power_sources.toml)
 [power]
 sources.VDD = [
-    ["met5", 1.00, 1153.28], ["met5", 2468.28, 1153.28], ["met5", 1.00, 1112.48],
-    ["met5", 2468.28, 1112.48], ["met5", 1.00, 1071.68], ["met5", 2468.28, 1071.68],
-    ["met5", 1.00, 1030.88], ["met5", 2468.28, 1030.88], ["met5", 1.00, 990.08],
-    ["met5", 2468.28, 990.08], ["met5", 1.00, 949.28], ["met5", 2468.28, 949.28],
-    ["met5", 1.00, 908.48], ["met5", 2468.28, 908.48], ["met5", 1.00, 867.68],
-    ["met5", 2468.28, 867.68], ["met5", 1.00, 826.88], ["met5", 2468.28, 826.88],
-    ["met5", 1.00, 786.08], ["met5", 2468.28, 786.08], ["met5", 1.00, 745.28],
-    ["met5", 2468.28, 745.28], ["met5", 1.00, 704.48], ["met5", 2468.28, 704.48],
-    ["met5", 1.00, 663.68], ["met5", 2468.28, 663.68], ["met5", 1.00, 622.88],
-    ["met5", 2468.28, 622.88], ["met5", 1.00, 582.08], ["met5", 2468.28, 582.08],
-    ["met5", 1.00, 541.28], ["met5", 2468.28, 541.28], ["met5", 1.00, 500.48],
-    ["met5", 2468.28, 500.48], ["met5", 1.00, 459.68], ["met5", 2468.28, 459.68],
-    ["met5", 1.00, 418.88], ["met5", 2468.28, 418.88], ["met5", 1.00, 378.08],
-    ["met5", 2468.28, 378.08], ["met5", 1.00, 337.28], ["met5", 2468.28, 337.28],
-    ["met5", 1.00, 296.48], ["met5", 2468.28, 296.48], ["met5", 1.00, 255.68],
-    ["met5", 2468.28, 255.68], ["met5", 1.00, 214.88], ["met5", 2468.28, 214.88],
-    ["met5", 1.00, 174.08], ["met5", 2468.28, 174.08], ["met5", 1.00, 133.28],
-    ["met5", 2468.28, 133.28], ["met5", 1.00, 92.48], ["met5", 2468.28, 92.48],
-    ["met5", 1.00, 51.68], ["met5", 2468.28, 51.68],
+    ["met5", 1.00, 1275.68], ["met5", 2762.68, 1275.68], ["met5", 1.00, 1234.88],
+    ["met5", 2762.68, 1234.88], ["met5", 1.00, 1194.08], ["met5", 2762.68, 1194.08],
+    ["met5", 1.00, 1153.28], ["met5", 2762.68, 1153.28], ["met5", 1.00, 1112.48],
+    ["met5", 2762.68, 1112.48], ["met5", 1.00, 1071.68], ["met5", 2762.68, 1071.68],
+    ["met5", 1.00, 1030.88], ["met5", 2762.68, 1030.88], ["met5", 1.00, 990.08],
+    ["met5", 2762.68, 990.08], ["met5", 1.00, 949.28], ["met5", 2762.68, 949.28],
+    ["met5", 1.00, 908.48], ["met5", 2762.68, 908.48], ["met5", 1.00, 867.68],
+    ["met5", 2762.68, 867.68], ["met5", 1.00, 826.88], ["met5", 2762.68, 826.88],
+    ["met5", 1.00, 786.08], ["met5", 2762.68, 786.08], ["met5", 1.00, 745.28],
+    ["met5", 2762.68, 745.28], ["met5", 1.00, 704.48], ["met5", 2762.68, 704.48],
+    ["met5", 1.00, 663.68], ["met5", 2762.68, 663.68], ["met5", 1.00, 622.88],
+    ["met5", 2762.68, 622.88], ["met5", 1.00, 582.08], ["met5", 2762.68, 582.08],
+    ["met5", 1.00, 541.28], ["met5", 2762.68, 541.28], ["met5", 1.00, 500.48],
+    ["met5", 2762.68, 500.48], ["met5", 1.00, 459.68], ["met5", 2762.68, 459.68],
+    ["met5", 1.00, 418.88], ["met5", 2762.68, 418.88], ["met5", 1.00, 378.08],
+    ["met5", 2762.68, 378.08], ["met5", 1.00, 337.28], ["met5", 2762.68, 337.28],
+    ["met5", 1.00, 296.48], ["met5", 2762.68, 296.48], ["met5", 1.00, 255.68],
+    ["met5", 2762.68, 255.68], ["met5", 1.00, 214.88], ["met5", 2762.68, 214.88],
+    ["met5", 1.00, 174.08], ["met5", 2762.68, 174.08], ["met5", 1.00, 133.28],
+    ["met5", 2762.68, 133.28], ["met5", 1.00, 92.48], ["met5", 2762.68, 92.48],
+    ["met5", 1.00, 51.68], ["met5", 2762.68, 51.68],
 ]
 sources.VSS = [
-    ["met5", 1.00, 1173.68], ["met5", 2468.28, 1173.68], ["met5", 1.00, 1132.88],
-    ["met5", 2468.28, 1132.88], ["met5", 1.00, 1092.08], ["met5", 2468.28, 1092.08],
-    ["met5", 1.00, 1051.28], ["met5", 2468.28, 1051.28], ["met5", 1.00, 1010.48],
-    ["met5", 2468.28, 1010.48], ["met5", 1.00, 969.68], ["met5", 2468.28, 969.68],
-    ["met5", 1.00, 928.88], ["met5", 2468.28, 928.88], ["met5", 1.00, 888.08],
-    ["met5", 2468.28, 888.08], ["met5", 1.00, 847.28], ["met5", 2468.28, 847.28],
-    ["met5", 1.00, 806.48], ["met5", 2468.28, 806.48], ["met5", 1.00, 765.68],
-    ["met5", 2468.28, 765.68], ["met5", 1.00, 724.88], ["met5", 2468.28, 724.88],
-    ["met5", 1.00, 684.08], ["met5", 2468.28, 684.08], ["met5", 1.00, 643.28],
-    ["met5", 2468.28, 643.28], ["met5", 1.00, 602.48], ["met5", 2468.28, 602.48],
-    ["met5", 1.00, 561.68], ["met5", 2468.28, 561.68], ["met5", 1.00, 520.88],
-    ["met5", 2468.28, 520.88], ["met5", 1.00, 480.08], ["met5", 2468.28, 480.08],
-    ["met5", 1.00, 439.28], ["met5", 2468.28, 439.28], ["met5", 1.00, 398.48],
-    ["met5", 2468.28, 398.48], ["met5", 1.00, 357.68], ["met5", 2468.28, 357.68],
-    ["met5", 1.00, 316.88], ["met5", 2468.28, 316.88], ["met5", 1.00, 276.08],
-    ["met5", 2468.28, 276.08], ["met5", 1.00, 235.28], ["met5", 2468.28, 235.28],
-    ["met5", 1.00, 194.48], ["met5", 2468.28, 194.48], ["met5", 1.00, 153.68],
-    ["met5", 2468.28, 153.68], ["met5", 1.00, 112.88], ["met5", 2468.28, 112.88],
-    ["met5", 1.00, 72.08], ["met5", 2468.28, 72.08], ["met5", 1.00, 31.28],
-    ["met5", 2468.28, 31.28],
+    ["met5", 1.00, 1255.28], ["met5", 2762.68, 1255.28], ["met5", 1.00, 1214.48],
+    ["met5", 2762.68, 1214.48], ["met5", 1.00, 1173.68], ["met5", 2762.68, 1173.68],
+    ["met5", 1.00, 1132.88], ["met5", 2762.68, 1132.88], ["met5", 1.00, 1092.08],
+    ["met5", 2762.68, 1092.08], ["met5", 1.00, 1051.28], ["met5", 2762.68, 1051.28],
+    ["met5", 1.00, 1010.48], ["met5", 2762.68, 1010.48], ["met5", 1.00, 969.68],
+    ["met5", 2762.68, 969.68], ["met5", 1.00, 928.88], ["met5", 2762.68, 928.88],
+    ["met5", 1.00, 888.08], ["met5", 2762.68, 888.08], ["met5", 1.00, 847.28],
+    ["met5", 2762.68, 847.28], ["met5", 1.00, 806.48], ["met5", 2762.68, 806.48],
+    ["met5", 1.00, 765.68], ["met5", 2762.68, 765.68], ["met5", 1.00, 724.88],
+    ["met5", 2762.68, 724.88], ["met5", 1.00, 684.08], ["met5", 2762.68, 684.08],
+    ["met5", 1.00, 643.28], ["met5", 2762.68, 643.28], ["met5", 1.00, 602.48],
+    ["met5", 2762.68, 602.48], ["met5", 1.00, 561.68], ["met5", 2762.68, 561.68],
+    ["met5", 1.00, 520.88], ["met5", 2762.68, 520.88], ["met5", 1.00, 480.08],
+    ["met5", 2762.68, 480.08], ["met5", 1.00, 439.28], ["met5", 2762.68, 439.28],
+    ["met5", 1.00, 398.48], ["met5", 2762.68, 398.48], ["met5", 1.00, 357.68],
+    ["met5", 2762.68, 357.68], ["met5", 1.00, 316.88], ["met5", 2762.68, 316.88],
+    ["met5", 1.00, 276.08], ["met5", 2762.68, 276.08], ["met5", 1.00, 235.28],
+    ["met5", 2762.68, 235.28], ["met5", 1.00, 194.48], ["met5", 2762.68, 194.48],
+    ["met5", 1.00, 153.68], ["met5", 2762.68, 153.68], ["met5", 1.00, 112.88],
+    ["met5", 2762.68, 112.88], ["met5", 1.00, 72.08], ["met5", 2762.68, 72.08],
+    ["met5", 1.00, 31.28], ["met5", 2762.68, 31.28],
 ]
