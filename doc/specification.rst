@@ -343,23 +343,18 @@ is as short as the other links. The bottom row is mirrored about the x axis,
 so every halo pin faces the middle channel. The objects of the top are placed
 as follows.
 
-=======================================  ==============================  ====================
-Object                                   Place (lower left, um)          Orientation
-=======================================  ==============================  ====================
-Map input strip                          x 10 to 60, full partition
-                                         height
-Sector 3, sector 0                       (70.84, 60.36), (70.84, 656.20) MX, R0
-Sector 2, sector 1                       (769.12, 60.36), (769.12,       MX, R0
-                                         656.20)
-SRAM 3, SRAM 2                           (1538.24, 161.54), (2054.36,    MX
-                                         161.54)
-SRAM 0, SRAM 1                           (1538.24, 672.14), (2054.36,    R0
-                                         672.14)
-AHB slave and registers                  North of the SRAMs, below the
-                                         AHB pins
-Topology and result strip                x 2569.66 to 2753.66
-Die                                      2763.68 x 1292.68
-=======================================  ==============================  ====================
+==========================  ======================================  ===========
+Object                      Place (lower left, um)                  Orientation
+==========================  ======================================  ===========
+Map input strip             x 10 to 60, full partition height
+Sector 3, sector 0          (70.84, 60.36), (70.84, 656.20)         MX, R0
+Sector 2, sector 1          (769.12, 60.36), (769.12, 656.20)       MX, R0
+SRAM 3, SRAM 2              (1538.24, 161.54), (2054.36, 161.54)    MX
+SRAM 0, SRAM 1              (1538.24, 672.14), (2054.36, 672.14)    R0
+AHB slave and registers     North of the SRAMs, below the AHB pins
+Topology and result strip   x 2569.66 to 2753.66
+Die                         2763.68 x 1292.68
+==========================  ======================================  ===========
 
 The die size follows from the objects across and up the die. Partition
 origins snap to 0.92 um in x and 0.68 um in y, and each SRAM top edge lies

@@ -2,24 +2,22 @@
 .. sector_route.rst : sector partition from clock tree to GDS
 .. ===========================================================================
 
-=====================================
-Sector partition routed, first passes
-=====================================
+=======================================
+Sector partition from clock tree to GDS
+=======================================
 
-The sector partition at RTL 6492ad4 was taken from synthesis through the
-project's own stages to a routed database, GDS and hand-off views with
-``make sector-route sector-views sector-final-report``. Clock tree and global
-routing close timing at both corners. Detailed routing on met1 to met4 does
-not converge at the outline that 50% utilization gives: the router stops
-after its third pass with about 50,000 markers, so the GDS and the views
-come from a database that is not DRC clean. Sections 3 and 4 give the cause
-as far as it was found, and section 7 what remains open.
+The sector partition was taken from synthesis through the project's own
+stages to a routed database, GDS and hand-off views with ``make sector-route
+sector-views sector-final-report``. Sections 1 to 7 record the first
+attempts at the outline that 50% utilization gives, on which detailed
+routing on met1 to met4 did not converge. Section 8 records the outline from
+30% utilization, which routes clean, and section 9 the run at commit
+75f34f2, whose sign-off passes every check of the sector.
 
 .. image:: sector_final.png
 
-The picture (``make sector-final-report``, reduced to 16 colours with
-ImageMagick ``convert -colors 16``) shows the routed sector without the
-supply nets.
+The picture (``make sector-final-report``) shows the routed sector of
+section 9 without the supply nets.
 
 1 Stages and run times
 ======================
@@ -299,3 +297,48 @@ The final stage now removes those diodes with the tie. A repair stage on the
 routed database (extraction, repair_design and repair_timing, then rerouting
 of the 488 changed nets) was tried and stopped in incremental global routing
 on congestion (GRT-0116), so it is not part of the flow.
+
+9 Repeaters and jumpers before diodes
+=====================================
+
+In the run of section 8 antenna repair at global routing put 2,300 diodes
+on the long nets, up to 17 on the net across the sector from the
+``map_thru_in[15]`` port buffer to its output buffer. The diodes cost
+0.385 ns of setup at global routing (+0.329 ns before antenna repair,
+-0.056 ns after) and left that feedthrough 0.083 ns short at sign-off. The
+routed nets also came out longer than estimated, by up to 41% of their
+capacitance, so 16 slew and 3 capacitance pins stood over their limits
+after repair with a 20% margin.
+
+Three changes went into the flow at commit 75f34f2, each from those
+figures: repair_design puts a repeater every 250 um (``max_wire_length``)
+at placement, after the tree and at global routing; antenna repair inserts
+jumpers before diodes; and the slew and capacitance margins of repair are
+40%. The figures of the run (8 routing threads) are given below.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+Global route                           0 overflow, 57.3% of the tracks
+                                       (met1 74.6%, met2 67.3%, met3 52.9%,
+                                       met4 32.1%)
+Antenna nets at global routing         243, of which 37 took jumpers and
+                                       the rest 256 diodes (was 2,300)
+Setup WNS at ss, global route          +0.162 ns repaired, +0.153 ns after
+                                       antenna repair
+Router markers by pass                 15,359, 9,234, 8,729, 2,599, 918,
+                                       262, 96, 8, 0
+Antenna nets after routing             2 rounds, 41 diodes, then 0
+Detailed routing time                  2,084 s
+Wire length                            1,023,339 um, 161,286 vias
+Setup WNS, ss (flow's extraction)      +0.133 ns
+Hold WNS, ff (flow's extraction)       +0.098 ns
+Electrical limits                      no pin over its slew or capacitance
+                                       limit
+Scan shift simulation                  4 chains, 1,246 flops, 0 mismatches
+=====================================  =====================================
+
+Sign-off on this database (``signoff run signoff/sector.toml --record``)
+passed every check; its first run failed only on the three pending rows
+that the misses above had left, under which nothing failed any more, and
+the rows were removed.
