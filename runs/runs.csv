@@ -49,3 +49,6 @@ sector-route-6,2026-12-22T07:58,de35b42,sector,route,-0.083,-0.083,0.100,0,0,131
 sector-repair-1,2026-12-22T14:20,de35b42+,sector,route_repair,0.342,,0.083,,,,trial repair after routing (slow-corner extraction): 488 nets rerouted; stopped in incremental global routing (GRT-0116); not in the flow
 sector-signoff-2,2026-12-22T15:30,673b84f,sector,signoff,-0.083,-0.083,0.100,0,0,131910,SIGNOFF OPEN: 25 passed; slack (map_thru 15) and electrical (16 slew, 3 capacitance pins) open; 7.21 mW
 bodrum-grt-13,2026-12-22T10:26,de35b42,bodrum,global_route,,,,281,,,top at the 668.84 um sector: die 2763.68 x 1292.68 um; routed sector views; overflow on 5 edges
+sector-route-7,2026-12-22T18:55,75f34f2,sector,route,0.133,0.000,0.098,0,0,138310,recorded run: repeaters every 250 um; jumpers before diodes (256 diodes; was 2300); margins 40%; 0 markers after 9 passes; 0 antenna nets after 2 rounds; 2084 s at 8 threads
+sector-signoff-3,2026-12-22T19:33,4b4be33,sector,signoff,0.133,0.000,0.098,0,0,138310,SIGNOFF PASS: 27 passed; 7.27 mW; scan shift passes (4 chains; 1246 flops)
+bodrum-grt-14,2026-12-22T19:10,4b4be33,bodrum,global_route,-0.249,-0.249,0.034,0,,,routed sector views of 75f34f2; die 2763.68 x 1292.68 um; 0 overflow (17.95% of tracks); placement estimates after diodes
