@@ -36,15 +36,15 @@ that rest on the SRAM's typical-only view are estimates.
 | Sector cells, placed | about 18,000 | 18,082 (21,042 instances with 2,960 taps) | `make sector-place`, 3dd0213 |
 | Top cells | about 10,000 | 7,979 synthesized, 10,334 placed | `make bodrum-place`, 3dd0213 |
 | All cells, placed | about 82,000 | 82,662 | 4 x sector + top, 3dd0213 |
-| Sector outline | from 50% utilization after scan | 668.84 x 565.92 um from 30% (miss: 50% gives 520.72 x 440.80 um, which does not route on met1 to met4) | `make sector-route`, de35b42 |
+| Sector outline | from 50% utilization after scan | 668.84 x 565.92 um from 30% (miss: 50% gives 520.72 x 440.80 um, which does not route on met1 to met4) | `make sector-route`, 75f34f2 |
 | Die | about twice as wide as tall | 2763.68 x 1292.68 um (2.14 : 1), placed, not routed | `make bodrum-place`, de35b42 |
 | clk_core 12.5 ns, sector placed | WNS no worse than -0.6 ns | +0.060 ns setup, TNS 0 | `make sector-report`, 3dd0213 |
 | clk_core 12.5 ns, top placed | WNS no worse than -0.6 ns | -0.007 ns setup, TNS -0.007 ns (estimate: sector abstract) | `make bodrum-report`, 3dd0213 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 100% | `make ci-function` from a clean clone, 593713e |
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 85% | `make ci-function` from a clean clone, 593713e |
 | Bench run time | ten runs under 40 s together | 31.0 s at the final vectors; 43 s at 593713e under heavy CI load | `signoff --only bench`, afa4e73; `make ci-function`, 593713e |
-| Sector, routed and extracted | setup and hold met at ss and ff | setup -0.083 ns (one feedthrough), hold +0.100 ns at ff; 16 slew and 3 capacitance pins over | `signoff run signoff/sector.toml --record`, 673b84f |
-| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF OPEN (25 checks pass; slack and electrical open); top not run at the new outline; not signed off | `signoff run`, 673b84f |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.133 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 7.27 mW | `signoff run signoff/sector.toml --record`, 4b4be33 |
+| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top not yet run at the new outline | `signoff run`, 4b4be33 |
 
 ## Status
 
