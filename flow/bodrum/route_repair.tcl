@@ -119,7 +119,30 @@ foreach net [$block getNets] {
 puts "route repair: $changed nets routed again"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
-detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+
+# On the routed top at the 668.84 um sector, the router refused 14 nets
+# that the repair had not touched and whose stored wires are orthogonal
+# ("Unsupported non-orthogonal wire", DRT-1010, from a pin to the next
+# path). Those nets lose their wires, get new guides and are routed again.
+set route_options [list -output_drc $reports/route_repair_drc.rpt -verbose 1]
+if {[catch {tee -variable route_log [concat detailed_route $route_options]} failure]} {
+    set refused {}
+    foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $route_log] {
+        lappend refused $name
+    }
+    set refused [lsort -unique $refused]
+    puts "route repair: detailed routing stopped ($failure); [llength $refused] nets refused: [join $refused {, }]"
+    if {[llength $refused] == 0} { error "route repair: detailed routing failed: $failure" }
+    global_route -start_incremental
+    foreach name $refused {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "route repair: no net $name" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+    detailed_route {*}$route_options
+}
 
 # The last antenna violations are mended with a diode and one more pass.
 if {[check_antennas -report_file $reports/antenna_route_repair.rpt] > 0} {
