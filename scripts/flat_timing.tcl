@@ -88,6 +88,19 @@ proc read_parasitics {} {
 # Names in the SPEF use its own divider, the netlist's use /.
 proc spef_with_divider {file args} {
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    # The sector's SPEF divides with | and keeps the flattened names of its
+    # netlist whole (evaluator/net2847 is one net, \evaluator/net2847 in the
+    # netlist), which read with | as divider are not found. A run-time copy
+    # escapes each / and divides with / again.
+    if {$divider ne "/" && ![catch {exec grep -q -m1 / $file}]} {
+        file mkdir $::out
+        set copy $::out/[string map {/ _} [file rootname $file]].spef
+        if {![file exists $copy] || [file mtime $copy] < [file mtime $file]} {
+            exec sed -e {s|/|\\/|g} -e {s/^\*DIVIDER .*/*DIVIDER \//} $file > $copy
+        }
+        set file $copy
+        set divider /
+    }
     sta::set_path_divider $divider
     set failed [catch {read_spef {*}$args $file} message]
     sta::set_path_divider /
