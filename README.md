@@ -37,14 +37,16 @@ that rest on the SRAM's typical-only view are estimates.
 | Top cells | about 10,000 | 7,979 synthesized, 10,334 placed | `make bodrum-place`, 3dd0213 |
 | All cells, placed | about 82,000 | 82,662 | 4 x sector + top, 3dd0213 |
 | Sector outline | from 50% utilization after scan | 668.84 x 565.92 um from 30% (miss: 50% gives 520.72 x 440.80 um, which does not route on met1 to met4) | `make sector-route`, 75f34f2 |
-| Die | about twice as wide as tall | 2763.68 x 1292.68 um (2.14 : 1), placed, not routed | `make bodrum-place`, de35b42 |
+| Die | about twice as wide as tall | 2763.68 x 1292.68 um (2.14 : 1), 3.573 mm2, routed to GDS (specified 50% sector outline would give 2469.28 x 1196.12 um) | `make bodrum-gds`, d00108b |
 | clk_core 12.5 ns, sector placed | WNS no worse than -0.6 ns | +0.060 ns setup, TNS 0 | `make sector-report`, 3dd0213 |
 | clk_core 12.5 ns, top placed | WNS no worse than -0.6 ns | -0.007 ns setup, TNS -0.007 ns (estimate: sector abstract) | `make bodrum-report`, 3dd0213 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 100% | `make ci-function` from a clean clone, 593713e |
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 85% | `make ci-function` from a clean clone, 593713e |
 | Bench run time | ten runs under 40 s together | 31.0 s at the final vectors; 43 s at 593713e under heavy CI load | `signoff --only bench`, afa4e73; `make ci-function`, 593713e |
 | Sector, routed and extracted | setup and hold met at ss and ff | setup +0.133 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 7.27 mW | `signoff run signoff/sector.toml --record`, 4b4be33 |
-| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top not yet run at the new outline | `signoff run`, 4b4be33 |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup -0.165 ns at ss (SRAM read, estimate), hold -0.020 ns at tt; shift-mode hresetn setup -0.071 ns; 7 slew pins over 1 ns; clock slew 204 ps at tt on 10 pins; port skew 0.509 ns; IR drop 0.20%; 66.6 mW | `signoff run signoff/bodrum.toml --record`, d00108b |
+| Flat timing, both levels extracted | every mode and corner met, sector budgets held | func ss: setup -0.616 ns at 19 endpoints (18 reset-fed registers in sector 3's compactor, one SRAM read), map_in budgets missed in all four sectors (map_in_half up to 8.0 ns against 4.5); ff: hold -0.005 ns at one endpoint; shift ss passes | `make flat-timing`, d9ee83f |
+| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top SIGNOFF FAIL (26 checks pass; slack, clocks and electrical fail, coverage not built) | `signoff run --record`, sector 4b4be33, top d00108b |
 
 ## Status
 
@@ -52,25 +54,27 @@ Closed: the interface specification and the review table (R1 to R9 and
 D1 to D5), the reference model with the exhaustive shape enumeration, the
 full RTL at full size, the self-checking bench (ten runs, all passing),
 mutants at both levels, the constraints of both modes at both levels, and
-the flow through detailed placement at both levels with the floorplan and
+the flow from synthesis to GDS at both levels with the floorplan and
 scan-plan checks. Coverage at both levels passes its 90% bars for lines and
 branches and runs in CI (`make ci-function` from a clean clone, de35b42).
-The sector is routed clean to GDS (0 router markers, 0 antenna nets, DRC and
-LVS pass in sign-off). The four-state run (`make four-state`) passes.
+The four-state run (`make four-state`) passes. The sector is signed off:
+SIGNOFF PASS at 4b4be33, with 0 router markers, 0 antenna nets, setup
++0.133 ns and hold +0.098 ns. The scan shift simulation passes every chain
+of the routed netlists, the sector's four alone and all 20 of the top with
+the sector's netlist in place (`make scan-shift` on the sign-off netlists,
+d9ee83f).
 
-Open: the design is not signed off. The sector is routed clean on met1 to
-met4 at an outline from 30% utilization (668.84 x 565.92 um): 0 router
-markers after 9 passes and 0 antenna nets (commit de35b42). At the specified
-50% it did not route in three attempts, so the outline target is a listed
-miss. Its sign-off run at 673b84f leaves output setup at -0.083 ns on one
-feedthrough, 16 slew and 3 capacitance pins open; no repair after routing is
-in the flow yet. The top is placed at the new sector size but not routed
-(first global route: 281 overflows). Flat timing has run on global-route
-estimates of the earlier outline only, the scan shift simulation has not
-been rerun on the routed sector, and the bus plan still describes the
-earlier outline. RTL freeze is taken at e8183bd and coverage runs in CI; the
-die outline is not yet fixed, since the top is not routed. Each miss stands
-in `signoff/pending` with its figure.
+Open: the design is not signed off. The top is routed to GDS at the die of
+2763.68 x 1292.68 um that the 30% sector outline gives (0 router markers, 0
+antenna nets, DRC, LVS, IR drop and routing pass in sign-off), but its
+sign-off run at d00108b fails slack, clocks and electrical, and the
+coverage check did not build (the compiler was killed while ten checks ran
+side by side). Flat timing on both extracted levels (d9ee83f) fails setup
+at 19 endpoints, 18 of them reset-fed registers in sector 3, and the map_in
+budgets of all four sectors. The sector outline stays a listed miss: the specified 50% did not
+route on met1 to met4. RTL freeze is taken at e8183bd, and the die outline
+is declared in the specification, section 7. Each miss stands in
+`signoff/pending` with its figure.
 
 ## Build and test
 
