@@ -41,7 +41,7 @@ define bodrum_stage
 endef
 
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
-        bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-cts bodrum-global-route \
+        bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-check-routed bodrum-cts bodrum-global-route \
         bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views handoff bodrum-routed-report
 
 # ----------------------------------------------------------------------------
@@ -116,6 +116,11 @@ bodrum-report: $(BODRUM_BUILD)/place.odb flow/bodrum/report.tcl
 bodrum-check-floorplan: $(BODRUM_BUILD)/place.odb flow/bodrum/check_floorplan.tcl
 	$(call bodrum_stage,check_floorplan,ODB=$(BODRUM_BUILD)/place.odb)
 	@tail -2 $(BODRUM_BUILD)/logs/check_floorplan.log
+
+# The same check on the routed top, which also reads every met5 signal wire
+bodrum-check-routed: $(BODRUM_BUILD)/final.odb flow/bodrum/check_floorplan.tcl
+	$(call bodrum_stage,check_floorplan,ODB=$(BODRUM_BUILD)/final.odb,_final)
+	@tail -3 $(BODRUM_BUILD)/logs/check_floorplan_final.log
 
 # ----------------------------------------------------------------------------
 # Clock tree to GDS

@@ -149,28 +149,64 @@ if {$max_layer ne $plan_max_layer} { fail "settings: signals routed up to $max_l
 
 # No top-level signal may cross a partition on met5, so every routed wire
 # on that layer must stay clear of the sector outlines.
-set shape [odb::dbShape]
+# The routed wires are read segment by segment: each point of a path on
+# that layer, each segment between two of them and each via that reaches
+# the layer must stay clear of every sector outline.
+proc over_sector {box} {
+    set hit {}
+    dict for {index inst} $::sectors {
+        lassign [gaps $box [box $inst]] across up
+        if {$across < 0.0 && $up < 0.0} { lappend hit $index }
+    }
+    return $hit
+}
+set decoder [odb::new_dbWireDecoder]
+set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set via_ops [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 set crossings 0
+set segments 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL" || [[$via getTopLayer] getName] ne $plan_grid_layer} continue
-        } elseif {[[$shape getTechLayer] getName] ne $plan_grid_layer} continue
-        set wire_box [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {expr {double($value) / $unit}}]
-        dict for {index inst} $sectors {
-            lassign [gaps $wire_box [box $inst]] across up
-            if {$across < 0.0 && $up < 0.0} {
+    $decoder begin $wire
+    set layer ""
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set wire_boxes {}
+        if {$op in $path_ops} {
+            set layer [[$decoder getLayer] getName]
+            set previous {}
+        } elseif {$op in $point_ops} {
+            set point [lmap value [lrange [$decoder getPoint] 0 1] {expr {double($value) / $unit}}]
+            if {$layer eq $plan_grid_layer} {
+                set from [expr {$previous eq {} ? $point : $previous}]
+                lappend wire_boxes [list [expr {min([lindex $from 0], [lindex $point 0])}] [expr {min([lindex $from 1], [lindex $point 1])}] \
+                                    [expr {max([lindex $from 0], [lindex $point 0])}] [expr {max([lindex $from 1], [lindex $point 1])}]]
+                incr segments
+            }
+            set previous $point
+        } elseif {$op in $via_ops} {
+            if {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+            } else {
+                set via [$decoder getVia]
+            }
+            set top [[$via getTopLayer] getName]
+            set bottom [[$via getBottomLayer] getName]
+            if {$top eq $plan_grid_layer && $previous ne {}} { lappend wire_boxes [list {*}$previous {*}$previous] }
+            set layer [expr {$layer eq $top ? $bottom : $top}]
+        }
+        foreach wire_box $wire_boxes {
+            foreach index [over_sector $wire_box] {
                 if {[incr crossings] <= 5} { fail "net [$net getName]: $plan_grid_layer wire over sector $index" }
             }
         }
     }
 }
+odb::delete_dbWireDecoder $decoder
+puts "floorplan check: $segments $plan_grid_layer segments of routed signal wire read"
 if {$crossings > 5} { fail "[expr {$crossings - 5}] more $plan_grid_layer wires over sectors" }
 
 set ratio [expr {[lindex $die_box 2] / [lindex $die_box 3]}]
