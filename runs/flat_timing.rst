@@ -2,9 +2,64 @@
 .. flat_timing.rst : flat timing of both levels and the sector budgets
 .. ===========================================================================
 
-=========================================
-Flat timing on the global-routed levels
-=========================================
+=====================================
+Flat timing of both levels
+=====================================
+
+Sections 1 to 4 below the first record the first flat runs, on
+global-route estimates of an earlier outline. The first section records
+the run on both routed and extracted levels.
+
+0 Routed levels
+===============
+
+``make flat-timing`` at commit ``d9ee83f`` read the sign-off runs' netlists
+and SPEF of both routed levels: the top of ``d00108b`` (sign-off run of
+2026-12-22 21:45) and the sector of ``4b4be33``, whose SPEF was read once
+for each of the four instances by path. Every loaded net was annotated (0
+of 94,040 drivers without parasitics). The sector's SPEF divides names with
+``|`` and keeps its flattened names (``evaluator/net2847``) whole, so the
+script reads a run-time copy in which each ``/`` is escaped; before that
+fix 73,140 drivers were left unannotated and every session failed. Each of
+the four sessions (two modes, ss_100C_1v60 and ff_n40C_1v95) took about a
+minute on one thread.
+
+=======================  ==========  ===========  ===========  ============================
+Mode, corner             Verdict     Setup WNS    Hold WNS     Failing
+=======================  ==========  ===========  ===========  ============================
+func, ss_100C_1v60       FAIL        -0.616 ns    +0.134 ns    19 setup endpoints; map_in
+                                                               budget in all four sectors
+func, ff_n40C_1v95       FAIL        +0.952 ns    -0.005 ns    1 hold endpoint; map_in hold
+                                                               budget in sectors 0 and 3
+shift, ss_100C_1v60      PASS        -0.071 ns    +0.134 ns    port path only (hresetn)
+                                     (port)
+shift, ff_n40C_1v95      FAIL        +0.952 ns    -0.005 ns    1 hold endpoint
+=======================  ==========  ===========  ===========  ============================
+
+The 19 setup endpoints at ss are 18 registers of sector 3's compactor fed
+by the synchronous reset (``desc_data`` and ``desc_valid``, worst
+-0.616 ns) and the SRAM 2 read into the register block that the top's own
+sign-off also fails. Sector 3 passes its own sign-off, so the miss lies in
+the reset's arrival from the top; its path has not been traced yet. The hold endpoint at ff is the scan
+input of ``u_map_input.slice_data[99]``, as in the top's sign-off.
+
+The sector budgets were measured in all four placed contexts. Against the
+mean clock of the sector's registers (4.87 to 4.93 ns at ss), the sector
+inputs ``map_in_half`` and ``map_in_valid`` arrive 5.09, 6.58, 8.02 and
+6.52 ns late in sectors 0 to 3, against a budget of 4.5 ns: one register
+drives the broadcast to all four sectors through 14 to 19 cells over 2.9
+to 4.7 mm (bus plan, section 3). Every other group of every sector holds
+its budget at ss (map_thru at least +0.56 ns, desc_out +0.34 ns, halo_out
++0.27 ns, halo_in +2.28 ns). At ff the ``map_in_data`` hold budget of
+0.1 ns is missed in sectors 0 and 3, whose slices arrive 0.074 and
+-0.024 ns after the registers' mean clock (1.77 and 1.79 ns).
+
+The sectors' clock pins sit 2.80 to 2.86 ns into the top's tree at ss and
+their own trees add 2.05 to 2.07 ns, against 4.34 ns for the top's 1,835
+registers. These misses stand in the pending list (``flat_timing``).
+
+1 to 4: flat timing on the global-routed levels
+================================================
 
 The top ``bodrum`` was timed flat with its four sectors as netlists, in sta,
 one session for each mode and corner (``make flat-timing``). Neither level
