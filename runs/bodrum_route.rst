@@ -10,11 +10,18 @@ The top level ``bodrum`` was taken from the placed database through its own
 stages: clock trees (``make bodrum-cts``), global routing with repair and
 antenna repair (``bodrum-global-route``), detailed routing
 (``bodrum-route``), fill and the final database (``bodrum-final``), and the
-GDS merge (``bodrum-gds``). The sector's routed views did not exist during
-these runs, so the sector was represented first by its placed abstract, then
-by a view made from the partition budgets, and last by views written from
-the sector's clock-tree database. Every figure below that crosses a sector
-pin, or rests on the typical-only SRAM view, is an estimate.
+GDS merge (``bodrum-gds``). Sections 1 to 5 record the runs at the earlier
+520 um sector outline, before the sector's routed views existed, so the
+sector was represented first by its placed abstract, then by a view made
+from the partition budgets, and last by views written from the sector's
+clock-tree database. Section 6 records the routed top at the 668.84 um
+sector with the sector's routed views, from synthesis to GDS and sign-off.
+Every figure that rests on the typical-only SRAM view is an estimate.
+
+.. image:: bodrum_final.png
+
+The picture (``make bodrum-routed-report``) shows the routed top of
+section 6 without the supply nets.
 
 1 Clock trees
 =============
@@ -192,3 +199,70 @@ interim views that the tree was balanced with, and its pin 0.016 pF against
 at -0.517 ns (ss) and -0.278 ns (ff) and inserted 283 hold buffers. The tree
 itself was not rebuilt, because a new tree costs another full detailed
 route.
+
+6 Routed top at the 668.84 um sector
+====================================
+
+The top was rebuilt from synthesis with the routed views of the sector of
+commit ``75f34f2`` (``make bodrum-gds``, 4 threads, detailed routing 6).
+The die is 2763.68 x 1292.68 um (specification, section 7.2). A trial
+global route on interim views written from the sector's global-route
+database also had no overflow, so the 281 overflows of the earlier attempt
+at this die (commit ``de35b42``) did not come back. The stages and their
+figures are given below.
+
+=======================  ==========  ==============================================
+Stage                    Time        Figures
+=======================  ==========  ==============================================
+Synthesis to placement   about 3     7,979 cells synthesized
+                         minutes
+Clock trees              28 s
+Global route             202 s       0 overflow, 17.95% of the tracks; setup -0.249
+                                     ns at ss after diodes (placement estimates)
+Detailed route           2,484 s     0 markers after 14 passes; antenna nets 96,
+                                     then 13, then 1 after two rounds
+Repair after routing     2,854 s     slow-corner extraction: setup +0.368 ns, hold
+                                     -0.181 ns (ss) and -0.067 ns (ff) before;
+                                     +0.362 ns and +0.059 ns after; 65 nets changed
+Final, GDS               about 10 s  1,356,900 um of wire, 109,928 vias
+=======================  ==========  ==============================================
+
+The repair's detailed route first stopped on 14 nets that the repair had
+not touched (DRT-1010, a non-orthogonal wire from a pin to the next path),
+although a scan of every stored wire found no diagonal segment. The stage
+now captures the router's messages, removes those nets' wires, routes them
+globally and routes again. The router then routed the whole top again: 0
+markers after 17 passes, and one antenna round took the 29 antenna nets to
+0. Wire by layer: met1 563 mm, met2 446 mm, met3 230 mm, met4 107 mm, met5
+11 mm. The floorplan check on the routed database (``make
+bodrum-check-routed``) read 318 met5 signal segments, none over a sector,
+and failed on a copy with one met5 wire drawn over sector 0.
+
+Sign-off (``signoff run signoff/bodrum.toml --record``, commit ``d00108b``)
+ended SIGNOFF FAIL with 26 checks passed: DRC, LVS, routing, antenna,
+placement, power (66.6 mW), IR drop (0.20% at the 62 feed points a rail),
+crossings, levels and the bench among them. The misses are given below and
+stand in the pending list.
+
+=====================  =====================================================
+Check                  Miss
+=====================  =====================================================
+slack                  SRAM 2 read into ``response_data[2]`` -0.165 ns at ss
+                       (typical-only SRAM view); ``hresetn`` into the fabric
+                       reset synchronizer -0.071 ns in shift mode; the scan
+                       input of ``slice_data[99]`` -0.020 ns hold at tt and
+                       -0.005 ns at ff
+clocks                 port skew 0.509 ns (limit 0.5) at ``slice_data[99]``;
+                       clock slew 204 ps at tt on 10 of 1,919 pins (limit
+                       150 ps)
+electrical             7 pins over 1 ns of slew at ss, worst 1.866 ns behind
+                       ``wire5895``, which carries 472 fF
+coverage               not built: the compiler was killed (signal 9) while ten
+                       checks ran side by side
+=====================  =====================================================
+
+A second repair round read the sign-off run's parasitics
+(``SIGNOFF_PARASITICS``) and held 0.05 ns of setup and 0.10 ns of hold in
+hand. In its own view it reached setup +0.039 ns and hold +0.100 ns at ff,
+but its 914 changed nets stopped incremental global routing on congestion
+(GRT-0232), so it is not in the flow and the database above stands.

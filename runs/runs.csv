@@ -57,3 +57,4 @@ bodrum-route-repair-1,2026-12-22T21:20,d00108b,bodrum,route_repair,0.364,0.000,0
 bodrum-signoff-2,2026-12-22T21:45,d00108b,bodrum,signoff,-0.165,-0.236,-0.020,0,0,156010,SIGNOFF FAIL: 26 passed; slack (SRAM read -0.165 ns at ss; hold -0.020 ns at tt; shift hresetn -0.071 ns); clocks (port skew 0.509 ns; clock slew 204 ps at tt on 10 pins); electrical (7 slew pins; 1.866 ns); coverage not built (Verilator killed; signal 9); 66.6 mW; IR 0.20%
 flat-1,2026-12-22T21:47,d9ee83f,flat,flat_timing,-0.616,-6.745,-0.005,,,,routed and extracted both levels (sign-off netlists and SPEF); func ss: 19 internal setup endpoints and map_in budgets of all four sectors fail; ff: 1 hold endpoint; shift ss passes
 scan-1,2026-12-22T21:36,d9ee83f,both,scan_shift,,,,,,,make scan-shift on the sign-off netlists of both routed levels: sector 4 chains and top 20 chains (16 through the sectors); 0 mismatches; 74 s
+bodrum-eco-1,2026-12-22T21:40,d00108b+,bodrum,route_repair,0.039,0.000,0.100,,,,trial: second repair on the sign-off parasitics with 0.05 ns setup and 0.10 ns hold margins; 914 nets changed; stopped in incremental global routing (GRT-0232); not in the flow
