@@ -43,8 +43,8 @@ that rest on the SRAM's typical-only view are estimates.
 | Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 100% | `make ci-function` from a clean clone, 593713e |
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 85% | `make ci-function` from a clean clone, 593713e |
 | Bench run time | ten runs under 40 s together | 31.0 s at the final vectors; 43 s at 593713e under heavy CI load | `signoff --only bench`, afa4e73; `make ci-function`, 593713e |
-| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.133 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 7.27 mW | `signoff run signoff/sector.toml --record`, 4b4be33 |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | setup -0.165 ns at ss (SRAM read, estimate), hold -0.020 ns at tt; shift-mode hresetn setup -0.071 ns; 7 slew pins over 1 ns; clock slew 204 ps at tt on 10 pins; port skew 0.509 ns; IR drop 0.20%; 66.6 mW | `signoff run signoff/bodrum.toml --record`, d00108b |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.133 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 7.27 mW; IR drop 0.01% (share 1.0%) | `signoff run signoff/sector.toml --record`, 4b4be33 |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup -0.165 ns at ss (SRAM read, estimate), hold -0.020 ns at tt; shift-mode hresetn setup -0.071 ns; 7 slew pins over 1 ns; clock slew 204 ps at tt on 10 pins; port skew 0.509 ns; IR drop 0.20% (share 2.0%); 66.6 mW with the sectors and 3 mW per SRAM | `signoff run signoff/bodrum.toml --record`, d00108b |
 | Flat timing, both levels extracted | every mode and corner met, sector budgets held | func ss: setup -0.616 ns at 19 endpoints (18 reset-fed registers in sector 3's compactor, one SRAM read), map_in budgets missed in all four sectors (map_in_half up to 8.0 ns against 4.5); ff: hold -0.005 ns at one endpoint; shift ss passes | `make flat-timing`, d9ee83f |
 | Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top SIGNOFF FAIL (26 checks pass; slack, clocks and electrical fail, coverage not built) | `signoff run --record`, sector 4b4be33, top d00108b |
 
@@ -57,7 +57,10 @@ mutants at both levels, the constraints of both modes at both levels, and
 the flow from synthesis to GDS at both levels with the floorplan and
 scan-plan checks. Coverage at both levels passes its 90% bars for lines and
 branches and runs in CI (`make ci-function` from a clean clone, de35b42).
-The four-state run (`make four-state`) passes. The sector is signed off:
+The four-state run (`make four-state`) passes (34 result words, no control
+output unknown after reset; d9ee83f). The top's hand-off views (GDS, LEF,
+Liberty and SPEF by corner, netlist, SDC by mode) are built by `make
+handoff`, the sector's by `make sector-views`. The sector is signed off:
 SIGNOFF PASS at 4b4be33, with 0 router markers, 0 antenna nets, setup
 +0.133 ns and hold +0.098 ns. The scan shift simulation passes every chain
 of the routed netlists, the sector's four alone and all 20 of the top with
