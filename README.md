@@ -86,7 +86,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's unit tests and the vector check, `signoff run
---only lock,design,bench,mutants` at both levels, the sector flow through
+--only lock,design,bench,mutants,coverage` at both levels, the sector flow through
 global placement with its gates, `signoff run --early` on the sector's and
 the top's placed databases, and the floorplan checks of both levels.
 
@@ -103,6 +103,23 @@ Other targets:
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
+
+## Known weaknesses
+
+- make decides what to rebuild by file dates, not content: a file checked
+  out again, unchanged, reruns every stage after it.
+- The sector and top flows repeat code (corner set-up, detailed routing,
+  removal of dead drivers) in `flow/sector` and `flow/bodrum`.
+- The top's repair after routing reads the slow corner's own extraction,
+  which saw +0.364 ns of setup where sign-off saw -0.165 ns, and it loads
+  ss and ff only; its detailed route reroutes the whole top (about 48
+  minutes). A second round on the sign-off parasitics stopped on
+  global-route congestion.
+- The map valid and half broadcast is one register for all four sectors and
+  misses the sectors' map_in budget in flat timing; the fix needs an RTL
+  change (a register per sector), which has not been made.
+- A full top sign-off run with ten checks side by side ran out of memory in
+  the coverage build; `make signoff` uses eight.
 
 ## Tools
 
