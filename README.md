@@ -119,7 +119,8 @@ committed files.
   misses the sectors' map_in budget in flat timing; the fix needs an RTL
   change (a register per sector), which has not been made.
 - A full top sign-off run with ten checks side by side ran out of memory in
-  the coverage build; `make signoff` uses eight.
+  the coverage build; alone (two at a time) the check passed. `make signoff`
+  runs eight side by side, which has not been tried at the top.
 
 ## Tools
 
