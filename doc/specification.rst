@@ -383,9 +383,10 @@ sets the height. The SRAMs keep at least 60 um from each other and from the
 topology strip and 100 um from the partitions, where every descriptor bus
 turns; soft blockages keep logic out of the SRAM channels.
 
-At the specified 50% outline (520.72 x 440.80 um) the same arrangement gave
-a die of 2469.28 x 1196.12 um (2.95 mm2, 2.06 times as wide as tall), on
-which the top routed clean with an earlier sector view; that outline is the
+At the specified 50% outline (520.72 x 440.80 um) the same floorplan
+script gives a die of 2467.44 x 1196.12 um (2.951 mm2, 2.06 times as wide
+as tall), with the SRAM column and its AHB band setting the height. A top
+with an earlier sector view of that size routed clean; the outline is the
 listed miss of section 7.1.
 
 7.3 Channels

@@ -37,7 +37,7 @@ that rest on the SRAM's typical-only view are estimates.
 | Top cells | about 10,000 | 7,979 synthesized, 10,334 placed | `make bodrum-place`, 3dd0213 |
 | All cells, placed | about 82,000 | 82,662 | 4 x sector + top, 3dd0213 |
 | Sector outline | from 50% utilization after scan | 668.84 x 565.92 um from 30% (miss: 50% gives 520.72 x 440.80 um, which does not route on met1 to met4) | `make sector-route`, 75f34f2 |
-| Die | about twice as wide as tall | 2763.68 x 1292.68 um (2.14 : 1), 3.573 mm2, routed to GDS (specified 50% sector outline would give 2469.28 x 1196.12 um) | `make bodrum-gds`, d00108b |
+| Die | about twice as wide as tall | 2763.68 x 1292.68 um (2.14 : 1), 3.573 mm2, routed to GDS (the specified 50% sector outline gives 2467.44 x 1196.12 um, 2.951 mm2, by the same floorplan script) | `make bodrum-gds`, d00108b |
 | clk_core 12.5 ns, sector placed | WNS no worse than -0.6 ns | +0.060 ns setup, TNS 0 | `make sector-report`, 3dd0213 |
 | clk_core 12.5 ns, top placed | WNS no worse than -0.6 ns | -0.007 ns setup, TNS -0.007 ns (estimate: sector abstract) | `make bodrum-report`, 3dd0213 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 100% | `make ci-function` from a clean clone, 593713e |
