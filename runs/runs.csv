@@ -58,3 +58,4 @@ bodrum-signoff-2,2026-12-22T21:45,d00108b,bodrum,signoff,-0.165,-0.236,-0.020,0,
 flat-1,2026-12-22T21:47,d9ee83f,flat,flat_timing,-0.616,-6.745,-0.005,,,,routed and extracted both levels (sign-off netlists and SPEF); func ss: 19 internal setup endpoints and map_in budgets of all four sectors fail; ff: 1 hold endpoint; shift ss passes
 scan-1,2026-12-22T21:36,d9ee83f,both,scan_shift,,,,,,,make scan-shift on the sign-off netlists of both routed levels: sector 4 chains and top 20 chains (16 through the sectors); 0 mismatches; 74 s
 bodrum-eco-1,2026-12-22T21:40,d00108b+,bodrum,route_repair,0.039,0.000,0.100,,,,trial: second repair on the sign-off parasitics with 0.05 ns setup and 0.10 ns hold margins; 914 nets changed; stopped in incremental global routing (GRT-0232); not in the flow
+bodrum-signoff-3,2026-12-22T22:10,cc7de8f,bodrum,signoff,-0.165,-0.236,-0.020,0,0,156010,full run with the pending rows: SIGNOFF FAIL; 26 passed; slack clocks electrical open; coverage not built again (compiler killed for memory; a CI run went side by side); coverage alone passed (630 s)

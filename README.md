@@ -46,7 +46,7 @@ that rest on the SRAM's typical-only view are estimates.
 | Sector, routed and extracted | setup and hold met at ss and ff | setup +0.133 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 7.27 mW; IR drop 0.01% (share 1.0%) | `signoff run signoff/sector.toml --record`, 4b4be33 |
 | Top, routed and extracted | setup and hold met at ss, tt and ff | setup -0.165 ns at ss (SRAM read, estimate), hold -0.020 ns at tt; shift-mode hresetn setup -0.071 ns; 7 slew pins over 1 ns; clock slew 204 ps at tt on 10 pins; port skew 0.509 ns; IR drop 0.20% (share 2.0%); 66.6 mW with the sectors and 3 mW per SRAM | `signoff run signoff/bodrum.toml --record`, d00108b |
 | Flat timing, both levels extracted | every mode and corner met, sector budgets held | func ss: setup -0.616 ns at 19 endpoints (18 reset-fed registers in sector 3's compactor, one SRAM read), map_in budgets missed in all four sectors (map_in_half up to 8.0 ns against 4.5); ff: hold -0.005 ns at one endpoint; shift ss passes | `make flat-timing`, d9ee83f |
-| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top SIGNOFF FAIL (26 checks pass; slack, clocks and electrical fail, coverage not built) | `signoff run --record`, sector 4b4be33, top d00108b |
+| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top SIGNOFF FAIL (26 checks pass; slack, clocks and electrical open with pending rows; coverage not built for lack of memory, passed alone) | `signoff run --record`, sector 4b4be33, top d00108b and cc7de8f; top coverage `signoff run --only coverage`, d9ee83f |
 
 ## Status
 
@@ -70,9 +70,10 @@ d9ee83f).
 Open: the design is not signed off. The top is routed to GDS at the die of
 2763.68 x 1292.68 um that the 30% sector outline gives (0 router markers, 0
 antenna nets, DRC, LVS, IR drop and routing pass in sign-off), but its
-sign-off run at d00108b fails slack, clocks and electrical, and the
-coverage check did not build (the compiler was killed while ten checks ran
-side by side). Flat timing on both extracted levels (d9ee83f) fails setup
+sign-off runs at d00108b and cc7de8f leave slack, clocks and electrical
+open, and in both the coverage check did not build (the compiler was killed
+for lack of memory while other runs went side by side); run alone it
+passed. Flat timing on both extracted levels (d9ee83f) fails setup
 at 19 endpoints, 18 of them reset-fed registers in sector 3, and the map_in
 budgets of all four sectors. The sector outline stays a listed miss: the specified 50% did not
 route on met1 to met4. RTL freeze is taken at e8183bd, and the die outline
