@@ -46,7 +46,7 @@ that rest on the SRAM's typical-only view are estimates.
 | Sector, routed and extracted | setup and hold met at ss and ff | setup +0.133 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 7.27 mW; IR drop 0.01% (share 1.0%) | `signoff run signoff/sector.toml --record`, 4b4be33 |
 | Top, routed and extracted | setup and hold met at ss, tt and ff | setup -0.165 ns at ss (SRAM read, estimate), hold -0.020 ns at tt; shift-mode hresetn setup -0.071 ns; 7 slew pins over 1 ns; clock slew 204 ps at tt on 10 pins; port skew 0.509 ns; IR drop 0.20% (share 2.0%); 66.6 mW with the sectors and 3 mW per SRAM | `signoff run signoff/bodrum.toml --record`, d00108b |
 | Flat timing, both levels extracted | every mode and corner met, sector budgets held | func ss: setup -0.616 ns at 19 endpoints (18 reset-fed registers in sector 3's compactor, one SRAM read), map_in budgets missed in all four sectors (map_in_half up to 8.0 ns against 4.5); ff: hold -0.005 ns at one endpoint; shift ss passes | `make flat-timing`, d9ee83f |
-| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top SIGNOFF FAIL (26 checks pass; slack, clocks and electrical open with pending rows; coverage not built for lack of memory, passed alone) | `signoff run --record`, sector 4b4be33, top d00108b and cc7de8f; top coverage `signoff run --only coverage`, d9ee83f |
+| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF PASS (27 checks); top SIGNOFF FAIL (26 checks pass; slack, clocks and electrical open with pending rows; coverage not built for lack of memory, passed alone) | `signoff run --record`, sector 4b4be33, top d00108b and cc7de8f; top coverage `signoff run --only coverage`, a11b240 |
 
 ## Status
 
