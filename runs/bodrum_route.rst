@@ -235,7 +235,7 @@ globally and routes again. The router then routed the whole top again: 0
 markers after 17 passes, and one antenna round took the 29 antenna nets to
 0. Wire by layer: met1 563 mm, met2 446 mm, met3 230 mm, met4 107 mm, met5
 11 mm. The floorplan check on the routed database (``make
-bodrum-check-routed``) read 318 met5 signal segments, none over a sector,
+bodrum-check-routed``) read 159 met5 signal segments, none over a sector,
 and failed on a copy with one met5 wire drawn over sector 0.
 
 Sign-off (``signoff run signoff/bodrum.toml --record``, commit ``d00108b``)

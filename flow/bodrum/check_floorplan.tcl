@@ -149,9 +149,9 @@ if {$max_layer ne $plan_max_layer} { fail "settings: signals routed up to $max_l
 
 # No top-level signal may cross a partition on met5, so every routed wire
 # on that layer must stay clear of the sector outlines.
-# The routed wires are read segment by segment: each point of a path on
-# that layer, each segment between two of them and each via that reaches
-# the layer must stay clear of every sector outline.
+# The routed wires are read segment by segment: each segment between two
+# points of a path on that layer and each via that reaches the layer must
+# stay clear of every sector outline.
 proc over_sector {box} {
     set hit {}
     dict for {index inst} $::sectors {
@@ -180,10 +180,9 @@ foreach net [$block getNets] {
             set previous {}
         } elseif {$op in $point_ops} {
             set point [lmap value [lrange [$decoder getPoint] 0 1] {expr {double($value) / $unit}}]
-            if {$layer eq $plan_grid_layer} {
-                set from [expr {$previous eq {} ? $point : $previous}]
-                lappend wire_boxes [list [expr {min([lindex $from 0], [lindex $point 0])}] [expr {min([lindex $from 1], [lindex $point 1])}] \
-                                    [expr {max([lindex $from 0], [lindex $point 0])}] [expr {max([lindex $from 1], [lindex $point 1])}]]
+            if {$layer eq $plan_grid_layer && $previous ne {}} {
+                lappend wire_boxes [list [expr {min([lindex $previous 0], [lindex $point 0])}] [expr {min([lindex $previous 1], [lindex $point 1])}] \
+                                    [expr {max([lindex $previous 0], [lindex $point 0])}] [expr {max([lindex $previous 1], [lindex $point 1])}]]
                 incr segments
             }
             set previous $point
