@@ -59,3 +59,8 @@ flat-1,2026-12-22T21:47,d9ee83f,flat,flat_timing,-0.616,-6.745,-0.005,,,,routed 
 scan-1,2026-12-22T21:36,d9ee83f,both,scan_shift,,,,,,,make scan-shift on the sign-off netlists of both routed levels: sector 4 chains and top 20 chains (16 through the sectors); 0 mismatches; 74 s
 bodrum-eco-1,2026-12-22T21:40,d00108b+,bodrum,route_repair,0.039,0.000,0.100,,,,trial: second repair on the sign-off parasitics with 0.05 ns setup and 0.10 ns hold margins; 914 nets changed; stopped in incremental global routing (GRT-0232); not in the flow
 bodrum-signoff-3,2026-12-22T22:10,cc7de8f,bodrum,signoff,-0.165,-0.236,-0.020,0,0,156010,full run with the pending rows: SIGNOFF FAIL; 26 passed; slack clocks electrical open; coverage not built again (compiler killed for memory; a CI run went side by side); coverage alone passed (630 s)
+sector-place-3,2026-12-22T18:05,b164910+,sector,place,0.057,,,,,,trial: a second buffer for the local loads of each feedthrough; the feedthrough nets had no local loads at placement (the 17 loads of the routed miss were antenna diodes); not kept
+sector-grt-6,2026-12-22T18:13,b164910,sector,global_route,-0.056,0.000,0.111,0,,,the flow before 75f34f2 rebuilt: 340 antenna nets; 2300 diodes in 5 passes; setup +0.329 ns before antenna repair and -0.056 ns after
+sector-grt-7,2026-12-22T18:20,75f34f2,sector,global_route,0.153,0.000,0.112,0,,,repeaters every 250 um; jumpers first; margins 40%: 243 antenna nets; 37 jumpers; 256 diodes; 57.3% of the tracks
+bodrum-grt-trial-1,2026-12-22T18:40,75f34f2,bodrum,global_route,-0.293,-0.538,0.050,0,,,trial on interim sector views written from the sector's global-route database: 0 overflow (18.28% of the tracks); not used further
+fp50-1,2026-12-22T21:50,6ac88b2,bodrum,floorplan,,,,,,,floorplan script on a copy of the sector LEF sized 520.72 x 440.80 um: die 2467.44 x 1196.12 um
