@@ -63,4 +63,4 @@ sector-place-3,2026-12-22T18:05,b164910+,sector,place,0.057,,,,,,trial: a second
 sector-grt-6,2026-12-22T18:13,b164910,sector,global_route,-0.056,0.000,0.111,0,,,the flow before 75f34f2 rebuilt: 340 antenna nets; 2300 diodes in 5 passes; setup +0.329 ns before antenna repair and -0.056 ns after
 sector-grt-7,2026-12-22T18:20,75f34f2,sector,global_route,0.153,0.000,0.112,0,,,repeaters every 250 um; jumpers first; margins 40%: 243 antenna nets; 37 jumpers; 256 diodes; 57.3% of the tracks
 bodrum-grt-trial-1,2026-12-22T18:40,75f34f2,bodrum,global_route,-0.293,-0.538,0.050,0,,,trial on interim sector views written from the sector's global-route database: 0 overflow (18.28% of the tracks); not used further
-fp50-1,2026-12-22T21:50,6ac88b2,bodrum,floorplan,,,,,,,floorplan script on a copy of the sector LEF sized 520.72 x 440.80 um: die 2467.44 x 1196.12 um
+fp50-1,2026-12-22T21:49,86231fa,bodrum,floorplan,,,,,,,floorplan script on a copy of the sector LEF sized 520.72 x 440.80 um: die 2467.44 x 1196.12 um
