@@ -127,3 +127,8 @@ max = 0
 figure = "latency_variation_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# die fixed at RTL freeze from 50% partition utilization: 2467.44 x 1196.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 2952000

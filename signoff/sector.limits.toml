@@ -24,3 +24,8 @@ ir_drop_pct = 1.0              # the partition's share of the 3% per rail
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# outline fixed at RTL freeze from 50% utilization: 520.72 x 440.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 230000
