@@ -13,6 +13,8 @@
 # to met4. The specification's 50% stands as a listed miss (sector_outline).
 set plan_utilization  0.30
 set plan_util_window  {0.27 0.38}
+set plan_outline      {520.72 440.80}
+set plan_outline_miss 1
 set plan_max_layer    met4
 set plan_supply_layer met4
 set plan_chains       4
@@ -97,10 +99,26 @@ verdict [expr {$fraction >= $low && $fraction <= $high}] "utilization" \
         [expr {100 * $fraction}] $core_area [expr {100 * $low}] [expr {100 * $high}]]
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Until the sector is built in the outline fixed at RTL freeze, a mismatch
+# is printed as the listed miss and does not fail the check.
+set die [$block getDieArea]
+lassign $plan_outline plan_width plan_height
+set outline_ok [expr {abs([microns [$die dx]] - $plan_width) < 0.005 && abs([microns [$die dy]] - $plan_height) < 0.005}]
+set outline_detail [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um" \
+    [microns [$die dx]] [microns [$die dy]] $plan_width $plan_height]
+if {!$outline_ok && $plan_outline_miss} {
+    puts [format "%-4s %-22s %s" MISS outline "$outline_detail, a listed miss (sector_outline in signoff/pending)"]
+} else {
+    verdict $outline_ok outline $outline_detail
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-set die [$block getDieArea]
 proc pin_edge {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     if {[$box xMin] == [$::die xMin]} { return west }
