@@ -24,8 +24,7 @@ module window_evaluator #(
     logic                            band_group0;
     logic                            upper_group;
     logic [BAND_ROWS-1:0][17:0]      band_next;
-    logic [BAND_ROWS-1:1][17:0]      band;
-    logic [5:0][15:0]                next_seeds;
+    logic [BAND_ROWS-1:0][17:0]      band;
     logic [5:0][15:0]                seeds;
     logic [5:0][15:0][WORD_BITS-1:0] words;
     logic [5:0][3:0][WORD_BITS-1:0]  next_words;
@@ -48,8 +47,7 @@ module window_evaluator #(
     end
 
     always_ff @(posedge clk_core) begin
-        band  <= band_next[BAND_ROWS-1:1];
-        seeds <= next_seeds;
+        band <= band_next;
     end
 
     always_ff @(posedge clk_core) begin
@@ -63,29 +61,19 @@ module window_evaluator #(
     end
 
     // ------------------------------------------------------------------------
-    // Position evaluators: seed flags in stage 1, regions in stage 2
+    // Stage 2: position evaluators
     // ------------------------------------------------------------------------
 
-    // Every position is evaluated twice. The seed flags come from the band
-    // before its register, so the row selection of stage 2 starts from
-    // registered flags, and stage 2 repeats the region fill for the region
-    // words. Row z-1 only decides the seed rule, so stage 2 reads it as 0.
     for (genvar r = 0; r < 6; r++) begin : row
         for (genvar c = 1; c <= 16; c++) begin : column
-            logic [FOOT_Z+1:0][2*FOOT_W:0] seed_area;
-            logic [FOOT_Z+1:0][2*FOOT_W:0] region_area;
+            logic [FOOT_Z+1:0][2*FOOT_W:0] area;
 
             for (genvar j = 0; j < FOOT_Z + 2; j++) begin : area_row
                 for (genvar i = 0; i <= 2 * FOOT_W; i++) begin : area_column
                     if (c - FOOT_W + i < 0 || c - FOOT_W + i > 17) begin : off_image
-                        assign seed_area[j][i]   = 1'b0;
-                        assign region_area[j][i] = 1'b0;
-                    end else if (j == 0) begin : above_window
-                        assign seed_area[j][i]   = band_next[r][c-FOOT_W+i];
-                        assign region_area[j][i] = 1'b0;
-                    end else begin : in_window
-                        assign seed_area[j][i]   = band_next[r+j][c-FOOT_W+i];
-                        assign region_area[j][i] = band[r+j][c-FOOT_W+i];
+                        assign area[j][i] = 1'b0;
+                    end else begin : on_image
+                        assign area[j][i] = band[r+j][c-FOOT_W+i];
                     end
                 end
             end
@@ -94,20 +82,9 @@ module window_evaluator #(
                 .FOOT_W (FOOT_W),
                 .FOOT_Z (FOOT_Z),
                 .COLUMN (c)
-            ) seed_check (
-                .area   (seed_area),
-                .seed   (next_seeds[r][c-1]),
-                .region (),
-                .border ()
-            );
-
-            position_evaluator #(
-                .FOOT_W (FOOT_W),
-                .FOOT_Z (FOOT_Z),
-                .COLUMN (c)
-            ) region_check (
-                .area   (region_area),
-                .seed   (),
+            ) check (
+                .area   (area),
+                .seed   (seeds[r][c-1]),
                 .region (words[r][c-1][WORD_BITS-2:0]),
                 .border (words[r][c-1][WORD_BITS-1])
             );
@@ -120,10 +97,12 @@ module window_evaluator #(
 
     // Of two neighbouring positions in a row at most one is a seed, because
     // the right one has a fired left neighbour. Each pair is reduced to one
-    // candidate before the selection.
+    // candidate before the selection. The word is chosen by the left pixel,
+    // not by the late seed flag: a left seed has it fired, a right seed not.
 
     for (genvar r = 0; r < 6; r++) begin : row_select
         logic [15:0]                row_seeds;
+        logic [17:0]                row_pixels;
         logic [16*WORD_BITS-1:0]    row_words_flat;
         logic [7:0]                 pair_seed;
         logic [8*WORD_BITS-1:0]     pair_word;
@@ -132,13 +111,14 @@ module window_evaluator #(
         logic [3:0]                 count;
 
         assign row_seeds      = seeds[r];
+        assign row_pixels     = band[r+1];
         assign row_words_flat = words[r];
 
         always_comb begin
             for (int p = 0; p < 8; p++) begin
                 pair_seed[p] = row_seeds[2*p] | row_seeds[2*p+1];
-                pair_word[p*WORD_BITS+:WORD_BITS] = row_seeds[2*p] ? row_words_flat[2*p*WORD_BITS+:WORD_BITS]
-                                                                   : row_words_flat[(2*p+1)*WORD_BITS+:WORD_BITS];
+                pair_word[p*WORD_BITS+:WORD_BITS] = row_pixels[2*p+1] ? row_words_flat[2*p*WORD_BITS+:WORD_BITS]
+                                                                      : row_words_flat[(2*p+1)*WORD_BITS+:WORD_BITS];
             end
         end
 
