@@ -346,6 +346,11 @@ E13      Result word 0                                  top
 E14      Result word 1                                  top
 =======  =============================================  =========
 
+The window evaluator takes two edges per group. The first registers the
+group's rows of the bunch image. The second registers the region words of
+the first four seeds of each row and the row's seed count, and each position
+of the group is evaluated once between them.
+
 The compactor waits for group 1 before it forwards anything, so that the
 first four seeds of the bunch are classified whatever their rows. This costs
 one cycle against the plan's first table and leaves two cycles of reserve.

@@ -37,6 +37,22 @@ Top         ``bodrum``  10,000           Map input, classifier, topology, AHB-Li
 Total       ``bodrum``  82,000           Four sectors and the top, plus four SRAMs
 ==========  ==========  ===============  =====================================================
 
+The first synthesis of the sector gave 17,284 cells at the 3 by 3 footprint.
+At that count the window evaluator still evaluated every position twice, once
+for the seed flag and once more a cycle later for the region word and border,
+so about half of its cells repeated a region fill and every band bit drove
+two sets of evaluators. The 50% outline did not route on met1 to met4 with
+that netlist. Each position is now evaluated once (section 2.1), and the
+synthesized sector counts are given below.
+
+=========  ===============  ===============  ===================
+Footprint  Evaluated twice  Evaluated once   Cell area, once
+=========  ===============  ===============  ===================
+3 by 3     17,284           14,282           87,608 um2
+2 by 4     13,207           11,560           72,653 um2
+2 by 3     9,508            8,609            57,797 um2
+=========  ===============  ===============  ===================
+
 Three paths cross long distances and cannot be pipelined away, because every
 station on them comes out of the latency budget. They are the 384-bit map
 fan-out to the far sectors, the descriptor buses into the SRAMs and the
@@ -85,6 +101,16 @@ four forwarded seeds, one encoder per lane, because a descriptor encoder is
 larger than a whole position evaluator. This saves about 5,500 cells per
 sector and gives the same descriptors bit for bit.
 
+The evaluator registers the group's rows, with the row below the group that
+the seed rule reads, and evaluates each position once in the next cycle. One
+region fill gives the seed flag, the region mask and the border flag, and the
+first four seeds of each row are selected in the same cycle. Of two
+neighbouring positions at most one is a seed, so each pair is reduced to one
+candidate first. The candidate's mask is chosen by the left pixel of the pair,
+which comes straight from the register, so only the seed flags wait for the
+seed rule. This cycle holds the deepest register path of the partition, about
+10.7 ns of the 12.5 ns period when placed at ss_100C_1v60.
+
 Two limits of the interface specification are never reached, so no logic is
 built for them. Two seeds are never 8-adjacent, so a bunch has at most 48
 seeds per sector and ``desc_overflow`` never exceeds 44, and a region holds
@@ -94,9 +120,8 @@ The compactor collects the seeds of both groups before it forwards anything.
 It then sends seeds 0 and 1 on the two lanes in the first cycle and seeds 2
 and 3 in the second, and it reports the number of further seeds once per
 bunch. The first four seeds of a bunch are therefore classified whatever
-their rows, and the latency never depends on the data. The 96-to-2 selection
-is the deepest logic cone of the partition. The ordering and the overflow
-count are given in section 3.6 of the interface specification.
+their rows, and the latency never depends on the data. The ordering and the
+overflow count are given in section 3.6 of the interface specification.
 
 2.2 Top level
 -------------
@@ -302,6 +327,10 @@ about half the planned area per cell, so it has about twice the pins and
 wires per um2 that the plan assumed. The outline from its cell area is
 given below for both utilizations. The aspect ratio is the plan's 580 / 690,
 and both edges are rounded to the placement grid.
+
+The outlines below rest on the freeze netlist. The netlist that evaluates
+each position once (section 2.1) has 14,282 cells of 6.1 um2 on average, and
+the same floorplan script gives it a 624.68 x 527.84 um outline at 30%.
 
 ==============================  ======================  ======================
 Quantity                        Specified, 50%          Built, 30%
