@@ -9,8 +9,10 @@ Bodrum-CST design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each finding was shown with a failing case. The
 first review gave findings R1 to R9, and a second review of the fixed plan
-gave D1 to D5. Every finding was accepted, and its fix stands in the
-specification and the interface specification.
+gave D1 to D5. Every one of these findings was accepted, and its fix stands in
+the specification and the interface specification. The change that evaluates
+each position once was reviewed in the same way, and its findings E1 to E3 are
+given in section 2 with the fixes that they call for.
 
 1 Findings
 ==========
@@ -145,3 +147,138 @@ below. Bench runs are given by name and model tests by file.
        distributed core reset, and the reset paths into the SRAM pins are
        timed.
      - ``core_reset``, static timing of the reset paths into the SRAM pins
+
+2 Review of the single-evaluation change
+========================================
+
+The window evaluator now registers a band of image rows for each group and
+evaluates every position once from it, and the first four seeds of each row
+are selected in the same cycle. The latency and the function are meant to be
+unchanged. The plan of the change (sections 1, 2.1, 3 and 7.1 of the
+specification, sections 3 and 6 of the interface specification) was reviewed
+against the statement of work by working the bunches of section 2.2 through
+it.
+
+2.1 Findings
+------------
+
+The findings of this review are listed below. Their fixes are still to be
+made in the specification. Bunches are named by their bunch ID in section 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The band is stated as the group's rows with the row below the group.
+       A group 0 window at row 4 or 5 also covers rows 6 and 7, and its
+       oversize test reads row 8. Built as stated, bunch 0x140 gives the
+       sector 1 seed at row 5 size 1 and key 0x001 instead of size 3 and key
+       0x051, and bunch 0x141 gives key 0x049 instead of 0x249. If the added
+       row held only own columns, bunches 0x143 and 0x144 would each give a
+       second seed (key 0x201) in sector 0 and sector 1.
+     - Medium
+     - State the band as rows 6g-1 to 6g+5+F of group g over all 18 image
+       columns, with rows outside 0 to 11 read as 0. At F = 3 this is rows
+       -1 to 8 for group 0 and rows 5 to 11 for group 1.
+     - Bunches 0x140 to 0x144, run on the RTL
+   * - E2
+     - Section 2.1 of the specification still says the image register holds a bunch for both
+       evaluation cycles. With back-to-back bunches it is reloaded at E4,
+       while group 1 is evaluated from E4 to E5. A group 1 that read the
+       image register in that cycle would see the next bunch, so bunch 0x141
+       would report the row 11 pixel of bunch 0x142 as a second seed.
+     - Low
+     - Say that the image is held until both groups' bands are registered,
+       at E3 and E4, and that each group is evaluated from its band.
+     - Bunches 0x141 and 0x142 back to back, run on the RTL
+   * - E3
+     - The evaluator cycle is given as about 10.7 ns of 12.5 ns when placed,
+       without the outline or the derate. Sign-off adds 5% OCV (0.54 ns) and
+       0.4 ns of setup uncertainty, which leaves about 0.9 ns for routed
+       parasitics, clock skew and the capture flop. The cycle now also holds
+       the row selection, and the plan names no fallback if it fails.
+     - Medium
+     - Give the routed setup slack of the band to row-register paths at
+       ss_100C_1v60 with OCV, at the specified outline. Name the fallback of
+       moving the row selection into its own station on every sector alike,
+       which makes the latency 15 cycles.
+     - Sector sign-off timing at the slow corner, not yet run for this
+       review
+
+2.2 Group edge bunches
+----------------------
+
+The bunches below were worked through the plan and then run on the RTL in
+the given order, each as two half-maps on consecutive cycles. The first
+starts in the first cycle after ``CONTROL.RUN`` is set, and single idle
+cycles follow 0x142 and three follow 0x143, so the group phase is tested
+after odd gaps. Templates give key 0x051 class 1, 0x249 class 2, 0x001
+class 1, 0x211 class 3 and 0x20A class 2, and the settings are the reset
+values with ``RULE0`` enabled for one track. Pixels are given as (phi, z),
+and the expected seeds as sector, row, key and size.
+
+=====  ===============================================  ==========================================
+BCID   Fired pixels                                     Expected seeds
+=====  ===============================================  ==========================================
+0x140  (20, 5), (21, 6), (20, 7)                        1, row 5, 0x051, 3
+0x141  (36, 5), (36, 6), (36, 7), (36, 8)               2, row 5, 0x249, 3
+0x142  (36, 0), (36, 11)                                2, row 0, 0x001, 1 and 2, row 11, 0x001, 1
+0x143  (0, 6), (63, 5)                                  3, row 5, 0x211, 2
+0x144  (31, 6), (32, 5)                                 2, row 5, 0x20A, 2
+0x145  (0, 0), (63, 1)                                  0, row 0, 0x20A, 2
+0x146  (31, 11), (32, 10)                               2, row 10, 0x20A, 2
+0x147  (31, 0), (16 to 30 even, 6), (17 to 31 odd, 8)   17 in sector 1, the first four at rows 0,
+                                                        6, 6 and 6 with key 0x001, 13 beyond them
+=====  ===============================================  ==========================================
+
+The reference model gives exactly these seeds. Run on the RTL after the
+``shapes`` and ``compactor`` cases, every result word matched and the 118
+bunches of the run all took 14 cycles, and a changed expected word made the
+run fail. The bunches are not yet a committed case, because every folder of
+test cases is written by the vector generator, which does not produce them.
+
+2.3 Areas without a finding
+---------------------------
+
+The areas below were reviewed and gave no finding.
+
+================================  ============================================================
+Area                              Result
+================================  ============================================================
+Latency                           The band register takes edge E3, which the earlier seed
+                                  stage used, so word 1 still loads at E14 on every sector.
+Throughput                        The group 1 band is registered at E4 from the image that
+                                  this edge replaces, and the workload run measured 2.000
+                                  cycles per bunch.
+Image edges                       Rows -1 and 12 to 14 and columns outside 0 to 17 read 0,
+                                  which bunches 0x142, 0x145 and 0x146 exercise.
+Pair reduction                    Two side-by-side positions are never both seeds, and a fired
+                                  left pixel excludes the right one, so the left pixel alone
+                                  chooses the mask correctly.
+Seed and size bounds              No two seeds are 8-adjacent and a seed's region has at most
+                                  13 pixels, so 48 seeds, an overflow of 44 and no saturation
+                                  hold.
+Group 0 and 1 at the compactor    Group 0's words (E4) wait one cycle for group 1's (E5), and
+                                  seeds 2 and 3 leave at E8 before the next selection replaces
+                                  them.
+Halo columns                      The halo path from E1 to E2 is unchanged, and bunches 0x143
+                                  to 0x146 pass with halo pixels in the rows next to a seed.
+Reset and first bunch after RUN   The core reset clears every core register, the new band
+                                  and row registers included, and bunch 0x140 follows RUN
+                                  directly.
+================================  ============================================================
+
+2.4 Not checked
+---------------
+
+The setup slack of the evaluator cycle (E3 to E4) was not measured in this review,
+neither at the built 30% outline nor at the specified 50% outline. The RTL was
+run but not read, so the review does not show how the band is built, only
+that the bunches above pass. Hold at the fast corner and scan were not
+reviewed.
