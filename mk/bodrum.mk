@@ -142,8 +142,15 @@ $(BODRUM_BUILD)/global_route.odb: $(BODRUM_BUILD)/cts.odb flow/bodrum/global_rou
 $(BODRUM_BUILD)/route.odb: $(BODRUM_BUILD)/global_route.odb flow/bodrum/route.tcl $(BODRUM_ROUTED)
 	$(call bodrum_stage,route)
 
-$(BODRUM_BUILD)/route_repair.odb: $(BODRUM_BUILD)/route.odb flow/bodrum/route_repair.tcl $(BODRUM_ROUTED)
-	$(call bodrum_stage,route_repair,$(if $(SIGNOFF_PARASITICS),SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)))
+$(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef: $(BODRUM_BUILD)/route.odb flow/bodrum/route_extract.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,route_extract)
+
+$(BODRUM_BUILD)/route_edit.odb: $(BODRUM_BUILD)/route.odb $(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef \
+                                flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,route_repair)
+
+$(BODRUM_BUILD)/route_repair.odb: $(BODRUM_BUILD)/route_edit.odb flow/bodrum/route_eco.tcl $(BODRUM_ROUTED)
+	$(call bodrum_stage,route_eco)
 
 $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(BODRUM_BUILD)/route_repair.odb \
                                                                                  flow/bodrum/finish.tcl $(BODRUM_ROUTED)

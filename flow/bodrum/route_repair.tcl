@@ -6,69 +6,85 @@ source flow/bodrum/settings.tcl
 source flow/common/session.tcl
 source flow/bodrum/views.tcl
 source flow/bodrum/corners.tcl
+source flow/bodrum/eco.tcl
 set start [clock milliseconds]
 
+# Every corner that sign-off times, so that hold is repaired at tt as well
+set corners $view_corners
 set ::clock_tree_built 1
 open_top_stage $build_dir/route.odb
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
-# Pins of every signal net before the repair, to find the nets that change
-proc net_pins {} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] placed x y
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
-        }
-        dict set found [$net getName] [lsort $pins]
-    }
-    return $found
-}
-
-# Parasitics from a sign-off run of the routed top, one file a corner, when
-# one is named (SIGNOFF_PARASITICS): the repair then sees sign-off's slack.
-# Without it, the slow corner's extraction serves both corners, which read
-# 0.47 ns more setup slack on an SRAM read path than sign-off did.
-if {[info exists ::env(SIGNOFF_PARASITICS)]} {
-    foreach corner [dict keys $corners] {
-        read_spef -corner $corner $::env(SIGNOFF_PARASITICS)/$corner.spef
-    }
-} else {
-    extract_corner [lindex [dict keys $corners] 0]
-}
+# Parasitics of each corner, extracted with its own rules as sign-off does
+# (route_extract.tcl). A single slow extraction for both corners read
+# 0.53 ns more setup slack on an SRAM read path than sign-off; these read
+# sign-off's figures on the same routed top.
+read_corner_parasitics $build_dir/route_parasitics
 slack_summary "routed"
-set before [net_pins]
+set pins_before [net_pins]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Fabric clock leaves
+# Clock nets over the slew limit
 # ----------------------------------------------------------------------------
 
-# At two leaves of 42 sinks each, the fabric clock pins reached 178 ps of
-# slew at the typical corner, over the 150 ps limit. Each leaf's sinks are
-# split by x, and the eastern half gets a buffer of its own off the port.
-set fabric_net [$block findNet $fabric_clock_port]
-set buffer_master [[ord::get_db] findMaster $cts_root_buffer]
-set leaf_buffers [lmap iterm [$fabric_net getITerms] {$iterm getInst}]
-foreach leaf_buffer $leaf_buffers {
-    if {![string match clkbuf_leaf_*_$fabric_clock_port [$leaf_buffer getName]]} continue
-    set leaf_net [[$leaf_buffer findITerm X] getNet]
+# Register, gate and macro clock pins of one net. Tree buffers, the tree
+# builder's dummy loads and antenna diodes are left out.
+proc clock_sinks {net} {
     set sinks {}
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} continue
+        if {[regexp {clkbuf|clkinv|diode} [[$inst getMaster] getName]]} continue
+        lappend sinks $iterm
     }
+    return $sinks
+}
+
+# Worst slew at those pins, at one corner
+proc sink_slew {net corner} {
+    set worst 0.0
+    foreach iterm [clock_sinks $net] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        sta::redirect_string_begin
+        report_slews -scenes $corner -digits 4 $pin
+        set text [sta::redirect_string_end]
+        foreach value [regexp -all -inline {\d+\.\d+} $text] {
+            set worst [expr {max($worst, $value)}]
+        }
+    }
+    return $worst
+}
+
+# Routed clock wires came out longer than the tree builder's estimates, and
+# 10 clock_core pins and the fabric leaves reached 178 to 204 ps at the
+# typical corner, over the 150 ps limit. The sinks of each such net are
+# split by x, and the eastern half gets a buffer of its own beside the
+# net's driver, fed from the driver's input.
+set buffer_master [[ord::get_db] findMaster $cts_root_buffer]
+set split_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set slew [sink_slew $net $clock_slew_corner]
+    if {$slew > $clock_slew_target} { lappend split_nets [list $net $driver $slew] }
+}
+foreach entry $split_nets {
+    lassign $entry net driver slew
+    set leaf_buffer [$driver getInst]
+    set input_net [[$leaf_buffer findITerm A] getNet]
     set sinks [lsort -command {apply {{a b} {
         expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
-    }}} $sinks]
+    }}} [clock_sinks $net]]
     set east [lrange $sinks [expr {[llength $sinks] / 2}] end]
     set name "[$leaf_buffer getName]_east"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
-    $net setSigType CLOCK
+    set east_net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $east_net setSigType CLOCK
     set sum_x 0
     set sum_y 0
     foreach iterm $east {
@@ -76,13 +92,14 @@ foreach leaf_buffer $leaf_buffers {
         incr sum_x $x
         incr sum_y $y
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $east_net
     }
     $buffer setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $fabric_net
-    [$buffer findITerm X] connect $net
-    puts "route repair: [llength $east] of [llength $sinks] sinks of [$leaf_buffer getName] on $name"
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $east_net
+    puts [format "route repair: %s at %.0f ps, %d of %d sinks on %s" [$net getName] [expr {1000 * $slew}] \
+        [llength $east] [llength $sinks] $name]
 }
 global_connect
 
@@ -90,7 +107,7 @@ global_connect
 # Electrical, setup and hold repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 slack_summary "repaired"
@@ -108,48 +125,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # Every net whose pins changed or moved loses its wires and is routed again.
-set after   [net_pins]
-set changed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr changed
-}
+set changed [destroy_changed_wires $pins_before [net_pins]]
+global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
 puts "route repair: $changed nets routed again"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
-
-# On the routed top at the 668.84 um sector, the router refused 14 nets
-# that the repair had not touched and whose stored wires are orthogonal
-# ("Unsupported non-orthogonal wire", DRT-1010, from a pin to the next
-# path). Those nets lose their wires, get new guides and are routed again.
-set route_options [list -output_drc $reports/route_repair_drc.rpt -verbose 1]
-if {[catch {tee -variable route_log [concat detailed_route $route_options]} failure]} {
-    set refused {}
-    foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $route_log] {
-        lappend refused $name
-    }
-    set refused [lsort -unique $refused]
-    puts "route repair: detailed routing stopped ($failure); [llength $refused] nets refused: [join $refused {, }]"
-    if {[llength $refused] == 0} { error "route repair: detailed routing failed: $failure" }
-    global_route -start_incremental
-    foreach name $refused {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { error "route repair: no net $name" }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
-    detailed_route {*}$route_options
-}
-
-# The last antenna violations are mended with a diode and one more pass.
-if {[check_antennas -report_file $reports/antenna_route_repair.rpt] > 0} {
-    repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
-    detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/antenna_route_repair.rpt
-
-close_stage $build_dir/route_repair.odb
+close_stage $build_dir/route_edit.odb
 puts "route repair: [stage_time $start]"

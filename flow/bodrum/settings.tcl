@@ -180,6 +180,12 @@ set pin_registers    {hresetn u_register_block.u_fabric_reset_sync.*}
 # keeps half its limit in reserve.
 set slew_margin      50
 set cap_margin       20
+# After routing, repair reads extracted parasitics and mends only what is
+# near its limit. At the placement margins it resized 156 cells on the
+# routed top, whose 953 changed nets overflowed incremental global routing
+# (GRT-0232).
+set routed_slew_margin 10
+set routed_cap_margin  10
 set setup_margin     0.0
 set wire_layers      {met2 met3 met4}
 set port_buffer      sky130_fd_sc_hd__buf_4
@@ -201,6 +207,9 @@ set tie_separation   5.0
 # ----------------------------------------------------------------------------
 
 set fabric_clock_port hclk
+# Clock nets after routing: the limit is judged at the typical corner
+set clock_slew_corner tt_025C_1v80
+set clock_slew_target 0.140
 set fabric_leaves    2
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
