@@ -131,6 +131,14 @@ count, because a burst that fires the whole map leaves no seed at all. The
 classification and topology rules are given in section 4 of the interface
 specification and the register map in section 7.
 
+The map input register drives the 384 data bits once, and each bit goes to
+one sector only. The valid and half flags reach all four sectors, so
+``map_input`` holds four copies of each flag register, one per sector, and
+each copy drives only its own sector's pins. Placement can then put each
+copy beside the sector that it feeds, instead of driving all four sectors
+from one register over several millimetres. All copies take the same value
+at the same edge (E0), and a keep attribute stops synthesis from merging them.
+
 3 Pipeline and latency
 ======================
 

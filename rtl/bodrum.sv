@@ -57,8 +57,8 @@ module bodrum (
     // ------------------------------------------------------------------------
 
     logic [383:0] slice_data;
-    logic         slice_valid;
-    logic         slice_half;
+    logic [3:0]   slice_valid;
+    logic [3:0]   slice_half;
     logic [11:0]  bunch_bcid;
     logic         bunch_framing;
     logic [9:0]   pixel_count;
@@ -105,15 +105,15 @@ module bodrum (
     logic [3:0][39:0] desc_data;
     logic [3:0][6:0]  desc_overflow;
 
-    assign map_in[0] = {slice_half, slice_valid, slice_data[95:0]};
+    assign map_in[0] = {slice_half[0], slice_valid[0], slice_data[95:0]};
     assign map_in[1] = map_thru_out[0];
     assign map_in[2] = map_thru_out[3];
-    assign map_in[3] = {slice_half, slice_valid, slice_data[383:288]};
+    assign map_in[3] = {slice_half[3], slice_valid[3], slice_data[383:288]};
 
-    assign map_thru_in[0] = {slice_half, slice_valid, slice_data[191:96]};
+    assign map_thru_in[0] = {slice_half[1], slice_valid[1], slice_data[191:96]};
     assign map_thru_in[1] = '0;
     assign map_thru_in[2] = '0;
-    assign map_thru_in[3] = {slice_half, slice_valid, slice_data[287:192]};
+    assign map_thru_in[3] = {slice_half[2], slice_valid[2], slice_data[287:192]};
 
     assign desc_thru_in[0] = '0;
     assign desc_thru_in[1] = desc_out[0];

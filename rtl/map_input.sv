@@ -12,8 +12,8 @@ module map_input (
     input  logic [11:0]  map_bcid,
 
     output logic [383:0] slice_data,
-    output logic         slice_valid,
-    output logic         slice_half,
+    output logic [3:0]   slice_valid,
+    output logic [3:0]   slice_half,
 
     output logic [11:0]  bunch_bcid,
     output logic         bunch_framing,
@@ -49,6 +49,8 @@ module map_input (
         bcid_q <= map_bcid;
     end
 
+    // kept apart from the sector copies
+    (* keep *)
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid_q <= 1'b0;
@@ -59,10 +61,28 @@ module map_input (
         end
     end
 
-    assign slice_data  = data_q;
-    assign slice_valid = valid_q;
-    assign slice_half  = half_q;
-    assign bunch_bcid  = bcid_q;
+    assign slice_data = data_q;
+    assign bunch_bcid = bcid_q;
+
+    // ------------------------------------------------------------------------
+    // Sector valid and half
+    // ------------------------------------------------------------------------
+
+    // Each sector takes its valid and half from its own pair of registers,
+    // placed beside its pins. The keep stops synthesis from merging the
+    // copies with each other or with the pairing registers.
+    for (genvar s = 0; s < 4; s++) begin : gen_sector_flags
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slice_valid[s] <= 1'b0;
+                slice_half[s]  <= 1'b0;
+            end else begin
+                slice_valid[s] <= accepted;
+                slice_half[s]  <= complete;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Framing flag
