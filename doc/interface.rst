@@ -67,7 +67,7 @@ listed below. Feedthrough ports are plain buffered wires with no register.
 Port                          Dir    Function
 ============================  =====  ===========================================================
 ``clk_core``                  in     Core clock
-``rst_n``                     in     Synchronous reset, active low, from the top's distribution flop
+``rst_n``                     in     Synchronous reset, active low, from the sector's own flop in the top
 ``scan_enable``               in     Scan shift enable
 ``test_mode``                 in     Test mode
 ``scan_in[3:0]``              in     Scan chain inputs
@@ -433,13 +433,31 @@ returns some value between the counts before and after the transfer.
 ``clk_core`` launches both the assertion and the release of the distributed
 core reset, so every core register and SRAM pin changes only at a clock edge.
 Let edge j be the first rising edge of ``clk_core`` after ``rst_core_n``
-falls. The distributed reset is asserted at edge j, and every core register
-takes its reset value at edge j+1, so a result word that the result register
-holds after edge j is still driven until edge j+1 and ``result_valid`` is 0
-from edge j+1 on. Let edge k be the first rising edge that samples
+falls. The distributed reset is asserted at edge j, and every register of
+the top takes its reset value at edge j+1, so a result word that the result
+register holds after edge j is still driven until edge j+1 and
+``result_valid`` is 0 from edge j+1 on. Let edge k be the first rising edge that samples
 ``rst_core_n`` high. The distributed reset is released at edge k+2, map cycles
 sampled up to edge k+2 are ignored, and a map cycle sampled at edge k+3 or
 later is processed.
+
+Each sector partition takes its reset from its own distribution flop in the
+top, which follows the top's distributed reset by one ``clk_core`` cycle. The
+edges are listed in the following table.
+
+======================================  =========  =========
+Event                                   Top        Sector
+======================================  =========  =========
+Distributed reset asserted              j          j+1
+Registers take their reset values       j+1        j+2
+Distributed reset released              k+2        k+3
+First edge of normal operation          k+3        k+4
+======================================  =========  =========
+
+A map cycle sampled at edge k+3 reaches the sector input register at edge
+k+4, so the first bunch that is processed finds every sector out of reset.
+Descriptors that a sector sends in its one cycle after edge j reach the
+topology unit while it is in reset, so they count in no bunch.
 
 A core reset clears every core register, the configuration and the counters
 to the values of section 7.2 and drops every bunch in flight. The template
@@ -482,4 +500,5 @@ side leaves its block only when the other side's cleared toggle has arrived.
 In functional mode (``func``) ``scan_enable`` and ``test_mode`` are 0. In scan
 shift mode (``shift``) both are 1, both clocks run at 20 MHz from the tester,
 the clock gates are open and the reset synchronizers are bypassed, so that
-``rst_core_n`` drives the distributed core reset directly.
+``rst_core_n`` drives the distributed core reset of the top and of every
+sector directly.

@@ -120,7 +120,7 @@ Unit                       Function
 ``template_ram``           Wrapper of ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 ``clock_gate``             Wrapper of ``sky130_fd_sc_hd__sdlclkp``
 ``sync_bit``               Multi-stage single-bit synchronizer
-``reset_sync``             Core reset synchronizer and distribution flop
+``reset_sync``             Core reset synchronizer and distribution flops
 =========================  ==========================================================
 
 Sector s looks up lane 0 on port 0 and lane 1 on port 1 of SRAM s, so both
@@ -229,10 +229,17 @@ has no reset and is kept through both resets. Because the flop launches both
 edges, every core register and SRAM pin changes only at a clock edge, and the
 reset paths into the SRAM pins are timed like any other path.
 
-In scan shift ``test_mode`` bypasses the synchronizer and the flop, so
-``rst_core_n`` drives the distributed reset directly. The minimum width, the
-release edge and the first map cycle that is processed are given in section
-8.1 of the interface specification.
+Each sector partition has its own distribution flop, loaded from the top's
+flop and placed beside the sector's ``rst_n`` pin, so the reset of every
+sector is one register-to-pin hop. A sector's reset therefore asserts and
+releases one cycle after the top's. A keep attribute stops synthesis from
+merging the four flops. The flops take the top's flop, never a synchronizer
+stage, as their input, so no synchronizer stage gains a second load.
+
+In scan shift ``test_mode`` bypasses the synchronizer and every distribution
+flop, so ``rst_core_n`` drives the top's and every sector's reset directly.
+The minimum width, the release edges and the first map cycle that is
+processed are given in section 8.1 of the interface specification.
 
 5.2 Fabric reset
 ----------------

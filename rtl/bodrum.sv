@@ -37,14 +37,16 @@ module bodrum (
     // Reset and test
     // ------------------------------------------------------------------------
 
-    logic rst_n;
-    logic test_enable;
+    logic       rst_n;
+    logic [3:0] sector_rst_n;
+    logic       test_enable;
 
-    reset_sync u_reset_sync (
-        .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_n)
+    reset_sync #(.COPIES(4)) u_reset_sync (
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (rst_n),
+        .rst_copy_n (sector_rst_n)
     );
 
     assign test_enable = scan_enable | test_mode;
@@ -133,7 +135,7 @@ module bodrum (
 
     sector u_sector0 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[0]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[3:0]),
@@ -156,7 +158,7 @@ module bodrum (
 
     sector u_sector1 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[1]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[7:4]),
@@ -179,7 +181,7 @@ module bodrum (
 
     sector u_sector2 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[2]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[11:8]),
@@ -202,7 +204,7 @@ module bodrum (
 
     sector u_sector3 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[3]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[15:12]),
