@@ -412,6 +412,10 @@ Software stops the trigger by clearing RUN and waits for ``STATUS.BUSY`` to
 read 0 before it touches the table. A bunch already past the map input when
 RUN falls is finished and its result words are sent.
 
+From its execution in the core domain to its acknowledge, a register access
+takes one ``clk_core`` cycle, a template write two and a template read four.
+The bound of section 7.1 holds for all three.
+
 7.4 Counters
 ------------
 

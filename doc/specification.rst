@@ -289,6 +289,13 @@ slew limit on the address and mask pins is met by no cell of the library, so
 it is listed as a macro-pin exception with that reason. Each SRAM is assumed
 to draw 3 mW for the power grid and the IR analysis.
 
+The port 0 read data of every SRAM is registered beside the macro. The same
+register gives lane 0's class code to the lookup, and a template read takes
+its data from it, so the read-back path to the register block starts at a
+register instead of at the macro's output, whose timing rests on the
+typical-only view. A template read therefore ends one core cycle later than
+it would from the macro's output, and the lookup latency is unchanged.
+
 7 Floorplan
 ===========
 

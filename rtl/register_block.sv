@@ -93,12 +93,13 @@ module register_block (
 
     logic        executing;
     logic        template_wait;
+    logic        template_hold;
     logic        command_clk;
     logic [13:2] command_address;
     logic        command_write;
     logic [31:0] command_data;
 
-    assign new_request = request != acknowledge_toggle && !blocked && !executing && !template_select && !template_wait;
+    assign new_request = request != acknowledge_toggle && !blocked && !executing && !template_select && !template_wait && !template_hold;
 
     clock_gate u_command_gate (
         .clk         (clk),
@@ -133,17 +134,20 @@ module register_block (
             executing       <= 1'b0;
             template_select <= 1'b0;
             template_wait   <= 1'b0;
+            template_hold   <= 1'b0;
         end else begin
             executing       <= new_request;
             template_select <= executing & template_access & ~template_refused;
             template_wait   <= template_select & ~command_write;
+            template_hold   <= template_wait;
         end
     end
 
-    // template reads end one cycle after the macro samples the address
+    // Template reads end two cycles after the macro samples the address,
+    // because the read data is registered beside the SRAM first.
     assign done = (executing & ~(template_access & ~template_refused))
                 | (template_select & command_write)
-                | template_wait;
+                | template_hold;
 
     assign template_write      = command_write;
     assign template_key        = command_address[11:2];
@@ -248,7 +252,7 @@ module register_block (
 
     always_ff @(posedge clk) begin
         if (done) begin
-            response_data  <= template_wait ? {24'd0, template_read_data} : read_value;
+            response_data  <= template_hold ? {24'd0, template_read_data} : read_value;
             response_error <= executing & template_access & template_refused;
         end
     end

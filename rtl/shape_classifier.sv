@@ -107,12 +107,29 @@ module shape_classifier (
         .read_data1  (read_data[3][1])
     );
 
+    // ------------------------------------------------------------------------
+    // Read data registers
+    // ------------------------------------------------------------------------
+
+    logic [3:0][7:0] port0_data;
+    logic [3:0][1:0] port1_class;
+
+    // Port 0 data is registered whole beside its SRAM, so that a template
+    // read leaves the macro on a short path and the AHB read-back starts from
+    // a register. Its low bits are lane 0's class code.
+    for (genvar s = 0; s < 4; s++) begin : gen_read_register
+        always_ff @(posedge clk) begin
+            port0_data[s]  <= read_data[s][0];
+            port1_class[s] <= read_data[s][1][1:0];
+        end
+    end
+
     always_comb begin
         case (template_copy)
-            2'd0:    template_read_data = read_data[0][0];
-            2'd1:    template_read_data = read_data[1][0];
-            2'd2:    template_read_data = read_data[2][0];
-            default: template_read_data = read_data[3][0];
+            2'd0:    template_read_data = port0_data[0];
+            2'd1:    template_read_data = port0_data[1];
+            2'd2:    template_read_data = port0_data[2];
+            default: template_read_data = port0_data[3];
         endcase
     end
 
@@ -145,11 +162,7 @@ module shape_classifier (
     end
 
     for (genvar s = 0; s < 4; s++) begin : gen_class
-        for (genvar l = 0; l < 2; l++) begin : gen_lane_class
-            always_ff @(posedge clk) begin
-                lookup_class[s][l] <= read_data[s][l][1:0];
-            end
-        end
+        assign lookup_class[s] = {port1_class[s], port0_data[s][1:0]};
     end
 
 endmodule
