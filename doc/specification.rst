@@ -145,7 +145,7 @@ Unit                       Function
 ``template_ram``           Wrapper of ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 ``clock_gate``             Wrapper of ``sky130_fd_sc_hd__sdlclkp``
 ``sync_bit``               Multi-stage single-bit synchronizer
-``reset_sync``             Core reset synchronizer and distribution flop
+``reset_sync``             Core reset synchronizer and distribution flops
 =========================  ==========================================================
 
 Sector s looks up lane 0 on port 0 and lane 1 on port 1 of SRAM s, so both
@@ -155,6 +155,14 @@ in flight. The noise veto uses both the seed count and the bunch's fired-pixel
 count, because a burst that fires the whole map leaves no seed at all. The
 classification and topology rules are given in section 4 of the interface
 specification and the register map in section 7.
+
+The map input register drives the 384 data bits once, and each bit goes to
+one sector only. The valid and half flags reach all four sectors, so
+``map_input`` holds four copies of each flag register, one per sector, and
+each copy drives only its own sector's pins. Placement can then put each
+copy beside the sector that it feeds, instead of driving all four sectors
+from one register over several millimetres. All copies take the same value
+at the same edge (E0), and a keep attribute stops synthesis from merging them.
 
 3 Pipeline and latency
 ======================
@@ -246,10 +254,17 @@ has no reset and is kept through both resets. Because the flop launches both
 edges, every core register and SRAM pin changes only at a clock edge, and the
 reset paths into the SRAM pins are timed like any other path.
 
-In scan shift ``test_mode`` bypasses the synchronizer and the flop, so
-``rst_core_n`` drives the distributed reset directly. The minimum width, the
-release edge and the first map cycle that is processed are given in section
-8.1 of the interface specification.
+Each sector partition has its own distribution flop, loaded from the top's
+flop and placed beside the sector's ``rst_n`` pin, so the reset of every
+sector is one register-to-pin hop. A sector's reset therefore asserts and
+releases one cycle after the top's. A keep attribute stops synthesis from
+merging the four flops. The flops take the top's flop, never a synchronizer
+stage, as their input, so no synchronizer stage gains a second load.
+
+In scan shift ``test_mode`` bypasses the synchronizer and every distribution
+flop, so ``rst_core_n`` drives the top's and every sector's reset directly.
+The minimum width, the release edges and the first map cycle that is
+processed are given in section 8.1 of the interface specification.
 
 5.2 Fabric reset
 ----------------
@@ -298,6 +313,13 @@ about 0.4 ns after the falling clock edge in that view. The macro's 0.04 ns
 slew limit on the address and mask pins is met by no cell of the library, so
 it is listed as a macro-pin exception with that reason. Each SRAM is assumed
 to draw 3 mW for the power grid and the IR analysis.
+
+The port 0 read data of every SRAM is registered beside the macro. The same
+register gives lane 0's class code to the lookup, and a template read takes
+its data from it, so the read-back path to the register block starts at a
+register instead of at the macro's output, whose timing rests on the
+typical-only view. A template read therefore ends one core cycle later than
+it would from the macro's output, and the lookup latency is unchanged.
 
 7 Floorplan
 ===========

@@ -37,14 +37,16 @@ module bodrum (
     // Reset and test
     // ------------------------------------------------------------------------
 
-    logic rst_n;
-    logic test_enable;
+    logic       rst_n;
+    logic [3:0] sector_rst_n;
+    logic       test_enable;
 
-    reset_sync u_reset_sync (
-        .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_n)
+    reset_sync #(.COPIES(4)) u_reset_sync (
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (rst_n),
+        .rst_copy_n (sector_rst_n)
     );
 
     assign test_enable = scan_enable | test_mode;
@@ -57,8 +59,8 @@ module bodrum (
     // ------------------------------------------------------------------------
 
     logic [383:0] slice_data;
-    logic         slice_valid;
-    logic         slice_half;
+    logic [3:0]   slice_valid;
+    logic [3:0]   slice_half;
     logic [11:0]  bunch_bcid;
     logic         bunch_framing;
     logic [9:0]   pixel_count;
@@ -105,15 +107,15 @@ module bodrum (
     logic [3:0][39:0] desc_data;
     logic [3:0][6:0]  desc_overflow;
 
-    assign map_in[0] = {slice_half, slice_valid, slice_data[95:0]};
+    assign map_in[0] = {slice_half[0], slice_valid[0], slice_data[95:0]};
     assign map_in[1] = map_thru_out[0];
     assign map_in[2] = map_thru_out[3];
-    assign map_in[3] = {slice_half, slice_valid, slice_data[383:288]};
+    assign map_in[3] = {slice_half[3], slice_valid[3], slice_data[383:288]};
 
-    assign map_thru_in[0] = {slice_half, slice_valid, slice_data[191:96]};
+    assign map_thru_in[0] = {slice_half[1], slice_valid[1], slice_data[191:96]};
     assign map_thru_in[1] = '0;
     assign map_thru_in[2] = '0;
-    assign map_thru_in[3] = {slice_half, slice_valid, slice_data[287:192]};
+    assign map_thru_in[3] = {slice_half[2], slice_valid[2], slice_data[287:192]};
 
     assign desc_thru_in[0] = '0;
     assign desc_thru_in[1] = desc_out[0];
@@ -133,7 +135,7 @@ module bodrum (
 
     sector u_sector0 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[0]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[3:0]),
@@ -156,7 +158,7 @@ module bodrum (
 
     sector u_sector1 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[1]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[7:4]),
@@ -179,7 +181,7 @@ module bodrum (
 
     sector u_sector2 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[2]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[11:8]),
@@ -202,7 +204,7 @@ module bodrum (
 
     sector u_sector3 (
         .clk_core      (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (sector_rst_n[3]),
         .scan_enable   (scan_enable),
         .test_mode     (test_mode),
         .scan_in       (scan_in[15:12]),
