@@ -24,7 +24,7 @@ $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_DESIGN)
 	mkdir -p $(BENCH_BUILD)
 	CCACHE_DIR=$(abspath $(BENCH_BUILD))/ccache verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module bodrum_tb \
-	    --output-groups 0 -MAKEFLAGS "$(BENCH_CACHE)" -Mdir $(BENCH_BUILD)/obj $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v \
+	    --output-groups 0 $(if $(BENCH_CACHE),-MAKEFLAGS "$(BENCH_CACHE)") -Mdir $(BENCH_BUILD)/obj $(BENCH_KIT)/primitives.v $(BENCH_KIT)/sky130_fd_sc_hd.v \
 	    $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	    || { tail -40 $(BENCH_BUILD)/build.log; exit 1; }
 
