@@ -162,8 +162,9 @@ it.
 2.1 Findings
 ------------
 
-The findings of this review are listed below. Their fixes are still to be
-made in the specification. Bunches are named by their bunch ID in section 2.2.
+The findings of this review are listed below. The fixes of E1 and E2 and the
+fallback of E3 are in section 2.1 of the specification. The routed slack that
+E3 asks for is given by the sector's sign-off run. Bunches are named by their bunch ID in section 2.2.
 
 .. list-table::
    :header-rows: 1

@@ -81,8 +81,8 @@ Unit                       Function
 
 The aligner keeps the half-0 rows in a clock-gated register. On each half 1
 it loads the complete 18 by 12 image (16 own columns and one halo column on
-each side) into a second clock-gated register, which holds it for both
-evaluation cycles while the next bunch's half 0 arrives. Sector 3's upper
+each side) into a second clock-gated register, which holds it until both
+groups' bands are registered while the next bunch's half 0 arrives. Sector 3's upper
 neighbour is sector 0, so the ring closes across the phi wrap.
 
 The evaluator holds 96 position evaluators, one per position of a group.
@@ -101,15 +101,23 @@ four forwarded seeds, one encoder per lane, because a descriptor encoder is
 larger than a whole position evaluator. This saves about 5,500 cells per
 sector and gives the same descriptors bit for bit.
 
-The evaluator registers the group's rows, with the row below the group that
-the seed rule reads, and evaluates each position once in the next cycle. One
+The image register holds a bunch until both groups' bands are registered, at
+E3 for group 0 and at E4 for group 1, and each group is evaluated from its own
+band. The band of group g holds rows 6g-1 to 6g+5+F over all 18 image
+columns, with rows outside 0 to 11 read as 0. At F = 3 these are rows -1 to
+8 for group 0 and rows 5 to 11 for group 1, so the band carries the row
+above the group that the seed rule reads, the window rows below the group
+and the ring row of the oversize test. Each position is evaluated once, in
+the cycle after its band is registered. One
 region fill gives the seed flag, the region mask and the border flag, and the
 first four seeds of each row are selected in the same cycle. Of two
 neighbouring positions at most one is a seed, so each pair is reduced to one
 candidate first. The candidate's mask is chosen by the left pixel of the pair,
 which comes straight from the register, so only the seed flags wait for the
 seed rule. This cycle holds the deepest register path of the partition, about
-10.7 ns of the 12.5 ns period when placed at ss_100C_1v60.
+10.7 ns of the 12.5 ns period when placed at ss_100C_1v60 without OCV. Should
+it miss at sign-off, the row selection moves into a station of its own on
+every sector alike, which makes the latency 15 cycles.
 
 Two limits of the interface specification are never reached, so no logic is
 built for them. Two seeds are never 8-adjacent, so a bunch has at most 48
