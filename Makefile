@@ -10,4 +10,22 @@ THREADS ?= 8
 
 all: test
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Rules name a source by its stamp, whose date moves only when the source's
+# checksum does, so a fresh checkout or a touched file reruns nothing.
+STAMPS := $(BUILD)/.stamps
+stamps  = $(patsubst %,$(STAMPS)/%.sha,$(1))
+stamp_check = $(if $(1),$(error stamp: $(1)))
+
+.PHONY: stamps-force
+
+# The checksum runs in a $(shell) while make expands the recipe, and the
+# line is marked +, so make -n and make -q also refresh every stamp, print
+# nothing for it and then read its true date.
+$(STAMPS)/%.sha: stamps-force
+	+@$(call stamp_check,$(shell scripts/stamp.sh $* $@ 2>&1))
+
 include $(wildcard mk/*.mk)

@@ -20,7 +20,7 @@ bench-build: $(BENCH_BINARY)
 # The kit's cell models supply the clock gate cell that the RTL instantiates.
 # One object per generated file lets ccache keep the sectors' objects when
 # only the bench changes.
-$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_DESIGN)
+$(BENCH_BINARY): $(call stamps,$(BENCH_FILES) $(BENCH_DESIGN) design.json)
 	mkdir -p $(BENCH_BUILD)
 	CCACHE_DIR=$(abspath $(BENCH_BUILD))/ccache verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module bodrum_tb \

@@ -24,9 +24,9 @@ SECTOR_GDS      ?= $(BUILD)/sector/final.gds
 SECTOR_VIEWS    := $(abspath $(SECTOR_ABSTRACT)/sector.lef $(BODRUM_CORNERS:%=$(SECTOR_ABSTRACT)/sector_%.lib))
 SECTOR_LAYOUT   := $(abspath $(SECTOR_GDS))
 BODRUM_SDC      := constraints/bodrum_func.sdc constraints/bodrum_shift.sdc constraints/bodrum_ports.sdc
-BODRUM_COMMON   := flow/bodrum/settings.tcl flow/bodrum/views.tcl flow/common/session.tcl \
-                   $(BODRUM_SDC) $(BODRUM_VIEWS) $(SECTOR_VIEWS)
-BODRUM_ROUTED   := flow/bodrum/corners.tcl $(BODRUM_COMMON)
+BODRUM_COMMON   := $(call stamps,flow/bodrum/settings.tcl flow/bodrum/views.tcl flow/common/session.tcl $(BODRUM_SDC)) \
+                   $(BODRUM_VIEWS) $(SECTOR_VIEWS)
+BODRUM_ROUTED   := $(call stamps,flow/bodrum/corners.tcl) $(BODRUM_COMMON)
 
 # A stage runs in its own openroad session, reads the previous stage's
 # database and writes its own, and keeps its log and run time.
@@ -50,10 +50,10 @@ endef
 
 bodrum-kit: $(BODRUM_VIEWS)
 
-$(BODRUM_KIT)/$(BODRUM_SRAM).lib $(BODRUM_KIT)/$(BODRUM_SRAM).lef &: flow/bodrum/sram_views.sh flow/bodrum/antenna_lef.sh
+$(BODRUM_KIT)/$(BODRUM_SRAM).lib $(BODRUM_KIT)/$(BODRUM_SRAM).lef &: $(call stamps,flow/bodrum/sram_views.sh flow/bodrum/antenna_lef.sh)
 	flow/bodrum/sram_views.sh $(BODRUM_KIT)
 
-$(BODRUM_KIT)/sector.lef: $(abspath $(SECTOR_ABSTRACT)/sector.lef) flow/bodrum/antenna_lef.sh
+$(BODRUM_KIT)/sector.lef: $(abspath $(SECTOR_ABSTRACT)/sector.lef) $(call stamps,flow/bodrum/antenna_lef.sh)
 	flow/bodrum/antenna_lef.sh $< $@
 
 # ----------------------------------------------------------------------------
@@ -62,7 +62,7 @@ $(BODRUM_KIT)/sector.lef: $(abspath $(SECTOR_ABSTRACT)/sector.lef) flow/bodrum/a
 
 bodrum-synth: $(BODRUM_BUILD)/synth/1_2_yosys.v
 
-$(BODRUM_BUILD)/synth/1_2_yosys.v: $(BODRUM_RTL) flow/bodrum/config.mk $(BODRUM_SDC) $(BODRUM_VIEWS) $(SECTOR_VIEWS)
+$(BODRUM_BUILD)/synth/1_2_yosys.v: $(call stamps,$(BODRUM_RTL) flow/bodrum/config.mk $(BODRUM_SDC)) $(BODRUM_VIEWS) $(SECTOR_VIEWS)
 	@mkdir -p $(BODRUM_BUILD)/logs $(dir $@)
 	@echo "bodrum: synth"
 	@start=$$(date +%s); rm -rf $(BODRUM_BUILD)/orfs; \
@@ -86,39 +86,42 @@ bodrum-place-global: $(BODRUM_BUILD)/place_global.odb
 bodrum-repair:       $(BODRUM_BUILD)/repair.odb
 bodrum-place:        $(BODRUM_BUILD)/place.odb
 
-$(BODRUM_BUILD)/floorplan.odb: $(BODRUM_BUILD)/synth/1_2_yosys.v flow/bodrum/floorplan.tcl flow/common/pins.tcl $(BODRUM_COMMON)
+$(BODRUM_BUILD)/floorplan.odb: $(BODRUM_BUILD)/synth/1_2_yosys.v $(call stamps,flow/bodrum/floorplan.tcl flow/common/pins.tcl) \
+                               $(BODRUM_COMMON)
 	$(call bodrum_stage,floorplan)
 
-$(BODRUM_BUILD)/power.odb: $(BODRUM_BUILD)/floorplan.odb flow/bodrum/power.tcl $(BODRUM_COMMON)
+$(BODRUM_BUILD)/power.odb: $(BODRUM_BUILD)/floorplan.odb $(call stamps,flow/bodrum/power.tcl) $(BODRUM_COMMON)
 	$(call bodrum_stage,power)
 
-$(BODRUM_BUILD)/scan.odb: $(BODRUM_BUILD)/power.odb flow/bodrum/scan.tcl flow/bodrum/chains.tcl flow/common/scan.tcl $(BODRUM_COMMON)
+$(BODRUM_BUILD)/scan.odb: $(BODRUM_BUILD)/power.odb $(call stamps,flow/bodrum/scan.tcl flow/bodrum/chains.tcl flow/common/scan.tcl) \
+                          $(BODRUM_COMMON)
 	$(call bodrum_stage,scan)
 
-$(BODRUM_BUILD)/place_global.odb: $(BODRUM_BUILD)/scan.odb flow/bodrum/place_global.tcl flow/bodrum/chains.tcl \
-                                  flow/common/scan.tcl $(BODRUM_COMMON)
+$(BODRUM_BUILD)/place_global.odb: $(BODRUM_BUILD)/scan.odb \
+                                  $(call stamps,flow/bodrum/place_global.tcl flow/bodrum/chains.tcl flow/common/scan.tcl) \
+                                  $(BODRUM_COMMON)
 	$(call bodrum_stage,place_global)
 
-$(BODRUM_BUILD)/repair.odb: $(BODRUM_BUILD)/place_global.odb flow/bodrum/repair.tcl $(BODRUM_COMMON)
+$(BODRUM_BUILD)/repair.odb: $(BODRUM_BUILD)/place_global.odb $(call stamps,flow/bodrum/repair.tcl) $(BODRUM_COMMON)
 	$(call bodrum_stage,repair)
 
-$(BODRUM_BUILD)/place.odb: $(BODRUM_BUILD)/repair.odb flow/bodrum/place_detail.tcl $(BODRUM_COMMON)
+$(BODRUM_BUILD)/place.odb: $(BODRUM_BUILD)/repair.odb $(call stamps,flow/bodrum/place_detail.tcl) $(BODRUM_COMMON)
 	$(call bodrum_stage,place_detail)
 
 # ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 
-bodrum-report: $(BODRUM_BUILD)/place.odb flow/bodrum/report.tcl
+bodrum-report: $(BODRUM_BUILD)/place.odb $(call stamps,flow/bodrum/report.tcl)
 	$(call bodrum_stage,report,QT_QPA_PLATFORM=offscreen)
 	@cat $(BODRUM_BUILD)/reports/place_summary.txt
 
-bodrum-check-floorplan: $(BODRUM_BUILD)/place.odb flow/bodrum/check_floorplan.tcl
+bodrum-check-floorplan: $(BODRUM_BUILD)/place.odb $(call stamps,flow/bodrum/check_floorplan.tcl)
 	$(call bodrum_stage,check_floorplan,ODB=$(BODRUM_BUILD)/place.odb)
 	@tail -2 $(BODRUM_BUILD)/logs/check_floorplan.log
 
 # The same check on the routed top, which also reads every met5 signal wire
-bodrum-check-routed: $(BODRUM_BUILD)/final.odb flow/bodrum/check_floorplan.tcl
+bodrum-check-routed: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/check_floorplan.tcl)
 	$(call bodrum_stage,check_floorplan,ODB=$(BODRUM_BUILD)/final.odb,_final)
 	@tail -3 $(BODRUM_BUILD)/logs/check_floorplan_final.log
 
@@ -133,30 +136,31 @@ bodrum-route-repair: $(BODRUM_BUILD)/route_repair.odb
 bodrum-final:        $(BODRUM_BUILD)/final.odb
 bodrum-gds:          $(BODRUM_BUILD)/final.gds
 
-$(BODRUM_BUILD)/cts.odb: $(BODRUM_BUILD)/place.odb flow/bodrum/cts.tcl $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/cts.odb: $(BODRUM_BUILD)/place.odb $(call stamps,flow/bodrum/cts.tcl) $(BODRUM_ROUTED)
 	$(call bodrum_stage,cts)
 
-$(BODRUM_BUILD)/global_route.odb: $(BODRUM_BUILD)/cts.odb flow/bodrum/global_route.tcl $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/global_route.odb: $(BODRUM_BUILD)/cts.odb $(call stamps,flow/bodrum/global_route.tcl) $(BODRUM_ROUTED)
 	$(call bodrum_stage,global_route)
 
-$(BODRUM_BUILD)/route.odb: $(BODRUM_BUILD)/global_route.odb flow/bodrum/route.tcl $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/route.odb: $(BODRUM_BUILD)/global_route.odb $(call stamps,flow/bodrum/route.tcl) $(BODRUM_ROUTED)
 	$(call bodrum_stage,route)
 
-$(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef: $(BODRUM_BUILD)/route.odb flow/bodrum/route_extract.tcl $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef: $(BODRUM_BUILD)/route.odb $(call stamps,flow/bodrum/route_extract.tcl) \
+                                                    $(BODRUM_ROUTED)
 	$(call bodrum_stage,route_extract)
 
 $(BODRUM_BUILD)/route_edit.odb: $(BODRUM_BUILD)/route.odb $(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef \
-                                flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl $(BODRUM_ROUTED)
+                                $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED)
 	$(call bodrum_stage,route_repair)
 
-$(BODRUM_BUILD)/route_repair.odb: $(BODRUM_BUILD)/route_edit.odb flow/bodrum/route_eco.tcl $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/route_repair.odb: $(BODRUM_BUILD)/route_edit.odb $(call stamps,flow/bodrum/route_eco.tcl) $(BODRUM_ROUTED)
 	$(call bodrum_stage,route_eco)
 
 $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(BODRUM_BUILD)/route_repair.odb \
-                                                                                 flow/bodrum/finish.tcl $(BODRUM_ROUTED)
+                                                                                 $(call stamps,flow/bodrum/finish.tcl) $(BODRUM_ROUTED)
 	$(call bodrum_stage,finish)
 
-$(BODRUM_BUILD)/final.gds: $(BODRUM_BUILD)/final.def flow/bodrum/gds.sh $(BODRUM_VIEWS) $(SECTOR_LAYOUT)
+$(BODRUM_BUILD)/final.gds: $(BODRUM_BUILD)/final.def $(call stamps,flow/bodrum/gds.sh) $(BODRUM_VIEWS) $(SECTOR_LAYOUT)
 	@echo "bodrum: gds"
 	@start=$$(date +%s); \
 	flow/bodrum/gds.sh $(BODRUM_BUILD) $(SECTOR_GDS) > $(BODRUM_BUILD)/logs/gds.log 2>&1 \
@@ -164,7 +168,7 @@ $(BODRUM_BUILD)/final.gds: $(BODRUM_BUILD)/final.def flow/bodrum/gds.sh $(BODRUM
 	echo "bodrum: gds took $$(( $$(date +%s) - start )) s" | tee -a $(BODRUM_BUILD)/logs/times.txt
 
 # Routed timing, drop, picture and supply feed points
-bodrum-routed-report: $(BODRUM_BUILD)/final.odb flow/bodrum/report.tcl
+bodrum-routed-report: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/report.tcl)
 	$(call bodrum_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
 	@cat $(BODRUM_BUILD)/reports/final_summary.txt
 
@@ -182,12 +186,13 @@ bodrum-views handoff: $(BODRUM_HANDOFF_FILES)
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.
-$(BODRUM_HANDOFF)/bodrum_%.lib $(BODRUM_HANDOFF)/bodrum_%.spef &: $(BODRUM_BUILD)/final.odb flow/bodrum/handoff.tcl $(BODRUM_ROUTED)
+$(BODRUM_HANDOFF)/bodrum_%.lib $(BODRUM_HANDOFF)/bodrum_%.spef &: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/handoff.tcl) \
+                                                                  $(BODRUM_ROUTED)
 	$(call bodrum_stage,handoff,CORNER=$*,_$*)
 
 $(BODRUM_HANDOFF)/bodrum.lef $(BODRUM_HANDOFF)/bodrum.v: $(BODRUM_HANDOFF)/bodrum_ss_100C_1v60.lib
 
-$(BODRUM_HANDOFF)/bodrum_%.sdc: $(BODRUM_BUILD)/final.odb flow/bodrum/handoff.tcl $(BODRUM_ROUTED)
+$(BODRUM_HANDOFF)/bodrum_%.sdc: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/handoff.tcl) $(BODRUM_ROUTED)
 	$(call bodrum_stage,handoff,MODE=$*,_$*)
 
 $(BODRUM_HANDOFF)/bodrum.gds: $(BODRUM_BUILD)/final.gds

@@ -38,7 +38,7 @@ flat-timing: $(FLAT_BUILD)/flat_timing.txt
 
 # One sta session a mode and corner, four at a time, one thread each. A
 # missing file, a netlist that does not link or unannotated nets fail it.
-$(FLAT_BUILD)/flat_timing.txt: $(FLAT_INPUTS) $(FLAT_SCRIPTS)
+$(FLAT_BUILD)/flat_timing.txt: $(FLAT_INPUTS) $(call stamps,$(FLAT_SCRIPTS))
 	@mkdir -p $(FLAT_BUILD)
 	@printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(FLAT_THREADS) -I{} sh -c \
 	    'session={}; start=$$(date +%s); \
@@ -82,13 +82,13 @@ flat-estimate:
 bus-plan: $(FLAT_BUILD)/bus/bus_plan.txt
 	@cat $<
 
-$(FLAT_BUILD)/bus/feedthroughs.tsv: $(abspath $(FLAT_SECTOR_DB)) scripts/flat_bus_plan.tcl
+$(FLAT_BUILD)/bus/feedthroughs.tsv: $(abspath $(FLAT_SECTOR_DB)) $(call stamps,scripts/flat_bus_plan.tcl)
 	@mkdir -p $(dir $@)
 	BUS_LEVEL=sector BUS_DB=$(FLAT_SECTOR_DB) BUS_OUT=$(dir $@) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/flat_bus_plan.tcl > $(FLAT_BUILD)/bus/sector.log 2>&1 \
 	    || { tail -5 $(FLAT_BUILD)/bus/sector.log; exit 1; }
 
-$(FLAT_BUILD)/bus/bus_plan.txt: $(abspath $(FLAT_TOP_DB)) $(FLAT_BUILD)/bus/feedthroughs.tsv scripts/flat_bus_plan.tcl
+$(FLAT_BUILD)/bus/bus_plan.txt: $(abspath $(FLAT_TOP_DB)) $(FLAT_BUILD)/bus/feedthroughs.tsv $(call stamps,scripts/flat_bus_plan.tcl)
 	BUS_LEVEL=bodrum BUS_DB=$(FLAT_TOP_DB) BUS_OUT=$(dir $@) BUS_FEEDTHROUGHS=$(FLAT_BUILD)/bus/feedthroughs.tsv \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/flat_bus_plan.tcl > $(FLAT_BUILD)/bus/top.log 2>&1 \
 	    || { tail -5 $(FLAT_BUILD)/bus/top.log; exit 1; }

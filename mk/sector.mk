@@ -53,7 +53,7 @@ sector-final-report: $(SECTOR)/reports/final_summary.txt
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/synth.v: $(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/config.mk $(SECTOR_SDC)
+$(SECTOR)/synth.v: $(call stamps,$(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/config.mk $(SECTOR_SDC))
 	@mkdir -p $(SECTOR)/logs
 	@start=$$(date +%s); \
 	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/orfs clean_synth > $(SECTOR)/logs/synth.log 2>&1; \
@@ -63,12 +63,13 @@ $(SECTOR)/synth.v: $(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/con
 	cp $(SECTOR)/orfs/results/sky130hd/sector/base/1_2_yosys.v $@
 	cp $(SECTOR)/orfs/reports/sky130hd/sector/base/synth_stat.txt $(SECTOR)/synth_stat.txt
 
-$(SECTOR)/footprint_3x3.txt: $(SECTOR)/synth.v flow/sector/count_cells.py
+$(SECTOR)/footprint_3x3.txt: $(SECTOR)/synth.v $(call stamps,flow/sector/count_cells.py)
 	python3 flow/sector/count_cells.py $(SECTOR)/synth_stat.txt > $@
 	@cat $@
 
 # Other footprint trials count cells only; each keeps its own ORFS variant.
-$(SECTOR)/footprint_%.txt: $(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/config.mk $(SECTOR_SDC) flow/sector/count_cells.py
+$(SECTOR)/footprint_%.txt: $(call stamps,$(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/config.mk $(SECTOR_SDC) \
+                              flow/sector/count_cells.py)
 	@mkdir -p $(SECTOR)/logs
 	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/footprint FLOW_VARIANT=foot$* clean_synth > $(SECTOR)/logs/footprint_$*.log 2>&1
 	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/footprint FLOW_VARIANT=foot$* \
@@ -82,51 +83,52 @@ $(SECTOR)/footprint_%.txt: $(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/se
 # Floorplan, power grid and scan
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/floorplan.odb: $(SECTOR)/synth.v flow/sector/floorplan.tcl flow/common/pins.tcl flow/common/scan.tcl $(SECTOR_COMMON)
+$(SECTOR)/floorplan.odb: $(SECTOR)/synth.v \
+                          $(call stamps,flow/sector/floorplan.tcl flow/common/pins.tcl flow/common/scan.tcl $(SECTOR_COMMON))
 	$(call sector_stage,floorplan)
 
-$(SECTOR)/power.odb: $(SECTOR)/floorplan.odb flow/sector/power.tcl $(SECTOR_COMMON)
+$(SECTOR)/power.odb: $(SECTOR)/floorplan.odb $(call stamps,flow/sector/power.tcl $(SECTOR_COMMON))
 	$(call sector_stage,power)
 
-$(SECTOR)/scan.odb: $(SECTOR)/power.odb flow/sector/scan.tcl flow/common/scan.tcl $(SECTOR_COMMON)
+$(SECTOR)/scan.odb: $(SECTOR)/power.odb $(call stamps,flow/sector/scan.tcl flow/common/scan.tcl $(SECTOR_COMMON))
 	$(call sector_stage,scan)
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/place_global.odb: $(SECTOR)/scan.odb flow/sector/place_global.tcl flow/common/scan.tcl $(SECTOR_COMMON)
+$(SECTOR)/place_global.odb: $(SECTOR)/scan.odb $(call stamps,flow/sector/place_global.tcl flow/common/scan.tcl $(SECTOR_COMMON))
 	$(call sector_stage,place_global)
 
-$(SECTOR)/repair.odb: $(SECTOR)/place_global.odb flow/sector/repair.tcl flow/common/pins.tcl $(SECTOR_COMMON)
+$(SECTOR)/repair.odb: $(SECTOR)/place_global.odb $(call stamps,flow/sector/repair.tcl flow/common/pins.tcl $(SECTOR_COMMON))
 	$(call sector_stage,repair)
 
-$(SECTOR)/place.odb: $(SECTOR)/repair.odb flow/sector/place_detail.tcl $(SECTOR_COMMON)
+$(SECTOR)/place.odb: $(SECTOR)/repair.odb $(call stamps,flow/sector/place_detail.tcl $(SECTOR_COMMON))
 	$(call sector_stage,place_detail)
 
-$(SECTOR)/reports/place_summary.txt: $(SECTOR)/place.odb flow/sector/report.tcl $(SECTOR_COMMON)
+$(SECTOR)/reports/place_summary.txt: $(SECTOR)/place.odb $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON))
 	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen)
 
-sector-check: $(SECTOR)/place.odb scripts/check_floorplan.tcl
+sector-check: $(SECTOR)/place.odb $(call stamps,scripts/check_floorplan.tcl)
 	SECTOR_BUILD=$(SECTOR) openroad -exit -no_splash -threads $(SECTOR_THREADS) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/cts.odb: $(SECTOR)/place.odb flow/sector/cts.tcl flow/sector/corners.tcl $(SECTOR_COMMON)
+$(SECTOR)/cts.odb: $(SECTOR)/place.odb $(call stamps,flow/sector/cts.tcl flow/sector/corners.tcl $(SECTOR_COMMON))
 	$(call sector_stage,cts)
 
-$(SECTOR)/global_route.odb: $(SECTOR)/cts.odb flow/sector/global_route.tcl flow/sector/corners.tcl $(SECTOR_COMMON)
+$(SECTOR)/global_route.odb: $(SECTOR)/cts.odb $(call stamps,flow/sector/global_route.tcl flow/sector/corners.tcl $(SECTOR_COMMON))
 	$(call sector_stage,global_route)
 
-$(SECTOR)/route.odb: $(SECTOR)/global_route.odb flow/sector/route.tcl $(SECTOR_COMMON)
+$(SECTOR)/route.odb: $(SECTOR)/global_route.odb $(call stamps,flow/sector/route.tcl $(SECTOR_COMMON))
 	$(call sector_stage,route)
 
-$(SECTOR)/final.odb $(SECTOR)/final.def &: $(SECTOR)/route.odb flow/sector/finish.tcl $(SECTOR_COMMON)
+$(SECTOR)/final.odb $(SECTOR)/final.def &: $(SECTOR)/route.odb $(call stamps,flow/sector/finish.tcl $(SECTOR_COMMON))
 	$(call sector_stage,finish)
 
-$(SECTOR)/final.gds: $(SECTOR)/final.def flow/sector/gds.sh
+$(SECTOR)/final.gds: $(SECTOR)/final.def $(call stamps,flow/sector/gds.sh)
 	@start=$$(date +%s); \
 	flow/sector/gds.sh $(SECTOR) > $(SECTOR)/logs/gds.log 2>&1 || { tail -25 $(SECTOR)/logs/gds.log; exit 1; }; \
 	echo "sector: gds took $$(( $$(date +%s) - start )) s" | tee -a $(SECTOR)/logs/times.txt
@@ -136,19 +138,21 @@ $(SECTOR)/final.gds: $(SECTOR)/final.def flow/sector/gds.sh
 # ----------------------------------------------------------------------------
 
 # One openroad session a corner
-$(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(SECTOR)/final.odb flow/sector/views.tcl flow/sector/corners.tcl $(SECTOR_COMMON)
+$(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(SECTOR)/final.odb \
+                                                             $(call stamps,flow/sector/views.tcl flow/sector/corners.tcl $(SECTOR_COMMON))
 	$(call sector_stage,views,CORNER=$*,_$*)
 
 $(SECTOR)/views/sector.lef $(SECTOR)/views/sector.v: $(SECTOR)/views/sector_$(firstword $(SECTOR_CORNERS)).lib
 
-$(SECTOR)/reports/final_summary.txt: $(SECTOR)/final.odb $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef) flow/sector/report.tcl $(SECTOR_COMMON)
+$(SECTOR)/reports/final_summary.txt: $(SECTOR)/final.odb $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef) \
+                                      $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON))
 	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/abstract/sector_%.lib: $(SECTOR)/place.odb flow/sector/abstract.tcl $(SECTOR_COMMON)
+$(SECTOR)/abstract/sector_%.lib: $(SECTOR)/place.odb $(call stamps,flow/sector/abstract.tcl $(SECTOR_COMMON))
 	$(call sector_stage,abstract,CORNER=$*,_$*)
 
 $(SECTOR)/abstract/sector.lef: $(SECTOR)/abstract/sector_$(firstword $(SECTOR_CORNERS)).lib
