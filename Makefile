@@ -15,7 +15,9 @@ all: test
 # ----------------------------------------------------------------------------
 
 # Rules name a source by its stamp, whose date moves only when the source's
-# checksum does, so a fresh checkout or a touched file reruns nothing.
+# checksum does, so a fresh checkout or a touched file reruns nothing. Each
+# rule lists its stamps ahead of the previous stage's product, so that a
+# missing source stops make before an earlier stage is run for nothing.
 STAMPS := $(BUILD)/.stamps
 stamps  = $(patsubst %,$(STAMPS)/%.sha,$(1))
 stamp_check = $(if $(1),$(error stamp: $(1)))

@@ -62,7 +62,8 @@ $(BODRUM_KIT)/sector.lef: $(abspath $(SECTOR_ABSTRACT)/sector.lef) $(call stamps
 
 bodrum-synth: $(BODRUM_BUILD)/synth/1_2_yosys.v
 
-$(BODRUM_BUILD)/synth/1_2_yosys.v: $(call stamps,$(BODRUM_RTL) flow/bodrum/config.mk $(BODRUM_SDC)) $(BODRUM_VIEWS) $(SECTOR_VIEWS)
+$(BODRUM_BUILD)/synth/1_2_yosys.v: $(call stamps,$(BODRUM_RTL) flow/bodrum/config.mk $(BODRUM_SDC)) \
+                                   $(BODRUM_VIEWS) $(SECTOR_VIEWS)
 	@mkdir -p $(BODRUM_BUILD)/logs $(dir $@)
 	@echo "bodrum: synth"
 	@start=$$(date +%s); rm -rf $(BODRUM_BUILD)/orfs; \
@@ -86,26 +87,29 @@ bodrum-place-global: $(BODRUM_BUILD)/place_global.odb
 bodrum-repair:       $(BODRUM_BUILD)/repair.odb
 bodrum-place:        $(BODRUM_BUILD)/place.odb
 
-$(BODRUM_BUILD)/floorplan.odb: $(BODRUM_BUILD)/synth/1_2_yosys.v $(call stamps,flow/bodrum/floorplan.tcl flow/common/pins.tcl) \
-                               $(BODRUM_COMMON)
+$(BODRUM_BUILD)/floorplan.odb: $(call stamps,flow/bodrum/floorplan.tcl flow/common/pins.tcl) $(BODRUM_COMMON) \
+                               $(BODRUM_BUILD)/synth/1_2_yosys.v
 	$(call bodrum_stage,floorplan)
 
-$(BODRUM_BUILD)/power.odb: $(BODRUM_BUILD)/floorplan.odb $(call stamps,flow/bodrum/power.tcl) $(BODRUM_COMMON)
+$(BODRUM_BUILD)/power.odb: $(call stamps,flow/bodrum/power.tcl) $(BODRUM_COMMON) $(BODRUM_BUILD)/floorplan.odb
 	$(call bodrum_stage,power)
 
-$(BODRUM_BUILD)/scan.odb: $(BODRUM_BUILD)/power.odb $(call stamps,flow/bodrum/scan.tcl flow/bodrum/chains.tcl flow/common/scan.tcl) \
-                          $(BODRUM_COMMON)
+$(BODRUM_BUILD)/scan.odb: $(call stamps,flow/bodrum/scan.tcl flow/bodrum/chains.tcl flow/common/scan.tcl) \
+                          $(BODRUM_COMMON) \
+                          $(BODRUM_BUILD)/power.odb
 	$(call bodrum_stage,scan)
 
-$(BODRUM_BUILD)/place_global.odb: $(BODRUM_BUILD)/scan.odb \
-                                  $(call stamps,flow/bodrum/place_global.tcl flow/bodrum/chains.tcl flow/common/scan.tcl) \
-                                  $(BODRUM_COMMON)
+$(BODRUM_BUILD)/place_global.odb: $(call stamps,flow/bodrum/place_global.tcl flow/bodrum/chains.tcl flow/common/scan.tcl) \
+                                  $(BODRUM_COMMON) \
+                                  $(BODRUM_BUILD)/scan.odb
 	$(call bodrum_stage,place_global)
 
-$(BODRUM_BUILD)/repair.odb: $(BODRUM_BUILD)/place_global.odb $(call stamps,flow/bodrum/repair.tcl) $(BODRUM_COMMON)
+$(BODRUM_BUILD)/repair.odb: $(call stamps,flow/bodrum/repair.tcl) $(BODRUM_COMMON) \
+                            $(BODRUM_BUILD)/place_global.odb
 	$(call bodrum_stage,repair)
 
-$(BODRUM_BUILD)/place.odb: $(BODRUM_BUILD)/repair.odb $(call stamps,flow/bodrum/place_detail.tcl) $(BODRUM_COMMON)
+$(BODRUM_BUILD)/place.odb: $(call stamps,flow/bodrum/place_detail.tcl) $(BODRUM_COMMON) \
+                           $(BODRUM_BUILD)/repair.odb
 	$(call bodrum_stage,place_detail)
 
 # ----------------------------------------------------------------------------
@@ -136,31 +140,38 @@ bodrum-route-repair: $(BODRUM_BUILD)/route_repair.odb
 bodrum-final:        $(BODRUM_BUILD)/final.odb
 bodrum-gds:          $(BODRUM_BUILD)/final.gds
 
-$(BODRUM_BUILD)/cts.odb: $(BODRUM_BUILD)/place.odb $(call stamps,flow/bodrum/cts.tcl) $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/cts.odb: $(call stamps,flow/bodrum/cts.tcl) $(BODRUM_ROUTED) $(BODRUM_BUILD)/place.odb
 	$(call bodrum_stage,cts)
 
-$(BODRUM_BUILD)/global_route.odb: $(BODRUM_BUILD)/cts.odb $(call stamps,flow/bodrum/global_route.tcl) $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/global_route.odb: $(call stamps,flow/bodrum/global_route.tcl) $(BODRUM_ROUTED) \
+                                  $(BODRUM_BUILD)/cts.odb
 	$(call bodrum_stage,global_route)
 
-$(BODRUM_BUILD)/route.odb: $(BODRUM_BUILD)/global_route.odb $(call stamps,flow/bodrum/route.tcl) $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/route.odb: $(call stamps,flow/bodrum/route.tcl) $(BODRUM_ROUTED) \
+                           $(BODRUM_BUILD)/global_route.odb
 	$(call bodrum_stage,route)
 
-$(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef: $(BODRUM_BUILD)/route.odb $(call stamps,flow/bodrum/route_extract.tcl) \
-                                                    $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
+                                                    $(BODRUM_ROUTED) \
+                                                    $(BODRUM_BUILD)/route.odb
 	$(call bodrum_stage,route_extract)
 
-$(BODRUM_BUILD)/route_edit.odb: $(BODRUM_BUILD)/route.odb $(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef \
-                                $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/route_edit.odb: $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
+                                $(BODRUM_ROUTED) \
+                                $(BODRUM_BUILD)/route.odb $(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef
 	$(call bodrum_stage,route_repair)
 
-$(BODRUM_BUILD)/route_repair.odb: $(BODRUM_BUILD)/route_edit.odb $(call stamps,flow/bodrum/route_eco.tcl) $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/route_repair.odb: $(call stamps,flow/bodrum/route_eco.tcl) $(BODRUM_ROUTED) \
+                                  $(BODRUM_BUILD)/route_edit.odb
 	$(call bodrum_stage,route_eco)
 
-$(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(BODRUM_BUILD)/route_repair.odb \
-                                                                                 $(call stamps,flow/bodrum/finish.tcl) $(BODRUM_ROUTED)
+$(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(call stamps,flow/bodrum/finish.tcl) \
+                                                                               $(BODRUM_ROUTED) \
+                                                                               $(BODRUM_BUILD)/route_repair.odb
 	$(call bodrum_stage,finish)
 
-$(BODRUM_BUILD)/final.gds: $(BODRUM_BUILD)/final.def $(call stamps,flow/bodrum/gds.sh) $(BODRUM_VIEWS) $(SECTOR_LAYOUT)
+$(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh) \
+                           $(BODRUM_BUILD)/final.def $(BODRUM_VIEWS) $(SECTOR_LAYOUT)
 	@echo "bodrum: gds"
 	@start=$$(date +%s); \
 	flow/bodrum/gds.sh $(BODRUM_BUILD) $(SECTOR_GDS) > $(BODRUM_BUILD)/logs/gds.log 2>&1 \
@@ -186,13 +197,15 @@ bodrum-views handoff: $(BODRUM_HANDOFF_FILES)
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.
-$(BODRUM_HANDOFF)/bodrum_%.lib $(BODRUM_HANDOFF)/bodrum_%.spef &: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/handoff.tcl) \
-                                                                  $(BODRUM_ROUTED)
+$(BODRUM_HANDOFF)/bodrum_%.lib $(BODRUM_HANDOFF)/bodrum_%.spef &: $(call stamps,flow/bodrum/handoff.tcl) \
+                                                                  $(BODRUM_ROUTED) \
+                                                                  $(BODRUM_BUILD)/final.odb
 	$(call bodrum_stage,handoff,CORNER=$*,_$*)
 
 $(BODRUM_HANDOFF)/bodrum.lef $(BODRUM_HANDOFF)/bodrum.v: $(BODRUM_HANDOFF)/bodrum_ss_100C_1v60.lib
 
-$(BODRUM_HANDOFF)/bodrum_%.sdc: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/handoff.tcl) $(BODRUM_ROUTED)
+$(BODRUM_HANDOFF)/bodrum_%.sdc: $(call stamps,flow/bodrum/handoff.tcl) $(BODRUM_ROUTED) \
+                                $(BODRUM_BUILD)/final.odb
 	$(call bodrum_stage,handoff,MODE=$*,_$*)
 
 $(BODRUM_HANDOFF)/bodrum.gds: $(BODRUM_BUILD)/final.gds

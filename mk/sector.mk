@@ -63,13 +63,13 @@ $(SECTOR)/synth.v: $(call stamps,$(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) f
 	cp $(SECTOR)/orfs/results/sky130hd/sector/base/1_2_yosys.v $@
 	cp $(SECTOR)/orfs/reports/sky130hd/sector/base/synth_stat.txt $(SECTOR)/synth_stat.txt
 
-$(SECTOR)/footprint_3x3.txt: $(SECTOR)/synth.v $(call stamps,flow/sector/count_cells.py)
+$(SECTOR)/footprint_3x3.txt: $(call stamps,flow/sector/count_cells.py) $(SECTOR)/synth.v
 	python3 flow/sector/count_cells.py $(SECTOR)/synth_stat.txt > $@
 	@cat $@
 
 # Other footprint trials count cells only; each keeps its own ORFS variant.
 $(SECTOR)/footprint_%.txt: $(call stamps,$(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR_RTL)) flow/sector/config.mk $(SECTOR_SDC) \
-                              flow/sector/count_cells.py)
+                                          flow/sector/count_cells.py)
 	@mkdir -p $(SECTOR)/logs
 	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/footprint FLOW_VARIANT=foot$* clean_synth > $(SECTOR)/logs/footprint_$*.log 2>&1
 	$(SECTOR_ORFS) WORK_HOME=$(CURDIR)/$(SECTOR)/footprint FLOW_VARIANT=foot$* \
@@ -83,30 +83,34 @@ $(SECTOR)/footprint_%.txt: $(call stamps,$(addprefix $(SECTOR_RTL_DIR)/,$(SECTOR
 # Floorplan, power grid and scan
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/floorplan.odb: $(SECTOR)/synth.v \
-                          $(call stamps,flow/sector/floorplan.tcl flow/common/pins.tcl flow/common/scan.tcl $(SECTOR_COMMON))
+$(SECTOR)/floorplan.odb: $(call stamps,flow/sector/floorplan.tcl flow/common/pins.tcl flow/common/scan.tcl $(SECTOR_COMMON)) \
+                         $(SECTOR)/synth.v
 	$(call sector_stage,floorplan)
 
-$(SECTOR)/power.odb: $(SECTOR)/floorplan.odb $(call stamps,flow/sector/power.tcl $(SECTOR_COMMON))
+$(SECTOR)/power.odb: $(call stamps,flow/sector/power.tcl $(SECTOR_COMMON)) $(SECTOR)/floorplan.odb
 	$(call sector_stage,power)
 
-$(SECTOR)/scan.odb: $(SECTOR)/power.odb $(call stamps,flow/sector/scan.tcl flow/common/scan.tcl $(SECTOR_COMMON))
+$(SECTOR)/scan.odb: $(call stamps,flow/sector/scan.tcl flow/common/scan.tcl $(SECTOR_COMMON)) \
+                    $(SECTOR)/power.odb
 	$(call sector_stage,scan)
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/place_global.odb: $(SECTOR)/scan.odb $(call stamps,flow/sector/place_global.tcl flow/common/scan.tcl $(SECTOR_COMMON))
+$(SECTOR)/place_global.odb: $(call stamps,flow/sector/place_global.tcl flow/common/scan.tcl $(SECTOR_COMMON)) \
+                            $(SECTOR)/scan.odb
 	$(call sector_stage,place_global)
 
-$(SECTOR)/repair.odb: $(SECTOR)/place_global.odb $(call stamps,flow/sector/repair.tcl flow/common/pins.tcl $(SECTOR_COMMON))
+$(SECTOR)/repair.odb: $(call stamps,flow/sector/repair.tcl flow/common/pins.tcl $(SECTOR_COMMON)) \
+                      $(SECTOR)/place_global.odb
 	$(call sector_stage,repair)
 
-$(SECTOR)/place.odb: $(SECTOR)/repair.odb $(call stamps,flow/sector/place_detail.tcl $(SECTOR_COMMON))
+$(SECTOR)/place.odb: $(call stamps,flow/sector/place_detail.tcl $(SECTOR_COMMON)) $(SECTOR)/repair.odb
 	$(call sector_stage,place_detail)
 
-$(SECTOR)/reports/place_summary.txt: $(SECTOR)/place.odb $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON))
+$(SECTOR)/reports/place_summary.txt: $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON)) \
+                                     $(SECTOR)/place.odb
 	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen)
 
 sector-check: $(SECTOR)/place.odb $(call stamps,scripts/check_floorplan.tcl)
@@ -116,19 +120,22 @@ sector-check: $(SECTOR)/place.odb $(call stamps,scripts/check_floorplan.tcl)
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/cts.odb: $(SECTOR)/place.odb $(call stamps,flow/sector/cts.tcl flow/sector/corners.tcl $(SECTOR_COMMON))
+$(SECTOR)/cts.odb: $(call stamps,flow/sector/cts.tcl flow/sector/corners.tcl $(SECTOR_COMMON)) \
+                   $(SECTOR)/place.odb
 	$(call sector_stage,cts)
 
-$(SECTOR)/global_route.odb: $(SECTOR)/cts.odb $(call stamps,flow/sector/global_route.tcl flow/sector/corners.tcl $(SECTOR_COMMON))
+$(SECTOR)/global_route.odb: $(call stamps,flow/sector/global_route.tcl flow/sector/corners.tcl $(SECTOR_COMMON)) \
+                            $(SECTOR)/cts.odb
 	$(call sector_stage,global_route)
 
-$(SECTOR)/route.odb: $(SECTOR)/global_route.odb $(call stamps,flow/sector/route.tcl $(SECTOR_COMMON))
+$(SECTOR)/route.odb: $(call stamps,flow/sector/route.tcl $(SECTOR_COMMON)) $(SECTOR)/global_route.odb
 	$(call sector_stage,route)
 
-$(SECTOR)/final.odb $(SECTOR)/final.def &: $(SECTOR)/route.odb $(call stamps,flow/sector/finish.tcl $(SECTOR_COMMON))
+$(SECTOR)/final.odb $(SECTOR)/final.def &: $(call stamps,flow/sector/finish.tcl $(SECTOR_COMMON)) \
+                                           $(SECTOR)/route.odb
 	$(call sector_stage,finish)
 
-$(SECTOR)/final.gds: $(SECTOR)/final.def $(call stamps,flow/sector/gds.sh)
+$(SECTOR)/final.gds: $(call stamps,flow/sector/gds.sh) $(SECTOR)/final.def
 	@start=$$(date +%s); \
 	flow/sector/gds.sh $(SECTOR) > $(SECTOR)/logs/gds.log 2>&1 || { tail -25 $(SECTOR)/logs/gds.log; exit 1; }; \
 	echo "sector: gds took $$(( $$(date +%s) - start )) s" | tee -a $(SECTOR)/logs/times.txt
@@ -138,21 +145,21 @@ $(SECTOR)/final.gds: $(SECTOR)/final.def $(call stamps,flow/sector/gds.sh)
 # ----------------------------------------------------------------------------
 
 # One openroad session a corner
-$(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(SECTOR)/final.odb \
-                                                             $(call stamps,flow/sector/views.tcl flow/sector/corners.tcl $(SECTOR_COMMON))
+$(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(call stamps,flow/sector/views.tcl flow/sector/corners.tcl $(SECTOR_COMMON)) \
+                                                            $(SECTOR)/final.odb
 	$(call sector_stage,views,CORNER=$*,_$*)
 
 $(SECTOR)/views/sector.lef $(SECTOR)/views/sector.v: $(SECTOR)/views/sector_$(firstword $(SECTOR_CORNERS)).lib
 
-$(SECTOR)/reports/final_summary.txt: $(SECTOR)/final.odb $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef) \
-                                      $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON))
+$(SECTOR)/reports/final_summary.txt: $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON)) \
+                                     $(SECTOR)/final.odb $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef)
 	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/abstract/sector_%.lib: $(SECTOR)/place.odb $(call stamps,flow/sector/abstract.tcl $(SECTOR_COMMON))
+$(SECTOR)/abstract/sector_%.lib: $(call stamps,flow/sector/abstract.tcl $(SECTOR_COMMON)) $(SECTOR)/place.odb
 	$(call sector_stage,abstract,CORNER=$*,_$*)
 
 $(SECTOR)/abstract/sector.lef: $(SECTOR)/abstract/sector_$(firstword $(SECTOR_CORNERS)).lib
