@@ -170,7 +170,7 @@ $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $
                                                                                $(BODRUM_BUILD)/route_repair.odb
 	$(call bodrum_stage,finish)
 
-$(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh) \
+$(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh flow/bodrum/gds.py) \
                            $(BODRUM_BUILD)/final.def $(BODRUM_VIEWS) $(SECTOR_LAYOUT)
 	@echo "bodrum: gds"
 	@start=$$(date +%s); \

@@ -98,7 +98,7 @@ $(SECTOR)/scan.odb: $(call stamps,flow/sector/scan.tcl flow/common/scan.tcl $(SE
 # Placement
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/place_global.odb: $(call stamps,flow/sector/place_global.tcl flow/common/scan.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/place_global.odb: $(call stamps,flow/sector/place_global.tcl flow/common/scan.tcl flow/common/pins.tcl $(SECTOR_COMMON)) \
                             $(SECTOR)/scan.odb
 	$(call sector_stage,place_global)
 
