@@ -105,10 +105,17 @@ Other targets:
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
 
+A stage is rebuilt when the content of one of its sources changes, not its
+date. Each source a rule reads has a stamp under `build/.stamps` holding its
+SHA-256, and the stamp is rewritten only when that checksum changes, so a
+fresh checkout beside a kept `build/` or a touched file reruns nothing.
+Databases and netlists passed between stages are still compared by date, so
+a stage that reruns also reruns the stages after it. A missing source stops
+make with its name. `make -n` refreshes the stamps as well, which means an
+edit seen by `make -n` and then undone still reruns its stages once.
+
 ## Known weaknesses
 
-- make decides what to rebuild by file dates, not content: a file checked
-  out again, unchanged, reruns every stage after it.
 - The sector and top flows repeat code (corner set-up, detailed routing,
   removal of dead drivers) in `flow/sector` and `flow/bodrum`.
 - The top's repair after routing reads the slow corner's own extraction,
