@@ -62,15 +62,19 @@ $(BODRUM_KIT)/sector.lef: $(abspath $(SECTOR_ABSTRACT)/sector.lef) $(call stamps
 
 bodrum-synth: $(BODRUM_BUILD)/synth/1_2_yosys.v
 
+# ORFS is called through a variable: a recipe line that names $(MAKE)
+# itself runs under make -n too, which would start a real synthesis.
+BODRUM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bodrum/config.mk \
+              WORK_HOME=$(abspath $(BODRUM_BUILD)/orfs) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BODRUM_THREADS) \
+              BODRUM_RTL="$(abspath $(BODRUM_RTL))" BODRUM_KIT=$(abspath $(BODRUM_KIT)) \
+              SECTOR_ABSTRACT=$(abspath $(SECTOR_ABSTRACT))
+
 $(BODRUM_BUILD)/synth/1_2_yosys.v: $(call stamps,$(BODRUM_RTL) flow/bodrum/config.mk $(BODRUM_SDC)) \
                                    $(BODRUM_VIEWS) $(SECTOR_VIEWS)
 	@mkdir -p $(BODRUM_BUILD)/logs $(dir $@)
 	@echo "bodrum: synth"
 	@start=$$(date +%s); rm -rf $(BODRUM_BUILD)/orfs; \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bodrum/config.mk \
-	    WORK_HOME=$(abspath $(BODRUM_BUILD)/orfs) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BODRUM_THREADS) \
-	    BODRUM_RTL="$(abspath $(BODRUM_RTL))" BODRUM_KIT=$(abspath $(BODRUM_KIT)) \
-	    SECTOR_ABSTRACT=$(abspath $(SECTOR_ABSTRACT)) synth > $(BODRUM_BUILD)/logs/synth.log 2>&1 \
+	$(BODRUM_ORFS) synth > $(BODRUM_BUILD)/logs/synth.log 2>&1 \
 	    || { tail -25 $(BODRUM_BUILD)/logs/synth.log; exit 1; }; \
 	echo "bodrum: synth took $$(( $$(date +%s) - start )) s" | tee -a $(BODRUM_BUILD)/logs/times.txt
 	cp $(BODRUM_BUILD)/orfs/results/sky130hd/bodrum/base/1_2_yosys.v $@
