@@ -116,3 +116,10 @@ reason = "scan flops are swapped in after the floorplan and the four chains stit
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# The top holds the half flag low in every cycle without a slice, so a bench
+# at the sector's own ports drives the valid flag low under a set half flag.
+[[extra_bench]]
+top      = "sector_ports_tb"
+files    = ["tests/sector_ports_tb.sv"]
+plusargs = ["+test=ports"]
