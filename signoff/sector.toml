@@ -119,6 +119,8 @@ mode     = "func"
 
 # The top holds the half flag low in every cycle without a slice, so a bench
 # at the sector's own ports drives the valid flag low under a set half flag.
+# The reset of image_loaded shows only after a reset pulse of one edge, which
+# the sector's reset contract excludes, so that mutant stays a survivor.
 [[extra_bench]]
 top      = "sector_ports_tb"
 files    = ["tests/sector_ports_tb.sv"]
