@@ -3,7 +3,9 @@
 # ============================================================================
 
 SIGNOFF_OUT     := $(BUILD)/signoff
-SIGNOFF_THREADS ?= 8
+# One check per 14 GB of memory, at most eight: with ten checks side by
+# side on 47 GB the top's coverage build was killed for memory.
+SIGNOFF_THREADS ?= $(shell awk '/^MemTotal/ {jobs = int($$2 / 14680064); print (jobs < 1) ? 1 : (jobs > 8 ? 8 : jobs)}' /proc/meminfo)
 
 .PHONY: signoff signoff-sector signoff-bodrum
 
