@@ -5,7 +5,7 @@
 FLAT_BUILD    := $(BUILD)/flat
 FLAT_THREADS  := 4
 FLAT_MODES    := func shift
-FLAT_CORNERS  := ss_100C_1v60 ff_n40C_1v95
+FLAT_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 # Each level's netlist and SPEF as a sign-off run leaves them; flat-estimate

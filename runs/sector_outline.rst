@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. sector_outline.rst : sector in the outline fixed at RTL freeze
+.. ===========================================================================
+
+=====================================
+Sector in the outline fixed at RTL freeze
+=====================================
+
+The outline fixed at RTL freeze is 520.72 x 440.80 um, 50% utilization of
+the freeze netlist after scan insertion. The runs below built the sector in
+that outline on met1 to met4 with the die set directly in the floorplan
+(``die_width`` and ``die_height`` in a trial copy of the settings). Each run
+went through global routing, and the one without overflow through two
+detailed-routing passes. They ran in a separate build folder, so that the
+sector at 30% could be built beside them. None of them routes, and the
+sector is built at 30% of the netlist after the single evaluation (624.68 x
+527.84 um), which routes clean.
+
+1 Attempts
+==========
+
+Each attempt is aimed at a cause that the report of the one before showed.
+Usage is global-route demand over the tracks left after the reserve, and the
+reserve is given for met1 and met2 (met3 and met4 keep all their tracks).
+
+===  ==========================================  =========  ========  ===========================
+#    Change and its reason                       Reserve    Usage     Global route, overflow
+===  ==========================================  =========  ========  ===========================
+1    Freeze netlist, density 0.58 near the       0.50 0.30  84.7%     3,629 (met1 637, met2 991,
+     utilization instead of 0.65                                      met3 1,359, met4 642)
+2    Single evaluation (f8ce0ad), 14,282 cells   0.50 0.30  78.6%     675, in the evaluator and
+     and 87,608 um2 for 17,284 and 101,297;                           compactor, none in the
+     utilization 43.3%, density 0.50                                  west third
+3    As 2, routability mode capped at a          0.50 0.30  78.3%     391
+     density of 0.60 to spread the evaluator
+4    As 3, cap at 0.70 (the placer asked for     0.50 0.30  84.0%     577, longer wires
+     0.76)
+5    As 3, reserve lowered where the overflow    0.40 0.25  69.0%     0; detailed routing below
+     was horizontal, clock tree without its
+     non-default rule (GRT-0183 in repair)
+===  ==========================================  =========  ========  ===========================
+
+The overflow of attempt 2, counted in 52 x 44 um tiles, lay in a band from
+x = 150 to 470 um over the whole height, where the evaluator and the
+compactor stand, and none lay west of x = 150 um.
+
+2 Detailed routing of attempt 5
+===============================
+
+Attempt 5 was the first without overflow, and its two detailed-routing
+passes (8 threads) gave the markers below.
+
+============================  =========  =========
+Figure                        Pass 0     Pass 1
+============================  =========  =========
+Markers                       28,457     24,515
+Shorts on met1                14,258
+Spacing on met1               2,544
+Shorts on met2, met3, met4    3,617, 3,059, 984
+Wire on met1, met2            256,288 um, 261,495 um
+Run time                      6 min 22 s  7 min
+============================  =========  =========
+
+Pass 0 at 50% left half the markers of the freeze netlist at the same
+outline (50,740 to 57,858, section 4 of the sector route record), and the
+second pass removed 14% of them, against 36% at 30% utilization (14,855 to
+9,442, which then reached 0 in the sixth pass). Most markers are shorts on
+met1, where cell pins and the horizontal wires that the lowered reserve
+admitted meet. With the met1 reserve at 0.50, which the 30% build needs for
+a clean route, global routing overflows (attempts 2 to 4), so the
+horizontal tracks of met1 and met3 are too few for this netlist in the
+frozen outline on met1 to met4.
+
+3 Result
+========
+
+The outline stays a listed miss (``sector_outline`` and
+``sector:goals:die_area_um2`` in signoff/pending). The sector is built at
+30% of the netlist after the single evaluation.
