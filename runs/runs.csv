@@ -64,3 +64,9 @@ sector-grt-6,2026-12-22T18:13,b164910,sector,global_route,-0.056,0.000,0.111,0,,
 sector-grt-7,2026-12-22T18:20,75f34f2,sector,global_route,0.153,0.000,0.112,0,,,repeaters every 250 um; jumpers first; margins 40%: 243 antenna nets; 37 jumpers; 256 diodes; 57.3% of the tracks
 bodrum-grt-trial-1,2026-12-22T18:40,75f34f2,bodrum,global_route,-0.293,-0.538,0.050,0,,,trial on interim sector views written from the sector's global-route database: 0 overflow (18.28% of the tracks); not used further
 fp50-1,2026-12-22T21:49,86231fa,bodrum,floorplan,,,,,,,floorplan script on a copy of the sector LEF sized 520.72 x 440.80 um: die 2467.44 x 1196.12 um
+fp50-grt-1,2026-12-23T00:05,3f40ae9+,sector,global_route,,,,3629,,,outline fixed at freeze (520.72 x 440.80 um) with the freeze netlist; density 0.58; reserve met1 0.50 met2 0.30; usage 84.7%
+fp50-grt-2,2026-12-23T00:12,f8ce0ad+,sector,global_route,,,,675,,,frozen outline; single evaluation (14,282 cells; 43.3%); density 0.50; overflow in the evaluator and compactor band
+fp50-grt-3,2026-12-23T00:19,f8ce0ad+,sector,global_route,,,,391,,,frozen outline; routability mode capped at density 0.60
+fp50-grt-4,2026-12-23T00:27,f8ce0ad+,sector,global_route,,,,577,,,frozen outline; routability cap 0.70; longer wires
+fp50-route-5,2026-12-23T00:57,f8ce0ad+,sector,route,-0.153,,0.297,0,24515,,frozen outline; cap 0.60; reserve met1 0.40 met2 0.25; clock tree without NDR; 28457 markers after pass 0 and 24515 after pass 1 (met1 shorts 14258); stopped
+sector-route-10,2026-12-23T01:18,3f3ebdb,sector,route,,,,0,0,,single evaluation at 30% (624.68 x 527.84 um); 0 markers after the main route and two antenna passes (2350 s at 8 threads); views ss setup +0.226 ns; ff hold +0.003 ns
