@@ -224,8 +224,10 @@ set hold_margin      0.05
 # Track reserve per layer for global routing; the top uses under a fifth of
 # its tracks, so only the pin layers keep some back. With 0.1 on met3 and
 # 0.05 on met4 the channel between the SRAM rows overflowed by 70 once the
-# SRAM inputs had their own buffers.
-set route_adjustment {met1 0.15 met2 0.05 met3 0.0 met4 0.0 met5 0.0}
+# SRAM inputs had their own buffers, and with 0.15 on met1 it overflowed by
+# 315 (met1 106, met3 150) once the template read data was registered beside
+# the port 0 pins.
+set route_adjustment {met1 0.05 met2 0.05 met3 0.0 met4 0.0 met5 0.0}
 set route_threads    6
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
