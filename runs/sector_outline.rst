@@ -14,7 +14,7 @@ went through global routing, and the one without overflow through two
 detailed-routing passes. They ran in a separate build folder, so that the
 sector at 30% could be built beside them. None of them routes, and the
 sector is built at 30% of the netlist after the single evaluation (624.68 x
-527.84 um), which routes clean.
+527.84 um), which routes clean, and 35% also routed in a trial.
 
 1 Attempts
 ==========
@@ -71,7 +71,20 @@ a clean route, global routing overflows (attempts 2 to 4), so the
 horizontal tracks of met1 and met3 are too few for this netlist in the
 frozen outline on met1 to met4.
 
-3 Result
+3 Sector at 35%
+===============
+
+To find the highest utilization that routes, the sector after the single
+evaluation was built with the flow's own settings at 35% (579.14 x 489.76
+um, density 0.42, reserve 0.50 and 0.30) beside the 30% build. Global
+routing had no overflow, and repair there left +0.120 ns of setup at ss and
++0.100 ns of hold at ff. The main detailed route reached 0 markers in its
+22nd pass (17,219 after pass 0), and the first antenna pass again reached 0
+after 22 passes, against six passes at 30%. The second antenna pass was
+still running when this record was written, so the 35% build has no
+sign-off run and the top was not rebuilt on it.
+
+4 Result
 ========
 
 The outline stays a listed miss (``sector_outline`` and
