@@ -71,3 +71,4 @@ fp50-grt-4,2026-12-23T00:27,f8ce0ad+,sector,global_route,,,,577,,,frozen outline
 fp50-route-5,2026-12-23T00:57,f8ce0ad+,sector,route,-0.153,,0.297,0,24515,,frozen outline; cap 0.60; reserve met1 0.40 met2 0.25; clock tree without NDR; 28457 markers after pass 0 and 24515 after pass 1 (met1 shorts 14258); stopped
 sector-route-10,2026-12-23T01:18,3f3ebdb,sector,route,,,,0,0,,single evaluation at 30% (624.68 x 527.84 um); 0 markers after the main route and two antenna passes (2350 s at 8 threads); views ss setup +0.226 ns; ff hold +0.003 ns
 sector-signoff-3,2026-12-23T02:44,cfbcfef,sector,signoff,0.145,0.000,0.098,0,0,121030,signoff run --record: SIGNOFF OPEN (27 passed; goals die_area_um2 329730 um2 open in pending); 6.56 mW; IR drop 0.007%
+sector-route-35,2026-12-23T02:57,3e4636d+,sector,route,0.107,0.000,0.107,0,0,,trial at 35% (579.14 x 489.76 um): 0 markers after 22 passes and two antenna passes (6254 s at 8 threads); layout sign-off checks pass but electrical: 5 slew pins up to 1.578 ns and 1 capacitance pin 108 fF

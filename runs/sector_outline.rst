@@ -14,7 +14,7 @@ went through global routing, and the one without overflow through two
 detailed-routing passes. They ran in a separate build folder, so that the
 sector at 30% could be built beside them. None of them routes, and the
 sector is built at 30% of the netlist after the single evaluation (624.68 x
-527.84 um), which routes clean, and 35% also routed in a trial.
+527.84 um), which routes clean and signs off. A trial at 35% also routed.
 
 1 Attempts
 ==========
@@ -79,10 +79,28 @@ evaluation was built with the flow's own settings at 35% (579.14 x 489.76
 um, density 0.42, reserve 0.50 and 0.30) beside the 30% build. Global
 routing had no overflow, and repair there left +0.120 ns of setup at ss and
 +0.100 ns of hold at ff. The main detailed route reached 0 markers in its
-22nd pass (17,219 after pass 0), and the first antenna pass again reached 0
-after 22 passes, against six passes at 30%. The second antenna pass was
-still running when this record was written, so the 35% build has no
-sign-off run and the top was not rebuilt on it.
+22nd pass (17,219 after pass 0), and both antenna passes again reached 0,
+against six passes at 30%. The build went on to GDS (6,254 s of detailed
+routing in all at 8 threads, beside other runs). The layout checks of sign-off on it, without
+the function checks, gave the figures below.
+
+===============================  ======================================
+Check                            35% trial
+===============================  ======================================
+DRC, LVS, routing, antennas      pass
+Setup at ss, hold at ff          +0.107 ns, +0.107 ns
+IR drop                          pass
+Slew at ss                       5 pins over 1.5 ns (worst 1.578 ns in
+                                 the compactor)
+Capacitance at ss                1 pin over (``row_words[250]``, 108 fF
+                                 against 102.5 fF)
+Die area                         283,640 um2 against 230,000 um2
+===============================  ======================================
+
+So 35% routes, with six electrical pins to mend, and is the highest
+utilization that routed. The top in this record is built on the 30%
+sector, whose sign-off passes, since the 35% result came while the top was
+being routed.
 
 4 Result
 ========
