@@ -266,3 +266,69 @@ A second repair round read the sign-off run's parasitics
 hand. In its own view it reached setup +0.039 ns and hold +0.100 ns at ff,
 but its 914 changed nets stopped incremental global routing on congestion
 (GRT-0232), so it is not in the flow and the database above stands.
+
+7 Repair after routing as an ECO
+================================
+
+The repair after routing was rebuilt as three stages on the routed
+database and tried on the routed top of section 6 (``route.odb`` of
+d00108b, in a copy outside ``build/``). ``route_extract`` extracts each of
+ss, tt and ff with its own rules and writes their SPEF, ``route_repair``
+reads them with all three corners loaded, and ``route_eco`` routes only the
+nets without wires.
+
+The router's refusals of section 6 (DRT-1010, "Unsupported non-orthogonal
+wire") had been caught and the nets rerouted, which left the whole top
+without wires and cost a full reroute. A scan of the stored wires of the
+refused nets found no diagonal segment, and their pins had not moved. A
+``detailed_route`` on ``route.odb`` alone ran clean, and the same after
+``extract_parasitics`` in the same session stopped on the same nets, so the
+extraction rewrites the routed wires in a form the router reads as
+diagonal. The stage that extracts therefore writes no database.
+
+The first try, at the placement margins (slew 50%, capacitance 20%),
+resized 156 cells, and its 953 changed nets overflowed incremental global
+routing (GRT-0232). After routing the margins are 10%. The figures of the
+try are given below, re-extracted after the ECO.
+
+================================  ======================  ======================
+Figure                            Sign-off of section 6   After the ECO
+================================  ======================  ======================
+Setup at ss                       -0.165 ns               -0.117 ns (SRAM read)
+Hold at ss, tt, ff                +0.134, -0.020, -0.005  +0.034, +0.047, +0.037
+Clock pins over 150 ps at tt      10 (worst 204 ps)       2 (worst 159 ps)
+Slew pins over 1 ns at ss         7 (worst 1.866 ns)      5 (worst 1.49 ns)
+Nets routed again                 all (2,854 s)           196 (612 s, 0 markers)
+================================  ======================  ======================
+
+The repair's own view on the extracted parasitics equalled sign-off's
+setup figure on the routed top (-0.165 ns at ss). Eight clock nets were
+split, six of clk_core and the two fabric leaves. The remaining slew pins
+lie behind long map-input nets, which repair_design after routing did not
+buffer; with a wire length limit it inserted 1,018 buffers in 896 nets,
+which was not kept.
+
+8 Top with the new RTL
+======================
+
+The top was rebuilt from synthesis on the new RTL (per-sector map flags and
+reset, registered template read data) and the sector's routed views at 30%
+of the single-evaluation netlist (624.68 x 527.84 um), commit cfbcfef. The
+die is 2675.36 x 1258.00 um. Synthesis gives 8,097 cells.
+
+Global routing first overflowed by 315 (met1 106, met2 23, met3 150, met4
+31, met5 5), all in the channel between the SRAM rows and at its mouths,
+where the port 0 pins and the new read-back registers meet the descriptor
+buses. A wider channel between the rows (80 to 120 um) made global
+placement fail in the topology strip (GPL-0305, GPL-0301), so the channel
+stayed at 60 um and met1 keeps 5% of its tracks in reserve instead of 15%.
+Global routing then had no overflow (met1 at 20.6%). After the tree, setup
+at ss was -0.236 ns at one endpoint, ``hresetn`` into the fabric reset
+synchronizer (11.0 ns input delay, 0.86 ns of fabric clock latency and
+0.28 ns through a repeater against the 12.5 ns bound), and -0.190 ns after
+repair at global routing.
+
+Detailed routing reached 0 markers after 27 passes. Antenna repair then
+found 98 nets and inserted 220 diodes, and the reroute that followed began
+at 8,583 markers and fell slowly (312 after eight passes), so the stage was
+still running when this record was written.
