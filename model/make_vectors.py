@@ -601,6 +601,15 @@ def dense_case():
             for sector in crowded:
                 queues[sector].append(chosen[sector].pop())
         case.bunch(pixels)
+
+    # Lone seeds of sector 1 beside a pixel two columns off in the next row
+    # The far pixel borders only window pixels outside the seed's region, so
+    # it joins the region only if the fill wrongly grows from one of them.
+    # This case runs on the full template table, where a key one bit away
+    # never shares a class, so the grown region shows in the sector counts.
+    case.bunch({(24, 5), (26, 6), (25, 10), (23, 11)})
+    case.bunch({(25, 4), (23, 5)})
+    case.bunch({(24, 5), (25, 7)})
     return case
 
 
