@@ -36,7 +36,7 @@ are estimates.
 | Top cells | about 10,000 | 8,097 synthesized | `make bodrum-synth`, cfbcfef |
 | Sector outline | from 50% utilization after scan, fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35%, 579.14 x 489.76 um, routed) | `make sector-route`, cfbcfef; runs/sector_outline.rst |
 | Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3.366 mm2 (miss, follows the sector outline) | `make bodrum-floorplan`, cfbcfef |
-| Mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 95% | `signoff run --only ...mutants`, 590c1db |
+| Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 95% (86.7% before the dense case's three directed bunches) | `signoff run --only design,bench,mutants`, bf0dd3b |
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 90% (85% by the top bench alone) | same run, 590c1db |
 | Coverage, lines and branches | 90% | top 100%, 97.8%; sector 100%, 100% | same run, 590c1db |
 | Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 6.56 mW; IR drop 0.007% | `signoff run signoff/sector.toml --record`, cfbcfef |
@@ -117,8 +117,9 @@ edit seen by `make -n` and then undone still reruns its stages once.
   sector #91, visible only with test pins high), the image_loaded reset
   (sector #93, visible only with a one-edge reset, which the contract
   excludes), `slice_valid` stuck at 1 in sector 3 and the reset of the map
-  flag copies (top #27, #91, no port-visible effect found), and two region
-  fill bits of sector 1 (top #18, #19).
+  flag copies (top #27, #91, no port-visible effect found). Two region fill bits
+  of sector 1 (top #18, #19) are caught by three directed bunches; other
+  fill bits that a redraw may pick have no such bunch.
 - Flat timing writes an escaped copy of the sector SPEF per session (about
   100 MB each).
 - The 50% die figure of the specification came from the floorplan script
