@@ -15,6 +15,9 @@ source flow/$level/settings.tcl
 source flow/common/session.tcl
 source flow/$level/corners.tcl
 if {$level eq "bodrum"} { source flow/$level/views.tcl }
+
+# The top's flow loads ss and ff; flat timing also needs tt.
+if {[info exists view_corners]} { set corners $view_corners }
 set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
 
 # ----------------------------------------------------------------------------
@@ -54,6 +57,10 @@ if {$routed} {
             file delete $out/parasitics/estimate_$name.spef
         }
     }
+}
+
+if {![file exists $out/parasitics/$corner.spef]} {
+    error "flat_estimate: no parasitics written for $corner"
 }
 
 set file [open $out/source.txt w]
