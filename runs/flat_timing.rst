@@ -7,8 +7,9 @@ Flat timing of both levels
 =====================================
 
 Sections 1 to 4 below the first record the first flat runs, on
-global-route estimates of an earlier outline. The first section records
-the run on both routed and extracted levels.
+global-route estimates of an earlier outline. Section 0 records the run on
+both routed and extracted levels before the RTL changes, and section 5 a
+run on the new RTL with the top at its global-route estimate.
 
 0 Routed levels
 ===============
@@ -287,3 +288,40 @@ took 7 s.
   setup budget instead through one overloaded buffer of its own repair.
 * Port paths are judged by the top's own sign-off, not here.
 * The SRAM timing rests on its typical-only view.
+
+5 New RTL, top at global routing
+================================
+
+After the RTL changes named by section 0 (a map valid and half register
+per sector, a reset distribution flop per sector, the template read data
+registered beside the SRAMs), ``make flat-estimate`` wrote the top's netlist
+and SPEF from its global-route database (commit cfbcfef, before detailed
+routing and the repair after it) and the routed sector's from its final
+database, and ``make flat-timing`` read them with ``FLAT_TOP_RUN`` and
+``FLAT_SECTOR_RUN`` pointing there, at ss, tt and ff (commit e284acd). The
+top's figures are therefore estimates. The typical corner was added to flat
+timing for this run; the estimate script had silently written no typical
+SPEF for the top and now fails when a corner's SPEF is missing.
+
+=======================  ===========  ===========  ======================================
+Mode, corner             Setup WNS    Hold WNS     Failing
+=======================  ===========  ===========  ======================================
+func, ss_100C_1v60       -0.439 ns    -0.055 ns    6 input-port setup endpoints, 1 hold
+func, tt_025C_1v80       +0.617 ns    -0.105 ns    8 hold endpoints in u_sector0
+func, ff_n40C_1v95       +0.921 ns    -0.075 ns    9 hold; map_in hold budget of sectors
+                                                   0 and 3 (-0.109 and -0.055 ns)
+shift, ss_100C_1v60      -0.162 ns    -0.055 ns    hresetn into the fabric synchronizer
+shift, tt and ff         met          -0.105 ns    the same hold endpoints as func
+=======================  ===========  ===========  ======================================
+
+The two causes of section 0 are gone. Inside the sectors setup is +0.276 ns
+at ss, and the reset that missed by 0.616 ns in sector 3 now arrives with
+3.96 to 5.52 ns to spare. The map_in setup budget of 4.5 ns holds in all
+four contexts (latest arrival 1.60 to 3.16 ns after the registers' mean, was
+5.1 to 8.0 ns). The setup misses left lie on input-port paths into the
+per-sector flag copies of sectors 2 and 3, which now stand by their sectors
+at the far end of the pairing logic (``map_bcid[8]`` through about 20 cells),
+and on ``hresetn``. The hold misses are early map slice arrivals at sectors
+0 and 3 and their map_in hold budget at ff; the top's repair at global
+routing had not yet been followed by the repair after routing, which loads
+tt as well. No budget was changed.
