@@ -41,7 +41,7 @@ are estimates.
 | Coverage, lines and branches | 90% | top 100%, 97.8%; sector 100%, 100% | same run, 590c1db |
 | Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 6.56 mW; IR drop 0.007% | `signoff run signoff/sector.toml --record`, cfbcfef |
 | Top, routed and extracted | setup and hold met at ss, tt and ff | rebuild with the new RTL in detailed routing at this commit; the last routed top (d00108b, before the RTL changes) missed setup by 0.165 ns | runs/bodrum_route.rst |
-| Flat timing, both levels extracted | every mode and corner met, sector budgets held | not run on the new RTL; at d9ee83f func ss missed setup at 19 endpoints and the map_in budgets | `make flat-timing`, d9ee83f |
+| Flat timing, both levels extracted | every mode and corner met, sector budgets held | new RTL, top at its global-route estimate: map_in setup budgets and the sector 3 reset met; func ss setup -0.439 ns at 6 input-port endpoints; hold -0.105 ns at tt; map_in hold budget of sectors 0 and 3 missed at ff (estimate). Routed levels before the RTL changes: setup -0.616 ns | `make flat-estimate flat-timing`, e284acd; `make flat-timing`, d9ee83f |
 | Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF OPEN (27 checks pass, die area goal open); top not run on the new RTL | `signoff run --record`, cfbcfef |
 
 ## Status
