@@ -105,6 +105,14 @@ being routed.
 4 Result
 ========
 
+.. image:: sector_final_cfbcfef.png
+
+The picture (``make sector-final-report``, commit cfbcfef) shows the
+sector routed at 30% of the single-evaluation netlist, without the supply
+nets. Its final report gives setup +0.145 ns at ss and hold +0.088 ns at
+ff, on the flow's own extraction.
+
+
 The outline stays a listed miss (``sector_outline`` and
 ``sector:goals:die_area_um2`` in signoff/pending). The sector is built at
 30% of the netlist after the single evaluation.
