@@ -96,6 +96,26 @@ puts "macro inputs: $added buffers beside sector and SRAM pins"
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+
+# The registers beside a port take it straight from the pin. For the far
+# loads of hresetn repair puts a repeater at the pin, and through it the
+# fabric reset synchronizer lost 0.28 ns of its bound at ss, where the
+# input delay and the fabric clock latency leave under half a nanosecond.
+foreach {port pattern} $pin_registers {
+    set port_net [[$block findBTerm $port] getNet]
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL" || [$data getNet] eq $port_net} continue
+        set driver [[$data getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isCore]} continue
+        set source [[$driver getInst] findITerm A]
+        if {$source eq "NULL" || [$source getNet] ne $port_net} continue
+        $data disconnect
+        $data connect $port_net
+        puts "pin registers: [$inst getName] on $port directly"
+    }
+}
 estimate_parasitics -placement
 puts "repair_design: setup WNS [format %.3f [sta::worst_slack -max]] ns"
 
