@@ -335,3 +335,12 @@ sixteen, each late pass taking minutes on few workers, and 508 again after
 the seventeenth. The stage was still running when this record was
 written, so the top with the new RTL has no routed database, sign-off or
 routed flat timing yet.
+
+The ``hresetn`` miss comes from a repeater (``wire486``, buf_16) that
+placement repair put at the pin for the port's far loads, through which the
+synchronizer's first stage took its data (0.38 ns at ss). The repair stage
+now puts the registers beside a port back on the port's own net; on the
+placed top of this section the path's slack with ideal clocks rose from
++0.48 to +0.87 ns (commit aeefa76, run on a copy of ``place_global.odb``).
+The top being routed above was placed before this change, so the fix is
+not yet in a routed database.

@@ -110,6 +110,12 @@ edit seen by `make -n` and then undone still reruns its stages once.
   routing, removal of dead drivers) in `flow/sector` and `flow/bodrum`.
 - The frozen sector outline does not route; 35% routed in a trial with six
   electrical pins over their limits, and the top was not rebuilt on it.
+- The fix of the `hresetn` path (registers beside a port on the port's own
+  net, aeefa76) is shown at placement only; the top being routed at this
+  commit was placed before it.
+- Input-port paths into the per-sector map flag copies of sectors 2 and 3
+  are long (flat estimate -0.439 ns at ss), since the copies stand by their
+  sectors at the far end of the pairing logic.
 - The top's antenna repair after detailed routing reroutes much of the top
   (8,583 markers at the start of the first antenna pass), which makes the
   route stage long.
