@@ -331,10 +331,10 @@ repair at global routing.
 Detailed routing reached 0 markers after 27 passes. Antenna repair then
 found 98 nets and inserted 220 diodes, and the reroute that followed began
 at 8,583 markers and fell slowly: 312 after eight passes and 189 after
-sixteen, each late pass taking minutes on few workers, and 508 again after
-the seventeenth. The stage was still running when this record was
-written, so the top with the new RTL has no routed database, sign-off or
-routed flat timing yet.
+sixteen, each late pass taking minutes on few workers, 508 again after
+the seventeenth, and 6 after about thirty. The stage was still running
+when this record was written, so the top with the new RTL has no routed
+database, sign-off or routed flat timing yet.
 
 The ``hresetn`` miss comes from a repeater (``wire486``, buf_16) that
 placement repair put at the pin for the port's far loads, through which the

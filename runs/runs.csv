@@ -72,4 +72,4 @@ fp50-route-5,2026-12-23T00:57,f8ce0ad+,sector,route,-0.153,,0.297,0,24515,,froze
 sector-route-10,2026-12-23T01:18,3f3ebdb,sector,route,,,,0,0,,single evaluation at 30% (624.68 x 527.84 um); 0 markers after the main route and two antenna passes (2350 s at 8 threads); views ss setup +0.226 ns; ff hold +0.003 ns
 sector-signoff-3,2026-12-23T02:44,cfbcfef,sector,signoff,0.145,0.000,0.098,0,0,121030,signoff run --record: SIGNOFF OPEN (27 passed; goals die_area_um2 329730 um2 open in pending); 6.56 mW; IR drop 0.007%
 sector-route-35,2026-12-23T02:57,3e4636d+,sector,route,0.107,0.000,0.107,0,0,,trial at 35% (579.14 x 489.76 um): 0 markers after 22 passes and two antenna passes (6254 s at 8 threads); layout sign-off checks pass but electrical: 5 slew pins up to 1.578 ns and 1 capacitance pin 108 fF
-bodrum-route-6,2026-12-23T04:03,cfbcfef,bodrum,route,,,,0,508,,new RTL and 30% sector: 0 markers after 27 passes; 98 antenna nets took 220 diodes; the reroute went from 8583 markers to 189 after 16 passes and 508 after 17; still running at the stop
+bodrum-route-6,2026-12-23T04:03,cfbcfef,bodrum,route,,,,0,508,,new RTL and 30% sector: 0 markers after 27 passes; 98 antenna nets took 220 diodes; the reroute went from 8583 markers to 189 after 16 passes, 508 after 17 and 6 after about 30; still running at the stop
