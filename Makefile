@@ -30,4 +30,15 @@ stamp_check = $(if $(1),$(error stamp: $(1)))
 $(STAMPS)/%.sha: stamps-force
 	+@$(call stamp_check,$(shell scripts/stamp.sh $* $@ 2>&1))
 
+# ----------------------------------------------------------------------------
+# ORFS
+# ----------------------------------------------------------------------------
+
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one ordinary
+# rule, so under a parallel make it ran two synthesis jobs into the same
+# files, and one stopped on the other's half-written mem.json. Its make runs
+# serially. Rules call it through a variable, since a recipe line that names
+# $(MAKE) itself runs under make -n too.
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
+
 include $(wildcard mk/*.mk)

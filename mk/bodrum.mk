@@ -62,13 +62,7 @@ $(BODRUM_KIT)/sector.lef: $(abspath $(SECTOR_ABSTRACT)/sector.lef) $(call stamps
 
 bodrum-synth: $(BODRUM_BUILD)/synth/1_2_yosys.v
 
-# ORFS is called through a variable: a recipe line that names $(MAKE)
-# itself runs under make -n too, which would start a real synthesis.
-# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one ordinary
-# rule, so under a parallel make it ran two synthesis jobs into the same
-# files, and one stopped on the other's half-written mem.json. Its make runs
-# serially.
-BODRUM_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bodrum/config.mk \
+BODRUM_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/bodrum/config.mk \
               WORK_HOME=$(abspath $(BODRUM_BUILD)/orfs) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BODRUM_THREADS) \
               BODRUM_RTL="$(abspath $(BODRUM_RTL))" BODRUM_KIT=$(abspath $(BODRUM_KIT)) \
               SECTOR_ABSTRACT=$(abspath $(SECTOR_ABSTRACT))

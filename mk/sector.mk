@@ -13,11 +13,7 @@ SECTOR_COMMON   := flow/sector/settings.tcl flow/common/session.tcl $(SECTOR_SDC
 SECTOR_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SECTOR_HANDOFF  := $(SECTOR)/views/sector.lef $(SECTOR)/views/sector.v \
                    $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.lib) $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef)
-# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one ordinary
-# rule, so under a parallel make it ran two synthesis jobs into the same
-# files, and one stopped on the other's half-written mem.json. Its make runs
-# serially.
-SECTOR_ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+SECTOR_ORFS      = $(ORFS_MAKE) \
                    DESIGN_CONFIG=$(CURDIR)/flow/sector/config.mk PROJECT_ROOT=$(CURDIR) \
                    SECTOR_RTL="$(SECTOR_RTL)" SECTOR_RTL_DIR=$(abspath $(SECTOR_RTL_DIR)) \
                    NUM_CORES=$(SECTOR_THREADS)

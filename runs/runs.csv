@@ -70,10 +70,10 @@ fp50-grt-3,2026-12-23T00:19,f8ce0ad+,sector,global_route,,,,391,,,frozen outline
 fp50-grt-4,2026-12-23T00:27,f8ce0ad+,sector,global_route,,,,577,,,frozen outline; routability cap 0.70; longer wires
 fp50-route-5,2026-12-23T00:57,f8ce0ad+,sector,route,-0.153,,0.297,0,24515,,frozen outline; cap 0.60; reserve met1 0.40 met2 0.25; clock tree without NDR; 28457 markers after pass 0 and 24515 after pass 1 (met1 shorts 14258); stopped
 sector-route-10,2026-12-23T01:18,3f3ebdb,sector,route,,,,0,0,,single evaluation at 30% (624.68 x 527.84 um); 0 markers after the main route and two antenna passes (2350 s at 8 threads); views ss setup +0.226 ns; ff hold +0.003 ns
-sector-signoff-3,2026-12-23T02:44,cfbcfef,sector,signoff,0.145,0.000,0.098,0,0,121030,signoff run --record: SIGNOFF OPEN (27 passed; goals die_area_um2 329730 um2 open in pending); 6.56 mW; IR drop 0.007%
+sector-signoff-4,2026-12-23T02:44,cfbcfef,sector,signoff,0.145,0.000,0.098,0,0,121030,signoff run --record: SIGNOFF OPEN (27 passed; goals die_area_um2 329730 um2 open in pending); 6.56 mW; IR drop 0.007%
 sector-route-35,2026-12-23T02:57,3e4636d+,sector,route,0.107,0.000,0.107,0,0,,trial at 35% (579.14 x 489.76 um): 0 markers after 22 passes and two antenna passes (6254 s at 8 threads); layout sign-off checks pass but electrical: 5 slew pins up to 1.578 ns and 1 capacitance pin 108 fF
 bodrum-route-6,2026-12-23T04:03,cfbcfef,bodrum,route,,,,0,508,,new RTL and 30% sector: 0 markers after 27 passes; 98 antenna nets took 220 diodes; the reroute went from 8583 markers to 189 after 16 passes, 508 after 17 and 6 after about 30; still running at the stop
 bodrum-eco-trial-1,2026-12-22T23:55,b20db0f,bodrum,route_repair,-0.117,-0.205,0.034,0,0,,repair after routing as an ECO on a copy of the d00108b route.odb: 3 corners extracted in their own stage; 8 clock nets split; 196 nets rerouted in 612 s; re-extracted hold +0.034/+0.047/+0.037 ns at ss/tt/ff; 2 clock pins over 150 ps; 5 slew pins over 1 ns
-bodrum-grt-4,2026-12-23T01:32,f369706,bodrum,global_route,,,,315,,,new RTL and 30% sector: overflow in the channel between the SRAM rows (met1 106 met3 150); wider row channels made global placement fail (GPL-0305 GPL-0301)
-bodrum-grt-5,2026-12-23T01:52,cfbcfef,bodrum,global_route,-0.190,-0.190,-0.098,0,,,met1 reserve 0.05: 0 overflow; one setup endpoint (hresetn into the fabric synchronizer)
+bodrum-grt-15,2026-12-23T01:32,f369706,bodrum,global_route,,,,315,,,new RTL and 30% sector: overflow in the channel between the SRAM rows (met1 106 met3 150); wider row channels made global placement fail (GPL-0305 GPL-0301)
+bodrum-grt-16,2026-12-23T01:52,cfbcfef,bodrum,global_route,-0.190,-0.190,-0.098,0,,,met1 reserve 0.05: 0 overflow; one setup endpoint (hresetn into the fabric synchronizer)
 flat-estimate-1,2026-12-23T03:50,e284acd,flat,flat_timing,-0.439,-1.517,-0.105,,,,new RTL with the top at its global-route estimate: map_in setup budgets and sector 3 reset met; 6 input-port setup endpoints; hold misses at ss tt ff; map_in hold budget of sectors 0 and 3 at ff

@@ -7,15 +7,11 @@ set -euo pipefail
 source=$1
 stamp=$2
 
-# A directory's checksum covers its file names and contents.
-if [ -f "$source" ]; then
-    sum=$(sha256sum < "$source")
-elif [ -d "$source" ]; then
-    sum=$(cd "$source" && find . -type f -print0 | LC_ALL=C sort -z | xargs -0r sha256sum | sha256sum)
-else
+if [ ! -f "$source" ]; then
     echo "source $source is missing"
     exit 1
 fi
+sum=$(sha256sum < "$source")
 sum=${sum%% *}
 
 # Written through a rename so that a build sharing the folder never reads half a stamp
