@@ -30,7 +30,8 @@ endef
 
 .PHONY: sector-synth sector-footprints sector-floorplan sector-power sector-scan sector-gpl \
         sector-repair sector-place sector-report sector-check sector-abstract sector-clean \
-        sector-cts sector-global-route sector-route sector-gds sector-views sector-final-report
+        sector-cts sector-global-route sector-route sector-gds sector-views sector-final-report \
+        sector-handoff
 
 sector-synth:      $(SECTOR)/synth.v
 sector-floorplan:  $(SECTOR)/floorplan.odb
@@ -163,6 +164,24 @@ $(SECTOR)/abstract/sector_%.lib: $(call stamps,flow/sector/abstract.tcl $(SECTOR
 	$(call sector_stage,abstract,CORNER=$*,_$*)
 
 $(SECTOR)/abstract/sector.lef: $(SECTOR)/abstract/sector_$(firstword $(SECTOR_CORNERS)).lib
+
+# Every view in one folder, constraints by mode as sign-off reads them
+SECTOR_DELIVERY := $(SECTOR)/handoff
+SECTOR_DELIVERY_FILES := $(SECTOR_DELIVERY)/sector.gds $(SECTOR_DELIVERY)/sector_func.sdc $(SECTOR_DELIVERY)/sector_shift.sdc \
+                         $(addprefix $(SECTOR_DELIVERY)/,$(notdir $(SECTOR_HANDOFF)))
+
+sector-handoff: $(SECTOR_DELIVERY_FILES)
+
+$(SECTOR_DELIVERY)/sector_%.sdc: $(call stamps,flow/sector/handoff.tcl $(SECTOR_COMMON)) $(SECTOR)/final.odb
+	$(call sector_stage,handoff,MODE=$*,_$*)
+
+$(SECTOR_DELIVERY)/sector.gds: $(SECTOR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(SECTOR_DELIVERY)/,$(notdir $(SECTOR_HANDOFF))): $(SECTOR_DELIVERY)/%: $(SECTOR)/views/%
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 sector-clean:
 	rm -rf $(SECTOR)

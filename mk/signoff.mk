@@ -7,7 +7,10 @@ SIGNOFF_OUT     := $(BUILD)/signoff
 # side on 47 GB the top's coverage build was killed for memory.
 SIGNOFF_THREADS ?= $(shell awk '/^MemTotal/ {jobs = int($$2 / 14680064); print (jobs < 1) ? 1 : (jobs > 8 ? 8 : jobs)}' /proc/meminfo)
 
-.PHONY: signoff signoff-sector signoff-bodrum
+.PHONY: signoff signoff-sector signoff-bodrum handoff
+
+# Views of both levels for chip integration
+handoff: $(BODRUM_HANDOFF_FILES) $(SECTOR_DELIVERY_FILES)
 
 # Both levels to GDS, the command at each level, then the project's own checks
 signoff: signoff-bodrum four-state flat-check
