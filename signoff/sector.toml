@@ -120,8 +120,9 @@ mode     = "func"
 # The top holds the half flag low in every cycle without a slice, so a bench
 # at the sector's own ports drives the valid flag low under a set half flag.
 # The reset of image_loaded shows only after a reset pulse of one edge, which
-# the sector's reset contract excludes, so that mutant stays a survivor.
+# the sector's reset contract excludes, so that mutant stays a survivor. The
+# second run holds test_mode high, which the top bench never does.
 [[extra_bench]]
 top      = "sector_ports_tb"
 files    = ["tests/sector_ports_tb.sv"]
-plusargs = ["+test=ports"]
+plusargs = ["+test=ports", "+test=test_mode"]

@@ -20,13 +20,15 @@ module sector_ports_tb;
     // Clock and device
     // ========================================================================
 
-    real core_period = 12.5;
+    string test_name   = "ports";
+    real   core_period = 12.5;
 
     logic        clk_core      = 1'b0;
     logic        rst_n         = 1'b0;
     logic [95:0] map_in_data   = '0;
     logic        map_in_valid  = 1'b0;
     logic        map_in_half   = 1'b0;
+    logic        test_mode     = 1'b0;
     logic [97:0] map_thru_in   = '0;
     logic [48:0] desc_thru_in  = '0;
     wire  [3:0]  scan_out;
@@ -39,6 +41,7 @@ module sector_ports_tb;
     wire  [48:0] desc_thru_out;
 
     initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "ports";
         if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.5;
         #0.001;
         forever #(core_period / 2.0) clk_core = ~clk_core;
@@ -52,7 +55,7 @@ module sector_ports_tb;
         .clk_core      (clk_core),
         .rst_n         (rst_n),
         .scan_enable   (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (4'b0),
         .scan_out      (scan_out),
         .map_in_data   (map_in_data),
@@ -188,8 +191,9 @@ module sector_ports_tb;
         if (valid && reset_n) sampled_slice[core_edge + 1] = data;
     endtask
 
-    // A bunch of isolated pixels, given in seed order
-    task automatic send_bunch(input string name, input int columns[$], input int rows[$], input bit reaches_pins = 1'b1);
+    // Descriptors of isolated pixels, given in seed order, for the bunch
+    // whose half 0 is set up by the next step
+    task automatic expect_bunch(input string name, input int columns[$], input int rows[$]);
         int          sample = core_edge + 3;
         logic [19:0] words[4];
         int          count = columns.size();
@@ -205,15 +209,17 @@ module sector_ports_tb;
         end
 
         foreach (words[i]) words[i] = (i < count) ? isolated_word(rows[i]) : 20'b0;
-        if (reaches_pins) begin
-            want_valid[sample + CYCLE_A]    = {count > 1, count > 0};
-            want_data[sample + CYCLE_A]     = {words[1], words[0]};
-            want_overflow[sample + CYCLE_A] = (count > 4) ? 7'(count - 4) : 7'd0;
-            want_valid[sample + CYCLE_B]    = {count > 3, count > 2};
-            want_data[sample + CYCLE_B]     = {words[3], words[2]};
-            want_overflow[sample + CYCLE_B] = 7'd0;
-        end
+        want_valid[sample + CYCLE_A]    = {count > 1, count > 0};
+        want_data[sample + CYCLE_A]     = {words[1], words[0]};
+        want_overflow[sample + CYCLE_A] = (count > 4) ? 7'(count - 4) : 7'd0;
+        want_valid[sample + CYCLE_B]    = {count > 3, count > 2};
+        want_data[sample + CYCLE_B]     = {words[3], words[2]};
+        want_overflow[sample + CYCLE_B] = 7'd0;
+    endtask
 
+    // A bunch of isolated pixels, given in seed order
+    task automatic send_bunch(input string name, input int columns[$], input int rows[$], input bit reaches_pins = 1'b1);
+        if (reaches_pins) expect_bunch(name, columns, rows);
         step(1'b1, 1'b0, half_of(columns, rows, 0));
         step(1'b1, 1'b1, half_of(columns, rows, 1));
     endtask
@@ -224,12 +230,10 @@ module sector_ports_tb;
     endtask
 
     // ========================================================================
-    // Run
+    // Run: descriptor and halo ports
     // ========================================================================
 
-    initial begin
-        $display("run sector ports: clk_core %0.3f ns", core_period);
-
+    task automatic run_ports();
         // Reset, then map cycles without a slice
         for (int i = 0; i < RESET_EDGES; i++) step(1'b0, 1'b0, '0, 1'b0);
         checks_from = core_edge + 1;
@@ -257,8 +261,67 @@ module sector_ports_tb;
         send_junk(12);
 
         if (descriptors != 12) fail($sformatf("bench: %0d descriptors seen, 12 expected", descriptors));
-        $display("sector ports: %0d cycles of descriptor pins checked, %0d descriptors, %0d halo checks",
-                 desc_checks, descriptors, halo_checks);
+    endtask
+
+    // ========================================================================
+    // Run: clock gates in test mode
+    // ========================================================================
+
+    // In test mode every clock gate is open, so the half-0 register and the
+    // image register load in every cycle. Group 0 is registered at E3 from
+    // the image that E2 loaded, but group 1 is registered at E4 from the
+    // image that E3 loaded, whose rows 6 to 11 are then the map cycle after
+    // half 1. In functional mode the image holds the bunch until E4.
+    task automatic image_sequence(input bit gates_open);
+        string mode = gates_open ? "test mode" : "functional mode";
+
+        // half 1 empty, a pixel at z 8 in the valid-low cycle after it
+        if (gates_open) expect_bunch({mode, ", valid low after half 1"}, '{3, 9}, '{1, 8});
+        else            expect_bunch({mode, ", valid low after half 1"}, '{3}, '{1});
+        step(1'b1, 1'b0, half_of('{3}, '{1}, 0));
+        step(1'b1, 1'b1, '0);
+        step(1'b0, 1'b0, half_of('{9}, '{8}, 1));
+        send_junk(12);
+
+        // back to back: the next bunch's half 0 stands in for half 1
+        if (gates_open) expect_bunch({mode, ", first of two"}, '{5, 2}, '{0, 9});
+        else            expect_bunch({mode, ", first of two"}, '{5, 12}, '{0, 7});
+        step(1'b1, 1'b0, half_of('{5}, '{0}, 0));
+        step(1'b1, 1'b1, half_of('{12}, '{7}, 1));
+        send_bunch({mode, ", second of two"}, '{2}, '{3});
+        for (int i = 0; i < 12; i++) step(1'b0, 1'b0, '0);
+    endtask
+
+    task automatic run_test_mode();
+        for (int i = 0; i < RESET_EDGES; i++) step(1'b0, 1'b0, '0, 1'b0);
+        checks_from = core_edge + 1;
+        send_junk(3);
+
+        image_sequence(1'b0);
+
+        // Test mode with scan_enable low, so a scanned netlist also takes
+        // each flop's functional input.
+        test_mode = 1'b1;
+        step(1'b0, 1'b0, '0);
+        image_sequence(1'b1);
+        test_mode = 1'b0;
+
+        if (descriptors != 9) fail($sformatf("bench: %0d descriptors seen, 9 expected", descriptors));
+    endtask
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    initial begin
+        $display("run sector %s: clk_core %0.3f ns", test_name, core_period);
+        case (test_name)
+            "ports":     run_ports();
+            "test_mode": run_test_mode();
+            default:     fail($sformatf("unknown run %s", test_name));
+        endcase
+        $display("sector %s: %0d cycles of descriptor pins checked, %0d descriptors, %0d halo checks",
+                 test_name, desc_checks, descriptors, halo_checks);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors", errors);
         $finish;
