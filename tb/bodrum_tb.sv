@@ -867,9 +867,10 @@ module bodrum_tb;
         end
     end
 
-    xfer_t xq[$];
-    bit    wait_limit_on  = 1'b1;
-    int    accepted_count = 0;
+    xfer_t       xq[$];
+    bit          wait_limit_on  = 1'b1;
+    int          accepted_count = 0;
+    logic [31:0] read_hwdata    = '0;
 
     function automatic xfer_t make_xfer(input logic [1:0] trans, input logic to_dut, input logic write,
                                         input logic [2:0] size, input logic [13:0] addr, input logic [31:0] wdata);
@@ -960,7 +961,7 @@ module bodrum_tb;
                 end else begin
                     data_index = -1;
                 end
-                hwdata = (data_index >= 0 && xq[data_index].write) ? xq[data_index].wdata : 32'h0;
+                hwdata = (data_index < 0) ? 32'h0 : xq[data_index].write ? xq[data_index].wdata : read_hwdata;
                 present(next_index);
                 stall = 0;
                 if (data_index < 0) return;
@@ -1763,6 +1764,27 @@ module bodrum_tb;
     // Run: AHB-Lite slave
     // ========================================================================
 
+    // In test mode every clock gate is open, so each configuration register
+    // loads the command's data under its field mask in every cycle, as if
+    // written. The bus carries the same word in the data phase of the reads
+    // too, so the result does not hang on what the slave does with HWDATA
+    // there. scan_enable stays low, as in a capture cycle.
+    task automatic check_test_mode_config(input logic [31:0] pattern);
+        @(negedge clk_core);
+        test_mode   = 1'b1;
+        read_hwdata = pattern;
+        write_reg(ADDR_ZWINDOW, pattern);
+        foreach (config_regs[i]) begin
+            mirror_write(config_regs[i], pattern);
+            expect_reg(config_regs[i], mirror_value(config_regs[i]), "test mode, every configuration gate open");
+        end
+
+        @(negedge clk_core);
+        test_mode   = 1'b0;
+        read_hwdata = '0;
+        check_config("functional mode after test mode");
+    endtask
+
     task automatic test_ahb();
         logic [31:0] value;
         logic [31:0] mask;
@@ -1879,6 +1901,9 @@ module bodrum_tb;
         if (xq[0].waits != 3 || xq[2].waits != 5 || xq[4].waits != 4) fail("bench: other slave wait states wrong");
         mirror_write(ADDR_RULE3, 32'h8007_0307);
         check_config("after transfers behind another slave");
+
+        // configuration in test mode, then back in functional mode
+        check_test_mode_config(32'h8115_0512);
 
         // counting while bunches run, a clear among the reads
         core_reset_quiet();
