@@ -7,20 +7,22 @@ Bodrum-CST integration notes
 ================================
 
 Bodrum-CST is delivered as one hard block, ``bodrum``, with four instances of
-the hardened ``sector`` partition inside it. The die is 2763.68 by 1292.68 um
-(specification, section 7.2). The block has two asynchronous clock inputs, a
-core reset and a fabric reset, a 384-bit map input on the west edge, a result
-output on the east edge, an AHB-Lite slave and 20 scan chains on the north
-edge, and one core supply with its ground. The ports and registers are defined
-in the interface specification. Its architecture, floorplan and budgets are
-given in the specification.
+the hardened ``sector`` partition inside it. The die is 2675.36 by 1258.00 um,
+wider than the 2467.44 by 1196.12 um of the specification because the sector
+is built at 624.68 by 527.84 um (specification, section 7.2). The block has
+two asynchronous clock inputs, a core reset and a fabric reset, a 384-bit
+map input on the west edge, a result output on the east edge, an AHB-Lite
+slave and 20 scan chains on the north edge, and one core supply with its
+ground. The ports and registers are defined in the interface specification.
+Its architecture, floorplan and budgets are given in the specification.
 
 1 Hand-off views
 ================
 
-The views handed to chip integration are listed below. Each is built by
-``make`` from a clean checkout. The targets are defined in the Makefile
-fragments under ``mk/``.
+The views handed to chip integration are listed below. ``make handoff``
+builds them from a clean checkout into ``build/bodrum/handoff`` and
+``build/sector/handoff``. The sector's views are needed only to time or
+check the block flat, since the top's views hold the sectors.
 
 =========  ==================  ==================================================================
 View       Levels              Contents
@@ -29,13 +31,14 @@ GDS        ``bodrum``,         Layout, with the sectors and SRAMs in place in th
            ``sector``
 LEF        ``bodrum``,         Abstract with outline, pins and routing blockages, for placing
            ``sector``          the block
-Liberty    ``bodrum``          Timing model of the block at the sign-off corners (ss and ff)
+Liberty    ``bodrum``,         Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+           ``sector``          each written in a session of its own
 Netlist    ``bodrum``,         Gate-level Verilog after routing
            ``sector``
-SPEF       ``bodrum``,         Extracted parasitics of the routed layout
-           ``sector``
-SDC        ``bodrum``,         Constraints, one file per mode (``func`` and ``shift``)
-           ``sector``
+SPEF       ``bodrum``,         Extracted parasitics of the routed layout at the same three
+           ``sector``          corners
+SDC        ``bodrum``,         Constraints, one file per mode (``func`` and ``shift``), written
+           ``sector``          as sign-off reads them
 =========  ==================  ==================================================================
 
 The SRAM macro has a typical Liberty view only. Every timing figure of the

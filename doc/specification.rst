@@ -358,26 +358,27 @@ wires per um2 that the plan assumed. The outline from its cell area is
 given below for both utilizations. The aspect ratio is the plan's 580 / 690,
 and both edges are rounded to the placement grid.
 
-The outlines below rest on the freeze netlist. The netlist that evaluates
-each position once (section 2.1) has 14,282 cells of 6.1 um2 on average, and
-the same floorplan script gives it a 624.68 x 527.84 um outline at 30%.
+The netlist that evaluates each position once (section 2.1) has 14,282
+cells of 6.1 um2 on average, and the same floorplan script gives it the
+outlines below.
 
 ==============================  ======================  ======================
 Quantity                        Specified, 50%          Built, 30%
 ==============================  ======================  ======================
-Outline (um)                    520.72 x 440.80         668.84 x 565.92
-Outline area                    0.230 mm2               0.379 mm2
-Routes on met1 to met4          No (three attempts)     Yes, 0 router markers
+Outline (um)                    520.72 x 440.80         624.68 x 527.84
+Outline area                    0.230 mm2               0.330 mm2
+Routes on met1 to met4          No (five attempts)      Yes, 0 router markers
 ==============================  ======================  ======================
 
-At 50% detailed routing did not converge on met1 to met4 (51,206 router
-markers after two passes at the best reserve; the flow's own defaults
-overflowed at global routing), while 30% routes clean. The sector is built
-at 30%, and the 50% outline stands as a miss in the sign-off pending list.
-The sector's flow settings and its route record give the runs.
+In the frozen outline global routing overflowed in four attempts, and the
+attempt without overflow left 24,515 router markers after two passes,
+mostly met1 shorts. A trial at 35% (579.14 x 489.76 um) routed with six
+electrical pins over their limits, and 30% routes and signs off. The sector
+is built at 30%, and the frozen outline stands as a miss in the sign-off
+pending list. The sector's outline record gives the runs.
 
 The pin load of each partition edge in R0 is given below. At the met3 pitch
-of 0.68 um the built 565.92 um edge offers about 830 tracks, so even the
+of 0.68 um the built 527.84 um edge offers about 770 tracks, so even the
 west edge uses fewer than a third of them.
 
 =======  =====  ================================================================
@@ -406,13 +407,13 @@ as follows.
 Object                      Place (lower left, um)                  Orientation
 ==========================  ======================================  ===========
 Map input strip             x 10 to 60, full partition height
-Sector 3, sector 0          (70.84, 60.36), (70.84, 656.20)         MX, R0
-Sector 2, sector 1          (769.12, 60.36), (769.12, 656.20)       MX, R0
-SRAM 3, SRAM 2              (1538.24, 161.54), (2054.36, 161.54)    MX
-SRAM 0, SRAM 1              (1538.24, 672.14), (2054.36, 672.14)    R0
+Sector 3, sector 0          (70.84, 60.36), (70.84, 618.12)         MX, R0
+Sector 2, sector 1          (724.96, 60.36), (724.96, 618.12)       MX, R0
+SRAM 3, SRAM 2              (1449.92, 120.14), (1966.04, 120.14)    MX
+SRAM 0, SRAM 1              (1449.92, 637.64), (1966.04, 637.64)    R0
 AHB slave and registers     North of the SRAMs, below the AHB pins
-Topology and result strip   x 2569.66 to 2753.66
-Die                         2763.68 x 1292.68
+Topology and result strip   x 2481.34 to 2665.34
+Die                         2675.36 x 1258.00
 ==========================  ======================================  ===========
 
 The die size follows from the objects across and up the die. Partition
@@ -423,20 +424,20 @@ given below.
 =========================================  =================  =========================================
 Item                                       Across (um)        Up (um)
 =========================================  =================  =========================================
-Edge margin                                10                 60.36 (partitions), 161.54 (SRAMs)
+Edge margin                                10                 60.36 (partitions), 120.14 (SRAMs)
 Map input strip and its gap                50 + 10.84
-Sector, channel, sector                    668.84 + 29.44     565.92 + 29.92 + 565.92
-                                           + 668.84
+Sector, channel, sector                    624.68 + 29.44     527.84 + 29.92 + 527.84
+                                           + 624.68
 Gap to the SRAMs                           100.28
-SRAM, gap, SRAM, gap                       455.30 + 60.82     446.46 + 64.14 + 446.46
+SRAM, gap, SRAM, gap                       455.30 + 60.82     446.46 + 71.04 + 446.46
                                            + 455.30 + 60.00
 Topology and result strip                  184
-AHB band above the SRAMs                                      173.5 (to 1292.1, rounded up)
-Edge margin                                10
-Total                                      2763.68            1292.68
+AHB band above the SRAMs                                      173.5 (to 1257.6, rounded up)
+Edge margin                                10.02
+Total                                      2675.36            1258.00
 =========================================  =================  =========================================
 
-The die is 2.14 times as wide as tall and covers 3.573 mm2. The partitions
+The die is 2.13 times as wide as tall and covers 3.366 mm2. The partitions
 and the SRAM column share one middle line, and the AHB band above the SRAMs
 sets the height. The SRAMs keep at least 60 um from each other and from the
 topology strip and 100 um from the partitions, where every descriptor bus
