@@ -42,7 +42,7 @@ endef
 
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
         bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-check-routed bodrum-cts bodrum-global-route \
-        bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views handoff bodrum-routed-report
+        bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views bodrum-routed-report
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -153,17 +153,21 @@ $(BODRUM_BUILD)/route.odb: $(call stamps,flow/bodrum/route.tcl) $(BODRUM_ROUTED)
                            $(BODRUM_BUILD)/global_route.odb
 	$(call bodrum_stage,route)
 
+$(BODRUM_BUILD)/route_markers.odb: $(call stamps,flow/bodrum/route_markers.tcl flow/bodrum/eco.tcl) \
+                                   $(BODRUM_ROUTED) $(BODRUM_BUILD)/route.odb
+	$(call bodrum_stage,route_markers)
+
 $(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
                                                     $(BODRUM_ROUTED) \
-                                                    $(BODRUM_BUILD)/route.odb
+                                                    $(BODRUM_BUILD)/route_markers.odb
 	$(call bodrum_stage,route_extract)
 
 $(BODRUM_BUILD)/route_edit.odb: $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
                                 $(BODRUM_ROUTED) \
-                                $(BODRUM_BUILD)/route.odb $(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef
+                                $(BODRUM_BUILD)/route_markers.odb $(BODRUM_BUILD)/route_parasitics/ss_100C_1v60.spef
 	$(call bodrum_stage,route_repair)
 
-$(BODRUM_BUILD)/route_repair.odb: $(call stamps,flow/bodrum/route_eco.tcl) $(BODRUM_ROUTED) \
+$(BODRUM_BUILD)/route_repair.odb: $(call stamps,flow/bodrum/route_eco.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
                                   $(BODRUM_BUILD)/route_edit.odb
 	$(call bodrum_stage,route_eco)
 
@@ -195,7 +199,7 @@ BODRUM_HANDOFF_FILES := $(BODRUM_HANDOFF)/bodrum.gds $(BODRUM_HANDOFF)/bodrum.le
                         $(BODRUM_CORNERS:%=$(BODRUM_HANDOFF)/bodrum_%.lib) \
                         $(BODRUM_CORNERS:%=$(BODRUM_HANDOFF)/bodrum_%.spef)
 
-bodrum-views handoff: $(BODRUM_HANDOFF_FILES)
+bodrum-views: $(BODRUM_HANDOFF_FILES)
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.

@@ -344,3 +344,92 @@ placed top of this section the path's slack with ideal clocks rose from
 +0.48 to +0.87 ns (commit aeefa76, run on a copy of ``place_global.odb``).
 The top being routed above was placed before this change, so the fix is
 not yet in a routed database.
+
+9 Detailed routing on the committed flow
+========================================
+
+The top of section 8 was placed again with the ``hresetn`` repair fix and
+routed on the committed flow at 8 router threads. Global routing had no
+overflow, with setup at ss of +0.134 ns, +0.042 ns after repair and
+-0.006 ns after the diodes (placement estimates). Detailed routing started
+at 18,160 markers and fell more slowly than in section 8, as given below.
+
+==========  =======  ===========================================================
+Pass        Markers  Where
+==========  =======  ===========================================================
+0           18,160
+10          294      met1 and met2 shorts at x 2,400 to 2,500 um, y 550 to 700
+                     and about 1,050 um, and at the west edge near y 1,000 um
+14 to 16    126-122
+17          372
+20 to 24    63-6
+25 to 41    1        one met1 short at the south-west corner of SRAM 1
+                     (x 2,422.5, y 636.6 um)
+==========  =======  ===========================================================
+
+The markers of pass 10 lie in the 60 um gap between the eastern SRAMs and
+the topology strip. There the port 1 logic of SRAMs 1 and 2 packs 50 um
+bins to 30 to 55% of their area with up to 1,040 pins each, while the
+western 50 um of the strip hold 2 to 14%.
+
+That run was stopped in its 49th pass, whose windows took 10 to 15 minutes
+each, and routed again from the same global route with the router capped
+at 36 passes (5,516 s at 8 threads). Being deterministic at a fixed thread
+count, it followed the same course and ended with the same single short.
+The short joins two buffered nets at a buffer whose input pin stands 2.7 um
+from the corner of SRAM 1.
+
+The stage after routing (``route_markers``) mends what the router leaves.
+Routing only the two nets of the short again, in a first try, left eight
+met1 shorts at the same corner. The stage therefore moves the standard
+cells within 4 um of each marker 4 um away from it along their row,
+legalizes them, and routes every net whose pins moved together with the
+marker's nets: 3 cells moved and 10 nets rerouted, from 1,140 markers in
+the first pass to 0.
+
+95 nets then break the antenna rule (side area on met1 to met3 of long
+buffered nets, which global routing judged inside the rule with its 30%
+margin). Diodes for them were tried in the same stage: 266 diodes, and the
+reroute of the nets that they tore up began at 10,223 markers, as the
+reroute after 220 diodes in section 8 began at 8,583 and took about three
+hours. Diodes after routing were therefore taken out of the flow, and the
+95 nets stand as a listed miss until antenna repair at global routing
+covers them.
+
+10 Floorplan and placement trials on the east side
+==================================================
+
+While the route of section 9 ran, the gap and the pairing logic were tried
+in a second build, each judged at placement and global routing. None was
+kept, and the figures are given below.
+
+==================================  ===============================================================
+Trial                               Result
+==================================  ===============================================================
+Gap 100 um, strip 144 um            Global placement diverged (GPL-0305). The placer found
+(die unchanged)                     28,354 um2 free in the strip region at 184 um, so 144 um left
+                                    it none.
+Gap 100 um, strip 184 um            Gap bins at 5 to 42% (one at 76%), up to 939 pins. Setup at
+(die 2715.84 um wide)               global routing -1.479 ns: ``map_bcid`` to the sector 2 half flag
+                                    ran 2.4 mm east to a gate beside SRAM 1 and back, because the
+                                    combinational framing drop leaves the pairing logic for the
+                                    framing counter in the topology strip.
+As above, framing drop registered   Bench 14 of 14, coverage 100% and 99.3%, mutants 96.7% and
+in ``map_input`` (RTL trial)        95%. After the tree -1.243 ns: the pairing registers
+                                    (``half_q``, ``framing_seen``, ``framing_drop``) were placed
+                                    beside SRAM 1 and pulled the pairing logic after them.
+As above, pairing registers held    Setup +0.962 ns after placement repair. Global routing
+beside ``map_valid`` in the middle  overflowed by 8,426 (wire length 2.06 m against 1.51 m),
+of the west edge, bunch ID pins     since the bunch ID pipeline then ran east through the middle
+moved there                         channel and the channel between the SRAM rows.
+As above, bunch ID pins in the      Setup +0.962 ns after placement repair and +0.128 ns after the
+north-west corner, pairing          tree. Global routing needed 15 extra iterations for 0
+registers held beside them          overflow, and setup fell to -3.069 ns at ss on the looper
+                                    counter's carry chain in the topology strip, hold to
+                                    -1.203 ns.
+==================================  ===============================================================
+
+The last trial shows the cause of the long input paths (registers of the
+pairing logic placed by their eastern loads) and a way to keep the logic
+in the west, but its global route detoured in the topology strip, whose
+cause was not found before this record. The RTL trial was not taken.

@@ -32,3 +32,59 @@ proc destroy_changed_wires {before after} {
     }
     return $count
 }
+
+# Wires of the nets named by the router's remaining markers are destroyed,
+# so that the next detailed_route routes them afresh. Returns the count.
+proc destroy_marker_wires {report} {
+    set block [ord::get_db_block]
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![string match *srcs:* $line]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend names $name }
+    }
+    close $file
+    set count 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: marker net $name is not in the design" }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Standard cells within reach of a router marker move that far away from
+# it along their row, for legalization to seat. The router left met1 shorts
+# at a buffer whose input pin stood 2.7 um from the corner of SRAM 1, and
+# routing its nets again left eight. Returns the moved cells.
+proc move_marker_cells {report reach} {
+    set block [ord::get_db_block]
+    set unit  [[ord::get_db] getDbuPerMicron]
+    set reach [expr {round($reach * $unit)}]
+    set file  [open $report]
+    set text  [read $file]
+    close $file
+    set moved {}
+    set pattern {bbox = \(\s*([0-9.]+),\s*([0-9.]+)\) - \(\s*([0-9.]+),\s*([0-9.]+)\)}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        set cx [expr {round(($x0 + $x1) / 2 * $unit)}]
+        set cy [expr {round(($y0 + $y1) / 2 * $unit)}]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            if {[lsearch -exact $moved $inst] >= 0} continue
+            set box [$inst getBBox]
+            set dx [expr {max([$box xMin] - $cx, $cx - [$box xMax], 0)}]
+            set dy [expr {max([$box yMin] - $cy, $cy - [$box yMax], 0)}]
+            if {$dx > $reach || $dy > $reach} continue
+            set step [expr {([$box xMin] + [$box xMax]) / 2 >= $cx ? $reach : -$reach}]
+            $inst setLocation [expr {[$box xMin] + $step}] [$box yMin]
+            lappend moved $inst
+        }
+    }
+    return $moved
+}

@@ -13,19 +13,18 @@ set_thread_count $route_threads
 set reports $build_dir/reports
 file mkdir $reports
 
-# The layers come from set_routing_layers, which read_timing sets.
+# The layers come from set_routing_layers, which read_timing sets. On the
+# top placed with the hresetn fix one met1 short at the corner of SRAM 1 was
+# left from about the 35th pass on, and later passes took up to 15 minutes
+# each without mending it. The router stops after 36 passes, and the nets
+# of what it leaves are routed again in the next stage.
+set route_iterations 36
 set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_options
+detailed_route {*}$route_options -droute_end_iter $route_iterations
 
-# Nets that the router lengthened can break the antenna rule again; each
-# further repair needs another routing pass.
-set pass 0
-while {[check_antennas -report_file $reports/antenna_route.rpt] > 0 && $pass < 2} {
-    repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
-    detailed_route {*}$route_options
-    incr pass
-}
-puts "antenna passes after routing: $pass"
+# The markers and antennas left by the router are mended in a stage of its
+# own (route_antenna.tcl), so that this database is kept.
+check_antennas -report_file $reports/antenna_route.rpt
 
 close_stage $build_dir/route.odb
 puts "route: [stage_time $start]"

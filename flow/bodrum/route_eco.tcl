@@ -5,6 +5,7 @@
 source flow/bodrum/settings.tcl
 source flow/common/session.tcl
 source flow/bodrum/views.tcl
+source flow/bodrum/eco.tcl
 set start [clock milliseconds]
 
 set ::clock_tree_built 1
@@ -12,14 +13,9 @@ open_top_stage $build_dir/route_edit.odb
 set_thread_count $route_threads
 set reports $build_dir/reports
 
-# Only the nets without wires are routed; the rest keep theirs.
+# Only the nets without wires are routed; the rest keep theirs. Antennas
+# are reported and not repaired, for the reason given in route_markers.tcl.
 detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
-
-# The last antenna violations are mended with a diode and one more pass.
-if {[check_antennas -report_file $reports/antenna_route_repair.rpt] > 0} {
-    repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
-    detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
-}
 check_antennas -report_file $reports/antenna_route_repair.rpt
 
 close_stage $build_dir/route_repair.odb

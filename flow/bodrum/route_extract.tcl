@@ -10,6 +10,6 @@ set start [clock milliseconds]
 
 set corners $view_corners
 set ::clock_tree_built 1
-open_top_stage $build_dir/route.odb
+open_top_stage $build_dir/route_markers.odb
 write_corner_parasitics $build_dir/route_parasitics
 puts "route extract: [stage_time $start]"

@@ -12,7 +12,7 @@ set start [clock milliseconds]
 # Every corner that sign-off times, so that hold is repaired at tt as well
 set corners $view_corners
 set ::clock_tree_built 1
-open_top_stage $build_dir/route.odb
+open_top_stage $build_dir/route_markers.odb
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set reports $build_dir/reports

@@ -228,7 +228,7 @@ set hold_margin      0.05
 # 315 (met1 106, met3 150) once the template read data was registered beside
 # the port 0 pins.
 set route_adjustment {met1 0.05 met2 0.05 met3 0.0 met4 0.0 met5 0.0}
-set route_threads    6
+set route_threads    8
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
 set antenna_passes   5
