@@ -36,11 +36,11 @@ are estimates.
 | Top cells | about 10,000 | 8,097 synthesized | `make bodrum-synth`, cfbcfef |
 | Sector outline | from 50% utilization after scan, fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35%, 579.14 x 489.76 um, routed) | `make sector-route`, cfbcfef; runs/sector_outline.rst |
 | Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3.366 mm2 (miss, follows the sector outline) | `make bodrum-floorplan`, cfbcfef |
-| Mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 95% (86.7% before the dense case's three directed bunches) | `signoff run --only design,bench,mutants`, bf0dd3b |
-| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 90% (85% by the top bench alone) | same run, 590c1db |
+| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | CI's `signoff run --only lock,design,bench,mutants,coverage`, 0f72c4f |
+| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff run signoff/sector.toml --record`, 0f72c4f |
 | Coverage, lines and branches | 90% | top 100%, 97.8%; sector 100%, 100% | same run, 590c1db |
 | Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 6.56 mW; IR drop 0.007% | `signoff run signoff/sector.toml --record`, cfbcfef |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | rebuild with the new RTL in detailed routing at this commit; the last routed top (d00108b, before the RTL changes) missed setup by 0.165 ns | runs/bodrum_route.rst |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | routed on the committed flow (2a74a26): 0 router markers after route_markers and the ECO; the repair's own figures on extracted parasitics +0.017 ns setup at ss, hold +0.336/+0.103/+0.050 ns at ss/tt/ff; 98 nets over the antenna rule (diodes after routing taken out); sign-off not yet run on this top | `make bodrum-gds`, 2a74a26; runs/bodrum_route.rst sections 9 and 10 |
 | Flat timing, both levels extracted | every mode and corner met, sector budgets held | new RTL, top at its global-route estimate: map_in setup budgets and the sector 3 reset met; func ss setup -0.439 ns at 6 input-port endpoints; hold -0.105 ns at tt; map_in hold budget of sectors 0 and 3 missed at ff (estimate). Routed levels before the RTL changes: setup -0.616 ns | `make flat-estimate flat-timing`, e284acd; `make flat-timing`, d9ee83f |
 | Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF OPEN (27 checks pass, die area goal open); top not run on the new RTL | `signoff run --record`, cfbcfef |
 
@@ -65,10 +65,10 @@ repairs at ss, tt and ff, splits clock nets over the slew limit and routes
 only the nets it changed. The router's earlier refusals (DRT-1010) were
 traced to extraction rewriting the routed wires in the same session.
 
-Open: the design is not signed off. The top with the new RTL and sector was
-in detailed routing when this status was written, so its sign-off, flat
-timing and scan shift have not run on the new RTL. Each miss stands in
-`signoff/pending` with its figure.
+Open: the design is not signed off. The top with the new RTL is routed to
+GDS on the committed flow (0 router markers, 98 nets over the antenna rule),
+but its sign-off, routed flat timing, scan shift and bus plan have not run on
+it. Each miss stands in `signoff/pending` with its figure.
 
 ## Build and test
 
@@ -116,11 +116,15 @@ edit seen by `make -n` and then undone still reruns its stages once.
 - Input-port paths into the per-sector map flag copies of sectors 2 and 3
   are long (flat estimate -0.439 ns at ss), since the copies stand by their
   sectors at the far end of the pairing logic.
-- The top's antenna repair after detailed routing reroutes much of the top
-  (8,583 markers at the start of the first antenna pass), which makes the
-  route stage long.
-- Mutant survivors without a test: the clock gates' test enables (top #4,
-  sector #91, visible only with test pins high), the image_loaded reset
+- Antenna repair after detailed routing is taken out of the top's flow,
+  because its diodes tore up the guarded nets (reroutes from 8,583 and
+  10,223 markers); 98 nets break the rule on the routed top until repair at
+  global routing covers them.
+- The pairing logic of the map input is placed between the map pins and the
+  topology strip, because its registers follow their eastern loads; the
+  input paths into the far sector flags are long (runs/bodrum_route.rst,
+  section 10).
+- Mutant survivors without a test: the image_loaded reset
   (sector #93, visible only with a one-edge reset, which the contract
   excludes), `slice_valid` stuck at 1 in sector 3 and the reset of the map
   flag copies (top #27, #91, no port-visible effect found). Two region fill bits
