@@ -23,7 +23,7 @@ set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step
 detailed_route {*}$route_options -droute_end_iter $route_iterations
 
 # The markers and antennas left by the router are mended in a stage of its
-# own (route_antenna.tcl), so that this database is kept.
+# own (route_markers.tcl), so that this database is kept.
 check_antennas -report_file $reports/antenna_route.rpt
 
 close_stage $build_dir/route.odb

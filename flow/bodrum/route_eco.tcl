@@ -5,7 +5,6 @@
 source flow/bodrum/settings.tcl
 source flow/common/session.tcl
 source flow/bodrum/views.tcl
-source flow/bodrum/eco.tcl
 set start [clock milliseconds]
 
 set ::clock_tree_built 1
