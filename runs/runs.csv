@@ -77,3 +77,9 @@ bodrum-eco-trial-1,2026-12-22T23:55,b20db0f,bodrum,route_repair,-0.117,-0.205,0.
 bodrum-grt-15,2026-12-23T01:32,f369706,bodrum,global_route,,,,315,,,new RTL and 30% sector: overflow in the channel between the SRAM rows (met1 106 met3 150); wider row channels made global placement fail (GPL-0305 GPL-0301)
 bodrum-grt-16,2026-12-23T01:52,cfbcfef,bodrum,global_route,-0.190,-0.190,-0.098,0,,,met1 reserve 0.05: 0 overflow; one setup endpoint (hresetn into the fabric synchronizer)
 flat-estimate-1,2026-12-23T03:50,e284acd,flat,flat_timing,-0.439,-1.517,-0.105,,,,new RTL with the top at its global-route estimate: map_in setup budgets and sector 3 reset met; 6 input-port setup endpoints; hold misses at ss tt ff; map_in hold budget of sectors 0 and 3 at ff
+bodrum-route-7,2026-12-23T05:27,a7ae581+,bodrum,route,,,,0,1,,hresetn fix placed; 18160 markers at pass 0; 1 met1 short at the SRAM 1 corner from about pass 35; stopped in pass 49 (passes of 10 to 15 min)
+bodrum-route-8,2026-12-23T08:13,2a74a26,bodrum,route,,,,0,1,,same global route; router capped at 36 passes (5516 s at 8 threads); same single short
+bodrum-markers-1,2026-12-23T10:04,2a74a26,bodrum,route_markers,,,,,0,,3 cells moved and 10 nets rerouted: 1140 markers at the first pass to 0; 95 antenna nets; diodes tried before (266 diodes; reroute began at 10223 markers) and taken out
+bodrum-eco-1,2026-12-23T10:30,2a74a26,bodrum,route_repair,0.017,0.000,0.050,,0,,repair on extracted parasitics: routed setup -0.159 ns hold -0.186 ns at ss; repaired setup +0.017 ns and hold +0.336/+0.103/+0.050 ns at ss/tt/ff; 8 clock nets split; 169 nets rerouted to 0 markers; 98 antenna nets; GDS written (flow figures, not sign-off)
+bodrum-trial-east,2026-12-23T06:40,2bd3adb+,bodrum,global_route,-3.069,,-1.203,0,,,east-side trials in a second build (runs/bodrum_route.rst section 10): gap 100 um (GPL diverged at strip 144 um; -1.479 ns at strip 184 um); framing drop registered; pairing registers held (overflow 8426; then -3.069 ns); none kept
+sector-signoff-5,2026-12-23T07:53,0f72c4f,sector,signoff,0.145,0.000,0.098,0,0,329731,signoff run --record with the test-mode port bench: SIGNOFF OPEN; 27 passed; only the die area goal open; control mutants 95%
