@@ -9,17 +9,35 @@ SIGNOFF_THREADS ?= $(shell awk '/^MemTotal/ {jobs = int($$2 / 14680064); print (
 
 .PHONY: signoff signoff-sector signoff-bodrum handoff
 
-# Views of both levels for chip integration
-handoff: $(BODRUM_HANDOFF_FILES) $(SECTOR_DELIVERY_FILES)
+# Views of both levels for chip integration. The top is made by a second
+# make, which starts once the sector's routed views exist and so reads them
+# in place of the placed abstract (SECTOR_ABSTRACT is chosen when make starts).
+handoff: sector-views sector-handoff
+	$(MAKE) --no-print-directory bodrum-views
 
-# Both levels to GDS, the command at each level, then the project's own checks
-signoff: signoff-bodrum four-state flat-check
+# Both levels to GDS, the command at each level, then the project's own
+# checks. The checks run one after the other, since flat timing reads the
+# netlists and parasitics that the top's run leaves; each runs even when one
+# before it failed, and the target fails at the end if any did, naming them.
+signoff: signoff-bodrum
+	@failed=""; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SECTOR=$(SIGNOFF_OUT)/sector/layout/final.v \
-	    SCAN_BODRUM=$(SIGNOFF_OUT)/bodrum/layout/final.v
+	    SCAN_BODRUM=$(SIGNOFF_OUT)/bodrum/layout/final.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory flat-check FLAT_TOP_RUN=$(SIGNOFF_OUT)/bodrum \
+	    FLAT_SECTOR_RUN=$(SIGNOFF_OUT)/sector || failed="$$failed flat-timing"; \
+	for level in sector bodrum; do \
+	    python3 -c 'import json, sys; print(sys.argv[1], "SIGNOFF", json.load(open(sys.argv[2]))["verdict"])' \
+	        $$level $(SIGNOFF_OUT)/$$level/report.json || failed="$$failed $$level-report"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-sector: sector-gds sector-views
 	signoff run signoff/sector.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sector
 
 # The top's levels check reads the sector's run, so the sector goes first.
-signoff-bodrum: signoff-sector bodrum-gds
+# The top is built by a second make for the reason given at handoff, beside
+# the sector's run.
+signoff-bodrum: sector-gds sector-views
+	$(MAKE) --no-print-directory -j2 signoff-sector bodrum-gds
 	signoff run signoff/bodrum.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/bodrum
