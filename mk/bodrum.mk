@@ -138,7 +138,7 @@ bodrum-check-routed: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/check_f
 bodrum-cts:          $(BODRUM_BUILD)/cts.odb
 bodrum-global-route: $(BODRUM_BUILD)/global_route.odb
 bodrum-route:        $(BODRUM_BUILD)/route.odb
-bodrum-route-repair: $(BODRUM_BUILD)/route_repair.odb
+bodrum-route-repair: $(BODRUM_BUILD)/route_repair_2.odb
 bodrum-final:        $(BODRUM_BUILD)/final.odb
 bodrum-gds:          $(BODRUM_BUILD)/final.gds
 
@@ -171,9 +171,37 @@ $(BODRUM_BUILD)/route_repair.odb: $(call stamps,flow/bodrum/route_eco.tcl flow/b
                                   $(BODRUM_BUILD)/route_edit.odb
 	$(call bodrum_stage,route_eco)
 
+# Diodes for the nets that break the antenna rule after the first round
+$(BODRUM_BUILD)/route_antenna.odb: $(call stamps,flow/bodrum/route_antenna.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
+                                   $(BODRUM_BUILD)/route_repair.odb
+	$(call bodrum_stage,route_antenna)
+
+# A buffer between each input port and the logic that it reaches directly
+$(BODRUM_BUILD)/route_ports.odb: $(call stamps,flow/bodrum/route_ports.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
+                                 $(BODRUM_BUILD)/route_antenna.odb
+	$(call bodrum_stage,route_ports)
+
+# Second round of repair, on parasitics extracted from the first round's
+# routed result with its diodes and port buffers
+ROUTE_ROUND_2 := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2
+
+$(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
+                                                      $(BODRUM_ROUTED) \
+                                                      $(BODRUM_BUILD)/route_ports.odb
+	$(call bodrum_stage,route_extract,$(ROUTE_ROUND_2),_2)
+
+$(BODRUM_BUILD)/route_edit_2.odb: $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
+                                  $(BODRUM_ROUTED) \
+                                  $(BODRUM_BUILD)/route_ports.odb $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef
+	$(call bodrum_stage,route_repair,$(ROUTE_ROUND_2) ROUTE_OUTPUT=route_edit_2.odb,_2)
+
+$(BODRUM_BUILD)/route_repair_2.odb: $(call stamps,flow/bodrum/route_eco.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
+                                    $(BODRUM_BUILD)/route_edit_2.odb
+	$(call bodrum_stage,route_eco,ROUTE_INPUT=route_edit_2.odb ROUTE_OUTPUT=route_repair_2.odb,_2)
+
 $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(call stamps,flow/bodrum/finish.tcl) \
                                                                                $(BODRUM_ROUTED) \
-                                                                               $(BODRUM_BUILD)/route_repair.odb
+                                                                               $(BODRUM_BUILD)/route_repair_2.odb
 	$(call bodrum_stage,finish)
 
 $(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh flow/bodrum/gds.py) \

@@ -2,20 +2,20 @@ name,figure,value
 bodrum,bench_cycles_per_bunch,2
 bodrum,bench_latency_cycles,14
 bodrum,bench_latency_spread_cycles,0
-bodrum,cell_area_um2,156007
-bodrum,core_area_um2,3.48483e+06
-bodrum,die_area_um2,3.57255e+06
-bodrum,excepted_endpoints,992
+bodrum,cell_area_um2,152347
+bodrum,core_area_um2,3.27875e+06
+bodrum,die_area_um2,3.3656e+06
+bodrum,excepted_endpoints,1002
 bodrum,exceptions,10
-bodrum,hold_slack_ns,-0.019714
+bodrum,hold_slack_ns,-0.459193
 bodrum,latency_variation_cycles,0
 bodrum,max_delays_ns,12.5
 bodrum,period_ns,12.5
-bodrum,power_mw,66.6044
-bodrum,setup_slack_ns,-0.165029
-bodrum,synth_cells,7979
-bodrum,timed_endpoints,9305
-bodrum,wire_length_um,1.3569e+06
+bodrum,power_mw,64.0051
+bodrum,setup_slack_ns,-0.321711
+bodrum,synth_cells,8089
+bodrum,timed_endpoints,9449
+bodrum,wire_length_um,1.32371e+06
 sector,bench_cycles_per_bunch,2
 sector,bench_latency_cycles,14
 sector,bench_latency_spread_cycles,0

@@ -32,10 +32,8 @@ puts "route markers: [llength $moved] cells moved, $rerouted nets of router mark
 if {$rerouted} { detailed_route {*}$route_options }
 
 # Antennas
-# Diodes after routing are left out. On this top 266 diodes for 95 nets
-# tore up those nets, and the reroute started at 10,223 markers; on the
-# previous top the same took about three hours of passes. The nets over the
-# rule stand in the report below.
+# The nets over the rule stand in the report below; they get their diodes
+# in route_antenna.tcl, after the first round of repair.
 check_antennas -report_file $reports/antenna_route.rpt
 
 close_stage $build_dir/route_markers.odb
