@@ -183,7 +183,7 @@ $(BODRUM_BUILD)/route_ports.odb: $(call stamps,flow/bodrum/route_ports.tcl flow/
 
 # Second round of repair, on parasitics extracted from the first round's
 # routed result with its diodes and port buffers
-ROUTE_ROUND_2 := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2
+ROUTE_ROUND_2 := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2 ROUTE_ROUND=2
 
 $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
                                                       $(BODRUM_ROUTED) \
@@ -199,9 +199,14 @@ $(BODRUM_BUILD)/route_repair_2.odb: $(call stamps,flow/bodrum/route_eco.tcl flow
                                     $(BODRUM_BUILD)/route_edit_2.odb
 	$(call bodrum_stage,route_eco,ROUTE_INPUT=route_edit_2.odb ROUTE_OUTPUT=route_repair_2.odb,_2)
 
+# Diodes for the nets that the second round's reroute left over the rule
+$(BODRUM_BUILD)/route_antenna_2.odb: $(call stamps,flow/bodrum/route_antenna.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
+                                     $(BODRUM_BUILD)/route_repair_2.odb
+	$(call bodrum_stage,route_antenna,ROUTE_INPUT=route_repair_2.odb ROUTE_OUTPUT=route_antenna_2.odb,_2)
+
 $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(call stamps,flow/bodrum/finish.tcl) \
                                                                                $(BODRUM_ROUTED) \
-                                                                               $(BODRUM_BUILD)/route_repair_2.odb
+                                                                               $(BODRUM_BUILD)/route_antenna_2.odb
 	$(call bodrum_stage,finish)
 
 $(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh flow/bodrum/gds.py) \

@@ -433,3 +433,59 @@ The last trial shows the cause of the long input paths (registers of the
 pairing logic placed by their eastern loads) and a way to keep the logic
 in the west, but its global route detoured in the topology strip, whose
 cause was not found before this record. The RTL trial was not taken.
+
+11 Sign-off of the routed top and the stages after routing
+==========================================================
+
+The top of commit ``2a74a26`` (sections 9 and 10) was signed off with
+``signoff run signoff/bodrum.toml --record`` at commit ``6fd3d61``, whose
+flow is the same. The verdict was SIGNOFF FAIL: 23 checks passed, and
+antenna, ir, clocks and electrical failed. Each failure was read and traced
+to its cause, as listed below.
+
+==========================  ==================================  ============================================
+Check                       Figure                              Cause and fix
+==========================  ==================================  ============================================
+antenna                     98 nets over the rule, ratio up to  Repair at global routing judges guides.
+                            3,936 on met3                       New stage ``route_antenna.tcl``: diodes on
+                                                                the routed wires with every placed cell
+                                                                locked, so that only the diodes move
+slack, hold                 -0.459 ns at ss, 30 to 47           The clock split of ``route_repair.tcl``
+                            endpoints at every corner           placed its buffer among the sinks: one
+                                                                register 520 um from its leaf driver hung
+clocks, port_skew           1.326 ns (fabric reset              600 um on the level-3 net above (584 fF,
+                            synchronizer at 5.987 ns, mean      0.88 ns slew), and that subtree came 1.5 ns
+                            4.660 ns)                           late. The buffer now stands by the driver,
+                                                                and the repair runs a second round on
+                                                                parasitics of the first round's result
+electrical, port_buffers    ``hresetn`` meets logic             ``repair.tcl`` puts the synchronizer on the
+                                                                pin's net. New stage ``route_ports.tcl``:
+                                                                a buffer beside each such load
+ir                          feed points off every wire          The configuration held the feed points of
+                                                                an earlier die; replaced by the ones that
+                                                                ``report.tcl`` writes
+slack, setup                -0.322 ns at ss, ``map_bcid`` into  The far-flag input path of section 10; not
+                            ``u_map_input.slice_half[2]``       fixed
+electrical, slew and cap    32 pins over 1 ns at ss (worst      A 518 fF net that repair_design does not
+                            2.553 ns), one driver at 518 fF     see on extracted parasitics (EST-0027)
+==========================  ==================================  ============================================
+
+The stages then ran on the same routed database: ``route_repair`` and
+``route_eco`` again with the split buffer by its driver, ``route_antenna``
+(98 nets over the rule, then 10, 2 and 1 after three rounds of diodes and
+routing, 0 router markers, 2,290 s), ``route_ports`` (one buffer at
+``hresetn``, 65 s) and a second round of extraction, repair and routing
+(158 nets, 1,642 s). Sign-off of that top at commit ``a417a83``: 13 nets
+over the antenna rule (left by the second round's reroute), setup
+-0.280 ns at ss on the same input path, hold -0.046 ns at tt and
+-0.053 ns at ff on 4 and 5 scan inputs (the repair had read +0.093 and
++0.051 ns), hold met at ss, port skew 0.686 ns (10 of 457 port
+registers), one clock pin at 370 ps of slew at tt (``port0_data[29]``,
+behind a split buffer beside its driver 520 um away), the 512.7 fF net and
+24 slew pins at ss, and ir passed.
+
+The second round was then given its own settings (``ROUTE_ROUND=2``): a
+hold margin of 0.15 ns, a clock split placed halfway to its sinks, and a
+split of the far loads of every data net over its capacitance or slew limit
+at ss, which repair_design does not see. A second antenna stage follows the
+second round.

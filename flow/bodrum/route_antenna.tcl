@@ -9,8 +9,14 @@ source flow/bodrum/views.tcl
 source flow/bodrum/eco.tcl
 set start [clock milliseconds]
 
+# The stage runs after each round of repair (route_repair.tcl), since the
+# second round's reroute left 13 nets over the rule on the top of commit
+# a417a83. ROUTE_INPUT and ROUTE_OUTPUT name its databases, relative to the
+# build folder.
+set source   [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "route_repair.odb"}]
+set result   [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "route_antenna.odb"}]
 set ::clock_tree_built 1
-open_top_stage $build_dir/route_repair.odb
+open_top_stage $build_dir/$source
 set_thread_count $route_threads
 set reports $build_dir/reports
 
@@ -104,5 +110,5 @@ while {$open && $round < $antenna_rounds} {
     puts "route antenna: round $round leaves $open nets over the rule"
 }
 
-close_stage $build_dir/route_antenna.odb
+close_stage $build_dir/$result
 puts "route antenna: [stage_time $start]"

@@ -20,6 +20,21 @@ set start [clock milliseconds]
 set source   [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "route_markers.odb"}]
 set folder   [expr {[info exists ::env(ROUTE_PARASITICS)] ? $::env(ROUTE_PARASITICS) : "route_parasitics"}]
 set result   [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "route_edit.odb"}]
+set round    [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 1}]
+
+# The second round keeps more hold margin, places a clock split halfway to
+# its sinks and splits the loads of data nets over their limits; the first
+# round does none of these. Sign-off of the top of commit a417a83, after
+# both rounds as they were then, found hold -0.053 ns at ff and -0.046 ns at
+# tt on scan inputs where this repair had read +0.051 and +0.093 ns, one
+# register's clock pin at 370 ps of slew behind a split buffer beside its
+# driver 520 um away, and one net of 512 fF (u_map_input.slice_data[46] to
+# the sector 0 pin and two gates 300 um north) that repair_design left, as
+# it reads no estimate on nets with extracted parasitics (EST-0027).
+# A margin of 0.15 ns put in 179 hold buffers, and the reroute of their 525
+# nets stood at 1,449 markers after 57 minutes; 0.08 ns covers the 0.1 ns
+# gap seen at ff with fewer buffers.
+if {$round >= 2} { set hold_margin 0.08 }
 
 # Every corner that sign-off times, so that hold is repaired at tt as well
 set corners $view_corners
@@ -112,7 +127,19 @@ foreach entry $split_nets {
         $iterm connect $east_net
     }
     set box [$leaf_buffer getBBox]
-    $buffer setLocation [$box xMax] [$box yMin]
+    if {$round >= 2} {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $east {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $east]
+        $buffer setLocation [expr {([$box xMax] + $sum_x / $count) / 2}] [expr {([$box yMin] + $sum_y / $count) / 2}]
+    } else {
+        $buffer setLocation [$box xMax] [$box yMin]
+    }
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $east_net
@@ -120,6 +147,70 @@ foreach entry $split_nets {
         [llength $east] [llength $sinks] $name]
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# Data nets over their limits (second round)
+# ----------------------------------------------------------------------------
+
+# Driver pins over their capacitance limit, and drivers of load pins over
+# their slew limit, at the slow corner, from the extracted parasitics
+proc overloaded_drivers {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_slew -violators -scene $corner
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
+        }
+    }
+    return $drivers
+}
+
+# The loads of each such net farther from its driver than the median move
+# to a buffer of their own at their centroid, fed from the net.
+if {$round >= 2} {
+    set load_master [[ord::get_db] findMaster $port_buffer]
+    set count 0
+    dict for {name driver} [overloaded_drivers ss_100C_1v60] {
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set net [$driver getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        lassign [$driver getAvgXY] found dx dy
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+        }
+        if {[llength $loads] < 2} continue
+        set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+        set buffer [odb::dbInst_create $block $load_master "load_split_$count"]
+        set far_net [odb::dbNet_create $block "load_split_${count}_net"]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $far {
+            lassign $entry distance iterm x y
+            $iterm disconnect
+            $iterm connect $far_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $far_net
+        puts "route repair: $name over its limits, [llength $far] of [llength $loads] loads on load_split_$count"
+        incr count
+    }
+    global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Electrical, setup and hold repair
