@@ -21,4 +21,6 @@ Document                                        Contents
 `Design review <design_review.rst>`_            Findings of the plan reviews, their fixes and their cover
 `Bus plan <bus_plan.rst>`_                      Measured route of every bus between the levels, compared
                                                 with the plan
+`Partition budgets <budgets.rst>`_              Sector port budgets, their clock edge and derivation, and
+                                                their check in the four placed contexts by flat timing
 ==============================================  ==============================================================

@@ -192,4 +192,20 @@ SRAM        Supply pins ``vccd1`` and ``vssd1`` on met4, joined to met5
 
 The block keeps its static IR drop within 3% of each rail, measured from
 its supply pins, as 1.0% inside a sector and 2.0% in the top. The analysis
-assumes 3 mW for each SRAM. No top-level signal uses met5 over a partition.
+assumes 3 mW for each SRAM; the SRAM's power is otherwise only what its
+typical-only Liberty view states, so the SRAM's share of power and drop is
+an estimate. No top-level signal uses met5 over a partition.
+
+The measured figures are given below, from the sign-off runs named. Power
+is that of the sustained workload bench (``test=workload``, functional mode,
+tt_025C_1v80), each sector counted with the figure of its own run.
+
+==========  =====================  =================================  ==========================================
+Level       Power                  Static IR drop (share)             Run
+==========  =====================  =================================  ==========================================
+Sector      6.56 mW                0.007% (1.0%)                      ``signoff run signoff/sector.toml``,
+                                                                      sector built at ``cfbcfef``
+Top         64.04 mW in all, of    VDD 0.207%, VSS 0.181% (2.0%),     ``signoff run signoff/bodrum.toml``, top
+            which 50.29 mW in the  fed at the 60 met5 strap ends of   built at ``4d6c53c``
+            sectors and SRAMs      each rail
+==========  =====================  =================================  ==========================================

@@ -489,3 +489,29 @@ hold margin of 0.15 ns, a clock split placed halfway to its sinks, and a
 split of the far loads of every data net over its capacitance or slew limit
 at ss, which repair_design does not see. A second antenna stage follows the
 second round.
+
+The second round with those settings (hold margin 0.08 ns: 51 hold buffers
+on 49 endpoints, two load splits, three clock splits, 225 nets routed
+again in 1,967 s to 0 markers) and the second antenna stage (31 nets over
+the rule, then 2 and 0, 0 router markers, 1,402 s) gave the top of commit
+``4d6c53c``. Its sign-off (2026-12-23 17:49): antenna, ir (VDD 0.207%, VSS
+0.181%), hold at every corner (+0.074 ns worst), clock slew and port
+buffers pass; setup -0.247 ns at ss on the same input path (4 endpoints),
+12 pins over the 1 ns slew limit at ss (worst ``wire4229/A``, 1.111 ns) and
+14 of 457 port registers over 0.5 ns of skew (worst 0.524 ns) remain. The
+verdict was SIGNOFF FAIL only because two rows of the pending list named
+items that now pass (hold and clock slew); the rows were removed and the
+remaining misses updated there, and the run was repeated with the list.
+
+==============================  ===============  ===============  ===============
+Sign-off of the top             2a74a26          a417a83          4d6c53c
+==============================  ===============  ===============  ===============
+Checks passed                   23               24               25
+Antenna nets                    98               13               0
+Setup WNS at ss                 -0.322 ns        -0.280 ns        -0.247 ns
+Hold WNS (worst corner)         -0.459 ns (ss)   -0.053 ns (ff)   +0.074 ns
+Port skew, worst                1.326 ns         0.686 ns         0.524 ns
+Clock pins over 150 ps at tt    0                1 (370 ps)       0
+Pins over 1 ns of slew at ss    32               24               12
+IR drop, VDD                    error (feeds)    0.207%           0.207%
+==============================  ===============  ===============  ===============

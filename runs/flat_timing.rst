@@ -325,3 +325,35 @@ and on ``hresetn``. The hold misses are early map slice arrivals at sectors
 0 and 3 and their map_in hold budget at ff; the top's repair at global
 routing had not yet been followed by the repair after routing, which loads
 tt as well. No budget was changed.
+
+6 Routed levels on the new RTL
+==============================
+
+``make flat-timing`` read the sign-off netlists and SPEF of the sector
+built at ``cfbcfef`` (sign-off run at ``0f72c4f``) and of the top built at
+``4d6c53c`` (sign-off run of 2026-12-23 17:49). Each of the six sessions
+took 61 to 73 s on one thread. The verdict by mode and corner, the worst
+paths and the budgets of each placed context are in the partition budgets
+document, section 4; the summary is:
+
+=======================  ==========  ==========================  ===========================
+Mode, corner             Verdict     Setup WNS inside / ports    Hold WNS inside / ports
+=======================  ==========  ==========================  ===========================
+func ss_100C_1v60        PASS        +0.276 / -0.351 ns          +0.379 / +0.327 ns
+func tt_025C_1v80        PASS        +3.818 / +0.749 ns          +0.130 / +0.107 ns
+func ff_n40C_1v95        FAIL        +4.339 / +1.009 ns          +0.063 / +0.057 ns
+shift ss_100C_1v60       PASS        +8.781 / +0.062 ns          +0.379 / +0.327 ns
+shift tt_025C_1v80       PASS        +10.563 / +0.749 ns         +0.130 / +0.107 ns
+shift ff_n40C_1v95       PASS        +11.267 / +1.009 ns         +0.063 / +0.057 ns
+=======================  ==========  ==========================  ===========================
+
+Against section 0 (d9ee83f), the reset of sector 3 and the map valid and
+half budgets are met: the flags now leave their register 2.2 to 3.7 ns
+after the edge against 4.5 ns, where they arrived 5.1 to 8.0 ns. The one
+failure is the map_in hold budget at ff in sectors 0 and 3 (0.027 and
+0.061 ns against 0.1 ns), where the paths themselves meet hold. The port
+miss at ss is the top's ``map_bcid`` input into ``u_map_input.slice_half[2]``
+(-0.351 ns), which crosses no sector port. On the top of ``a417a83``, before
+the second repair round had its own hold margin, the same run failed hold
+at tt (-0.046 ns, 4 endpoints) and ff (-0.053 ns, 5 endpoints) inside the
+design; those are met here.

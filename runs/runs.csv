@@ -83,3 +83,12 @@ bodrum-markers-1,2026-12-23T10:04,2a74a26,bodrum,route_markers,,,,,0,,3 cells mo
 bodrum-eco-1,2026-12-23T10:30,2a74a26,bodrum,route_repair,0.017,0.000,0.050,,0,,repair on extracted parasitics: routed setup -0.159 ns hold -0.186 ns at ss; repaired setup +0.017 ns and hold +0.336/+0.103/+0.050 ns at ss/tt/ff; 8 clock nets split; 169 nets rerouted to 0 markers; 98 antenna nets; GDS written (flow figures, not sign-off)
 bodrum-trial-east,2026-12-23T06:40,2bd3adb+,bodrum,global_route,-3.069,,-1.203,0,,,east-side trials in a second build (runs/bodrum_route.rst section 10): gap 100 um (GPL diverged at strip 144 um; -1.479 ns at strip 184 um); framing drop registered; pairing registers held (overflow 8426; then -3.069 ns); none kept
 sector-signoff-5,2026-12-23T07:53,0f72c4f,sector,signoff,0.145,0.000,0.098,0,0,329731,signoff run --record with the test-mode port bench: SIGNOFF OPEN; 27 passed; only the die area goal open; control mutants 95%
+bodrum-signoff-9,2026-12-23T13:08,6fd3d61,bodrum,signoff,-0.322,,-0.459,0,0,3365603,signoff run --record on the top built at 2a74a26: SIGNOFF FAIL; 23 passed; antenna 98 nets; ir feed points of an earlier die; clock split buffer among its sinks made a subtree 1.5 ns late (port skew 1.326 ns); hresetn unbuffered
+bodrum-antenna-1,2026-12-23T13:40,a417a83,bodrum,route_antenna,,,,,0,,diodes after routing with every cell locked: 98 nets then 10 2 1 over the rule; 0 markers; 2290 s
+bodrum-signoff-10,2026-12-23T15:16,a417a83,bodrum,signoff,-0.280,,-0.053,0,0,3365603,SIGNOFF FAIL; 24 passed; 13 antenna nets from the second round's reroute; hold -0.046/-0.053 ns at tt/ff; one clock pin at 370 ps; 512.7 fF net; ir passed (0.207%)
+bodrum-eco-2,2026-12-23T16:50,4d6c53c,bodrum,route_repair_2,,,,,,,second round with hold margin 0.15 ns: 179 hold buffers and 525 nets; router at 1449 markers after 57 min; stopped
+bodrum-eco-3,2026-12-23T17:48,4d6c53c,bodrum,route_repair_2,,,,,0,,second round with hold margin 0.08 ns: 51 hold buffers and 2 load splits; 225 nets to 0 markers in 1967 s; antenna stage after it 31 nets to 0 in 1402 s; GDS written
+bodrum-signoff-11,2026-12-23T17:49,4d6c53c,bodrum,signoff,-0.247,,0.074,0,0,3365603,SIGNOFF FAIL on two pending rows under which nothing failed; 25 passed; antenna ir hold clock slew pass; setup -0.247 ns on map_bcid input; 12 slew pins; port skew 0.524 ns
+flat-timing-3,2026-12-23T17:55,4d6c53c,both,flat,0.276,0.000,0.063,,,,func and shift at ss tt ff met inside the design; map_in hold budget of sectors 0 and 3 at ff missed (0.027 and 0.061 ns against 0.1); top input port -0.351 ns at ss
+sector-release-1,2026-12-23T16:00,4d6c53c,sector,signoff --release,0.145,0.000,0.098,0,0,329731,signoff run --release on the sector built at cfbcfef: SIGNOFF FAIL; 28 passed; only goals (die area) failed
+release-clean-1,2026-12-23T14:51,a417a83,both,make signoff,,,,,,,clean checkout: sector built and signed off (OPEN); top routed to 0 markers in 2750 s; stopped in the first repair round after 7137 s by a pkill meant for another run

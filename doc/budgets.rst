@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. budgets.rst : sector port budgets and their check in flat timing
+.. ===========================================================================
+
+=============================
+Bodrum-CST partition budgets
+=============================
+
+The four sector instances are one hardened macro, so one set of port
+budgets must hold in all four placed contexts. This document gives that set,
+the clock edge that it counts from, how it follows from the top's paths, and
+the figures of each context measured by flat timing across both routed
+levels. The budgets are written in ``constraints/sector_ports.sdc`` (both
+modes), ``constraints/sector_func.sdc`` and ``constraints/sector_shift.sdc``.
+
+1 Clock edge
+============
+
+Every budget counts from the mean clock arrival of ``clk_core`` at the
+sector's own registers (``at_mean_arrival clk_core`` in the sector SDC). An
+input budget is the latest (``-max``) or earliest (``-min``) time after that
+edge at which data may arrive at the sector pin. An output budget is the
+latest time after that edge at which data leaves the sector pin; the SDC
+writes it as an output delay of the period less the budget. The earliest
+output is not bounded inside the sector (``-min 0.0``), and the top's hold
+is checked against the launch at the sector register.
+
+Counting from the mean arrival, and not from the clock pin, takes the
+sector's own clock tree out of the budget. The top balances its tree to the
+sector's insertion delay, so the top's registers and the sectors' registers
+share one mean edge within the tree's skew, and the same budget serves each
+placed copy.
+
+2 Budgets
+=========
+
+The budgets of the functional mode (``func``, 12.5 ns) are given below.
+Times are in ns after the clock edge of section 1.
+
+=================================  ==========  ======  ======  ===========================================
+Ports                              Direction   Max     Min     Derivation
+=================================  ==========  ======  ======  ===========================================
+``map_in_data``, ``map_in_valid``,  Input      4.5     0.1     A far sector's slice leaves its register in
+``map_in_half``                                                the map input strip, runs about 700 um to
+                                                               the near sector and crosses its feedthrough;
+                                                               4.5 ns is the near sector's feedthrough
+                                                               output bound below
+``rst_n``                          Input       4.5     0.1     From the sector's own reset distribution
+                                                               register in the top, placed by the sector
+``map_thru_in``, ``desc_thru_in``  Input       2.0     0.1     The top's wire from the strip or the far
+                                                               sector to the near sector's edge
+``map_thru_out``, ``desc_thru_out`` Output     4.5     --      2.0 ns in, 2.5 ns for the buffered wire
+                                                               across the sector (about 625 um)
+``desc_valid``, ``desc_data``,      Output     2.0     --      Registers at the pins; the longest
+``desc_overflow``                                              descriptor path then spends up to 2.5 ns in
+                                                               a neighbour's feedthrough and about 2 ns in
+                                                               up to 1.7 mm of top wiring before the SRAM
+``halo_lo_out``, ``halo_hi_out``   Output      1.5     --      The halo link's top wire, at most 720 um
+                                                               along the middle channel, gets 3.0 ns
+``halo_lo_in``, ``halo_hi_in``     Input       4.5     0.1     1.5 ns out of the neighbour and 3.0 ns of
+                                                               top wire
+``scan_in``                        Input       4.5     0.1     As the map inputs, from the chain's source
+                                                               in the top or the previous sector
+``scan_out``                       Output      2.0     --      As the descriptors, to the next chain
+                                                               segment
+=================================  ==========  ======  ======  ===========================================
+
+In shift mode (``shift``, 20 MHz, 50 ns, ``scan_enable`` and ``test_mode``
+held at 1) the same file applies to the functional ports, and the scan
+ports get 10.0 ns in (``-min`` 0.1 ns) and 10.0 ns out. The sector's
+setup uncertainty is 0.4 ns and its hold uncertainty 0.05 ns in both modes,
+with 5% early and late derates on cells and nets.
+
+3 Changes after the first set
+=============================
+
+The budgets above are the first set, written with the sector constraints
+at commit ``60896cb`` and unchanged since. The first flat timing across both
+routed levels (commit ``d9ee83f``) found the map valid and half flags 5.1 to
+8.0 ns after the edge against the 4.5 ns budget, and sector 3's reset 0.616 ns
+late. Those were the top's paths, not the budget: one register drove all four
+sectors through 14 to 19 cells over up to 4.7 mm. The RTL was changed instead
+of the budget, with one valid and half register and one reset distribution
+register for each sector, placed by the sector that it feeds (see the
+specification's record of changes after RTL freeze).
+
+4 Check in the four placed contexts
+===================================
+
+``make flat-timing`` reads both levels' sign-off netlists and extracted
+parasitics, links the four sector copies into the top and times the whole
+design in one session for each mode and corner. For each sector it takes the
+mean clock arrival at that copy's registers, the latest data arrival at each
+input port's first cell (at ss) or the earliest (at ff), and each output's
+latest departure, and reports each group against its budget
+(``scripts/flat_budgets.tcl``). A missing register, an unlinked netlist or
+an unannotated net fails the run.
+
+The figures below are from ``make flat-timing`` on the sector built at
+commit ``cfbcfef`` (signed off at ``0f72c4f``) and the top built at commit
+``4d6c53c``, each with the netlist and SPEF that its sign-off run wrote.
+Each cell gives the latest arrival or departure at ss_100C_1v60 (``max``)
+or the earliest at ff_n40C_1v95 (``min``), in ns after that sector's mean
+clock arrival, and in brackets the margin against the bound. A dash marks a
+feedthrough that the sector's place leaves tied.
+
+===========  ========  =================  =================  =================  =================
+Group        Bound     Sector 0           Sector 1           Sector 2           Sector 3         
+===========  ========  =================  =================  =================  =================
+map_in       max 4.5   2.198 (+2.302)     3.693 (+0.807)     3.684 (+0.816)     2.258 (+2.242)   
+map_in       min 0.1   0.027 (-0.073)     0.529 (+0.429)     0.546 (+0.446)     0.061 (-0.039)   
+map_thru     max 2.5   1.914 (+0.586)     --                 --                 1.913 (+0.587)   
+desc_thru    max 2.5   --                 1.798 (+0.702)     1.843 (+0.657)     --               
+desc_out     max 2.0   1.499 (+0.501)     1.538 (+0.462)     1.546 (+0.454)     1.501 (+0.499)   
+desc_out     min 0.0   0.182 (+0.182)     0.179 (+0.179)     0.174 (+0.174)     0.181 (+0.181)   
+halo_out     max 1.5   1.250 (+0.250)     1.200 (+0.300)     1.224 (+0.276)     1.216 (+0.284)   
+halo_out     min 0.0   0.162 (+0.162)     0.160 (+0.160)     0.160 (+0.160)     0.161 (+0.161)   
+halo_in      max 4.5   2.251 (+2.249)     2.100 (+2.400)     2.174 (+2.326)     2.184 (+2.316)   
+halo_in      min 0.1   0.180 (+0.080)     0.154 (+0.054)     0.168 (+0.068)     0.144 (+0.044)   
+===========  ========  =================  =================  =================  =================
+
+Every setup budget holds in all four contexts, with at least 0.240 ns to
+spare (the halo outputs of sector 0). The hold budget of the map inputs
+(0.1 ns) is missed in sectors 0 and 3, whose map flag registers stand
+beside their pins: ``map_in_half`` arrives 0.027 ns and 0.061 ns after the
+edge. The paths themselves meet hold in flat timing (0.063 ns inside the
+design at ff, worst over every endpoint), so the miss is against the
+budget, which keeps 0.1 ns for the sector's own hold repair, and not a
+failing path. It stands listed under ``flat_timing`` in the pending list.
+The other hold budgets hold, the halo inputs by 0.044 ns at least.
+
+The verdict of flat timing by mode and corner on the same run is given
+below; "inside" counts every endpoint of the design, "ports" those timed
+from the top's own input ports.
+
+======  ============  ===================  ===================  ===========================
+Mode    Corner        Setup, inside/ports  Hold, inside/ports   Verdict
+======  ============  ===================  ===================  ===========================
+func    ss_100C_1v60  +0.276 / -0.351 ns   +0.379 / +0.327 ns   PASS (the port miss is the
+                                                                top's own input path)
+func    tt_025C_1v80  +3.818 / +0.749 ns   +0.130 / +0.107 ns   PASS
+func    ff_n40C_1v95  +4.339 / +1.009 ns   +0.063 / +0.057 ns   FAIL: map_in hold budget of
+                                                                sectors 0 and 3
+shift   ss_100C_1v60  +8.781 / +0.062 ns   +0.379 / +0.327 ns   PASS
+shift   tt_025C_1v80  +10.563 / +0.749 ns  +0.130 / +0.107 ns   PASS
+shift   ff_n40C_1v95  +11.267 / +1.009 ns  +0.063 / +0.057 ns   PASS
+======  ============  ===================  ===================  ===========================
+
+The port miss at ss is ``map_bcid`` into the far sectors' half flag
+(``u_map_input.slice_half[2]``), the top's input path that its sign-off
+lists; it does not cross a sector port.
