@@ -81,8 +81,9 @@ routed levels (commit ``d9ee83f``) found the map valid and half flags 5.1 to
 late. Those were the top's paths, not the budget: one register drove all four
 sectors through 14 to 19 cells over up to 4.7 mm. The RTL was changed instead
 of the budget, with one valid and half register and one reset distribution
-register for each sector, placed by the sector that it feeds (see the
-specification's record of changes after RTL freeze).
+register for each sector, placed by the sector that it feeds (the
+specification, section 2, gives the flag copies of ``map_input`` and the
+distribution flops of ``reset_sync``).
 
 4 Check in the four placed contexts
 ===================================
