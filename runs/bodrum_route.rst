@@ -501,7 +501,9 @@ buffers pass; setup -0.247 ns at ss on the same input path (4 endpoints),
 14 of 457 port registers over 0.5 ns of skew (worst 0.524 ns) remain. The
 verdict was SIGNOFF FAIL only because two rows of the pending list named
 items that now pass (hold and clock slew); the rows were removed and the
-remaining misses updated there, and the run was repeated with the list.
+remaining misses updated there, and the run was repeated with the list:
+SIGNOFF OPEN, 25 checks passed, with slack, clocks, electrical, levels and
+goals open, each under its pending row.
 
 ==============================  ===============  ===============  ===============
 Sign-off of the top             2a74a26          a417a83          4d6c53c

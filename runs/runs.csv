@@ -92,3 +92,4 @@ bodrum-signoff-11,2026-12-23T17:49,4d6c53c,bodrum,signoff,-0.247,,0.074,0,0,3365
 flat-timing-3,2026-12-23T17:55,4d6c53c,both,flat,0.276,0.000,0.063,,,,func and shift at ss tt ff met inside the design; map_in hold budget of sectors 0 and 3 at ff missed (0.027 and 0.061 ns against 0.1); top input port -0.351 ns at ss
 sector-release-1,2026-12-23T16:00,4d6c53c,sector,signoff --release,0.145,0.000,0.098,0,0,329731,signoff run --release on the sector built at cfbcfef: SIGNOFF FAIL; 28 passed; only goals (die area) failed
 release-clean-1,2026-12-23T14:51,a417a83,both,make signoff,,,,,,,clean checkout: sector built and signed off (OPEN); top routed to 0 markers in 2750 s; stopped in the first repair round after 7137 s by a pkill meant for another run
+bodrum-signoff-12,2026-12-23T18:13,5433810,bodrum,signoff,-0.247,,0.074,0,0,3365603,same top with the corrected pending list: SIGNOFF OPEN; 25 passed; open slack clocks electrical levels goals

@@ -11,13 +11,14 @@ per bunch at a constant latency of 14 core cycles. The design is one hardened
 map input, the classifier SRAMs, the topology unit and an AHB-Lite slave on
 its own fabric clock.
 
-![Top level placed, commit 3dd0213](runs/bodrum_place_3dd0213.png)
+![Top level routed, built at commit 4d6c53c](runs/bodrum_routed_4d6c53c.png)
 
 The documents are in [doc/](doc/index.rst): the
 [interface specification](doc/interface.rst), the
 [specification](doc/specification.rst) with floorplan and clocking, the
-[design review](doc/design_review.rst), the [bus plan](doc/bus_plan.rst) and
-the [integration notes](doc/integration.rst). Run records are in
+[design review](doc/design_review.rst), the [bus plan](doc/bus_plan.rst),
+the [partition budgets](doc/budgets.rst) and the
+[integration notes](doc/integration.rst). Run records are in
 [runs/](runs/).
 
 ## Targets and results
@@ -25,24 +26,28 @@ the [integration notes](doc/integration.rst). Run records are in
 Each measured figure names the run and the commit that made it. Routed
 timing is sign-off's, with extracted parasitics, 5% OCV derates and the
 specified uncertainty. Figures that rest on the SRAM's typical-only view
-are estimates.
+are estimates. "Top built at 4d6c53c" means the top's flow of that commit
+on the routed top of 2a74a26, with the stages after routing redone
+(runs/bodrum_route.rst, section 11).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | `signoff run --only lock,design,bench,mutants,coverage` at both levels, 590c1db |
-| Latency, second half-map to word 1 | constant, at most 16 cycles | 14, spread 0 over every sector and bunch | same run, 590c1db |
+| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | `signoff run signoff/bodrum.toml --record`, top built at 4d6c53c |
+| Latency, second half-map to word 1 | constant, at most 16 cycles | 14, spread 0 over every sector and bunch | same run |
 | Footprint | 3 x 3 planned, 2 x 3 to 3 x 4 accepted | 3 x 3 (nearest to 18,000 cells before the single evaluation) | `make sector-footprints`, 3dd0213 |
-| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284; 11,560 (2 x 4); 8,609 (2 x 3) | `make sector-place`, `make sector-footprints`, f8ce0ad |
-| Top cells | about 10,000 | 8,097 synthesized | `make bodrum-synth`, cfbcfef |
-| Sector outline | from 50% utilization after scan, fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35%, 579.14 x 489.76 um, routed) | `make sector-route`, cfbcfef; runs/sector_outline.rst |
-| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3.366 mm2 (miss, follows the sector outline) | `make bodrum-floorplan`, cfbcfef |
-| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | CI's `signoff run --only lock,design,bench,mutants,coverage`, 0f72c4f |
+| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284 | `signoff run signoff/sector.toml --record`, 0f72c4f |
+| Top cells | about 10,000 | 8,089 synthesized; 13,764 placed with buffers, tree and repair, 14,915 taps | top sign-off and `make bodrum-routed-report`, 4d6c53c |
+| Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35% routed) | `make sector-route`, cfbcfef; runs/sector_outline.rst |
+| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3,365,603 um2 (miss, follows the sector outline) | top sign-off, 4d6c53c |
+| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff run signoff/bodrum.toml --record`, 4d6c53c |
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff run signoff/sector.toml --record`, 0f72c4f |
-| Coverage, lines and branches | 90% | top 100%, 97.8%; sector 100%, 100% | same run, 590c1db |
-| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns at ff; no slew or capacitance pin over its limit; 6.56 mW; IR drop 0.007% | `signoff run signoff/sector.toml --record`, cfbcfef |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | routed on the committed flow (2a74a26): 0 router markers after route_markers and the ECO; the repair's own figures on extracted parasitics +0.017 ns setup at ss, hold +0.336/+0.103/+0.050 ns at ss/tt/ff; 98 nets over the antenna rule (diodes after routing taken out); sign-off not yet run on this top | `make bodrum-gds`, 2a74a26; runs/bodrum_route.rst sections 9 and 10 |
-| Flat timing, both levels extracted | every mode and corner met, sector budgets held | new RTL, top at its global-route estimate: map_in setup budgets and the sector 3 reset met; func ss setup -0.439 ns at 6 input-port endpoints; hold -0.105 ns at tt; map_in hold budget of sectors 0 and 3 missed at ff (estimate). Routed levels before the RTL changes: setup -0.616 ns | `make flat-estimate flat-timing`, e284acd; `make flat-timing`, d9ee83f |
-| Sign-off | SIGNOFF PASS at both levels | sector SIGNOFF OPEN (27 checks pass, die area goal open); top not run on the new RTL | `signoff run --record`, cfbcfef |
+| Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | CI, 0f72c4f |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | `signoff run signoff/sector.toml --record`, 0f72c4f (sector built at cfbcfef) |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | hold met at every corner; setup -0.247 ns at ss on the `map_bcid` input into the far sectors' half flag (4 endpoints), met elsewhere; 0 antenna nets; 12 pins over the 1 ns slew limit at ss (worst 1.111 ns); 14 of 457 port registers over 0.5 ns of skew (worst 0.524 ns); 64.04 mW; IR drop 0.207% (VDD), 0.181% (VSS) | `signoff run signoff/bodrum.toml --record`, top built at 4d6c53c |
+| Flat timing, both levels extracted | every mode and corner met, sector budgets held | func and shift at ss, tt and ff met inside the design (setup +0.276 ns, hold +0.063 ns worst); every setup budget held in all four contexts; map_in hold budget (0.1 ns) missed in sectors 0 and 3 at ff (0.027, 0.061 ns), paths met | `make flat-timing`, top built at 4d6c53c; runs/flat_timing.rst section 6 |
+| Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` on the sign-off netlists, 4d6c53c |
+| Four-state | no X or Z on control outputs after reset | pass | `make four-state`, 4d6c53c |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (only the die area goal); top SIGNOFF OPEN (25 checks pass; slack, clocks, electrical, levels and goals open, each listed) | `signoff run --record`, 0f72c4f and 4d6c53c |
 
 ## Status
 
@@ -54,21 +59,32 @@ timing, d9ee83f), and the template read data is registered beside each SRAM
 (top sign-off, d00108b). The latency stays 14 cycles. The changed pipeline
 was reviewed (findings E1 to E3 in the design review), and the bench,
 mutants and coverage pass at both levels on the new RTL, as does the
-four-state run (`make four-state`).
+four-state run.
 
 The sector is built from the new netlist at 30% utilization and signs off
-apart from its die area goal (SIGNOFF OPEN, only `goals` open, cfbcfef).
-The outline fixed at RTL freeze was tried five times and does not route on
-met1 to met4 (runs/sector_outline.rst). The top's repair after routing is
-now an ECO on the routed database: it reads each corner's parasitics,
-repairs at ss, tt and ff, splits clock nets over the slew limit and routes
-only the nets it changed. The router's earlier refusals (DRT-1010) were
-traced to extraction rewriting the routed wires in the same session.
+apart from its die area goal (SIGNOFF OPEN, only `goals` open). The outline
+fixed at RTL freeze was tried five times and does not route on met1 to met4
+(runs/sector_outline.rst).
 
-Open: the design is not signed off. The top with the new RTL is routed to
-GDS on the committed flow (0 router markers, 98 nets over the antenna rule),
-but its sign-off, routed flat timing, scan shift and bus plan have not run on
-it. Each miss stands in `signoff/pending` with its figure.
+The top's stages after detailed routing are scripted ECOs on the routed
+database: mending of the router's markers, a first round of repair on each
+corner's extracted parasitics, antenna diodes with every other cell locked,
+a buffer at each input port that reached logic directly, a second round of
+repair on parasitics extracted from the first round's result, and antenna
+diodes again. Each was added for a failure that the top's sign-off showed
+(runs/bodrum_route.rst, section 11). What the top still misses, each listed
+in `signoff/pending` with its figure: setup on one input path, slew on 12
+pins, port skew on 14 registers, and the die area, which follows the
+sector outline.
+
+Release 1.0 is not declared. `signoff run signoff/sector.toml --release`
+on the sector of cfbcfef gave SIGNOFF FAIL with 28 checks passed and only
+`goals` failed (the open die area goal), and the top has open items, so it
+was not run there. `make signoff` from a clean checkout was started at
+commit a417a83: it built the sector and signed it off (SIGNOFF OPEN), routed
+the top to 0 router markers in 2,750 s, and was then stopped during the
+top's first repair round, after 1 hour 59 minutes, by a `pkill` meant for
+another run. No clean-checkout run has completed on the current flow.
 
 ## Build and test
 
@@ -92,6 +108,15 @@ Other targets:
 | `make bench`, `make model-test`, `make vectors` | bench runs, model tests, regenerated vectors |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make bus-plan` | the project's own checks |
 
+`make handoff` writes the views for chip integration, each Liberty view and
+SPEF in a session of its own corner: `build/bodrum/handoff/` holds
+`bodrum.gds`, `bodrum.lef`, `bodrum.v`, `bodrum_func.sdc`,
+`bodrum_shift.sdc` and `bodrum_CORNER.lib` and `.spef` for ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95; `build/sector/handoff/` holds the same for
+`sector`. On the kept build of 4d6c53c it wrote the top's views in 39 s;
+from a clean checkout it first builds both levels. The integration notes
+list what each view is for.
+
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
 
@@ -107,23 +132,30 @@ edit seen by `make -n` and then undone still reruns its stages once.
 ## Known weaknesses
 
 - The sector and top flows still repeat code (corner set-up, detailed
-  routing, removal of dead drivers) in `flow/sector` and `flow/bodrum`.
+  routing, removal of dead drivers, repair); `duplicates` lists them. The
+  move into `flow/common` was not done.
 - The frozen sector outline does not route; 35% routed in a trial with six
   electrical pins over their limits, and the top was not rebuilt on it.
-- The fix of the `hresetn` path (registers beside a port on the port's own
-  net, aeefa76) is shown at placement only; the top being routed at this
-  commit was placed before it.
-- Input-port paths into the per-sector map flag copies of sectors 2 and 3
-  are long (flat estimate -0.439 ns at ss), since the copies stand by their
-  sectors at the far end of the pairing logic.
-- Antenna repair after detailed routing is taken out of the top's flow,
-  because its diodes tore up the guarded nets (reroutes from 8,583 and
-  10,223 markers); 98 nets break the rule on the routed top until repair at
-  global routing covers them.
 - The pairing logic of the map input is placed between the map pins and the
   topology strip, because its registers follow their eastern loads; the
-  input paths into the far sector flags are long (runs/bodrum_route.rst,
-  section 10).
+  `map_bcid` input into the far sectors' half flag misses setup by 0.247 ns
+  (runs/bodrum_route.rst, section 10).
+- The top's clock tree is not balanced for its port registers (14 over
+  0.5 ns of skew at ss), and clock nets are split after routing only by
+  their sinks' slew at tt, so leaf buffer inputs reach 1.04 ns at ss.
+- The second repair round splits the loads of nets over their limits as it
+  reads them before its own reroute; 12 pins end over the 1 ns slew limit
+  at ss.
+- The stages after routing were redone on the routed top of 2a74a26 with
+  the stamps of `route_markers.tcl`, `route_repair.tcl`, `route_eco.tcl`,
+  `route.tcl` and `route_antenna.tcl` marked current by hand where a change
+  left the behaviour of the stages already run unchanged (comments, new
+  settings whose defaults are the old behaviour). A clean checkout reruns
+  them all; no clean-checkout run has completed on the current flow.
+- A clean-checkout run of a417a83 routed the top to 0 markers in 2,750 s,
+  where the kept build of 2a74a26, on the same scripts, left one short after
+  36 passes (5,516 s); the two routes are not identical, and why was not
+  found.
 - Mutant survivors without a test: the image_loaded reset
   (sector #93, visible only with a one-edge reset, which the contract
   excludes), `slice_valid` stuck at 1 in sector 3 and the reset of the map
