@@ -17,8 +17,8 @@ sector-place-rel,2026-12-22T02:20,3dd0213,sector,place,0.060,0.000,0.154,,,11974
 bodrum-place-rel,2026-12-22T02:27,3dd0213,bodrum,place,-0.007,-0.007,-0.183,,,105319,clean clone; make sector-abstract bodrum-place bodrum-report; 10334 top cells; hold with ideal clocks and no repair; sector by its pre-tree abstract
 bodrum-route-3,2026-12-22T02:40,ba7cf82+,bodrum,route,-0.198,-0.198,0.027,0,71,,interim views; 323 diodes and 704 jumpers at global route; detailed route stalled at 71 violations after 14 passes (met1 and met2 shorts at the topology strip's west edge and in the map strip); stopped
 sector-route-u45,2026-12-22T01:57,e8183bd+,sector,route,,,,0,43969,,trial at 45% utilization (exp/u45); 44806 violations after the first pass and 43969 after the second; stopped
-sector-route-u40,2026-12-22T02:23,e8183bd+,sector,route,,,,0,46495,,trial at 40% utilization (exp/u40); 45995 after the first pass, 46495 in the second; stopped
-sector-route-1,2026-12-22T03:34,e8183bd+,sector,route,,,,0,49760,,50% utilization, global route of 01:09 with met1 0.25 met2 0.10 reserve; 50740 then 51206 then 49760 violations, 29016 met1 shorts after the first pass; not converging
+sector-route-u40,2026-12-22T02:23,e8183bd+,sector,route,,,,0,46495,,"trial at 40% utilization (exp/u40); 45995 after the first pass, 46495 in the second; stopped"
+sector-route-1,2026-12-22T03:34,e8183bd+,sector,route,,,,0,49760,,"50% utilization, global route of 01:09 with met1 0.25 met2 0.10 reserve; 50740 then 51206 then 49760 violations, 29016 met1 shorts after the first pass; not converging"
 bodrum-place-1,2026-12-22T03:30,ba7cf82+,bodrum,place,,,,,,,interim views; one site of padding on every cell: the legalizer crashed in checkPadding (signal 11) with the topology group in place
 bodrum-grt-11,2026-12-22T03:40,ba7cf82+,bodrum,global_route,-0.621,-0.839,0.041,3401,,,interim views; padding in global placement and legalization; met1 1693 and met2 1092 of the overflow
 sector-place-1,2026-12-21T23:39,ab6de6d,sector,place,0.212,0.000,,,,,RTL 8b0af7c rebuilt from the commit; routability mode at density 0.70
@@ -47,7 +47,7 @@ sector-grt-u30,2026-12-22T07:30,4161450+,sector,global_route,,,,4,,,trial: 30% u
 sector-grt-u30r65,2026-12-22T07:50,de35b42+,sector,global_route,,,,95,,,trial: 30% with 0.65 0.35 0 0; overflow
 sector-route-6,2026-12-22T07:58,de35b42,sector,route,-0.083,-0.083,0.100,0,0,131920,recorded run: 30% utilization (668.84 x 565.92 um); reserve 0.50 0.30 0 0; 0 markers after 9 passes; 0 antenna nets after 2 rounds; 1752 s at 8 threads
 sector-repair-1,2026-12-22T14:20,de35b42+,sector,route_repair,0.342,,0.083,,,,trial repair after routing (slow-corner extraction): 488 nets rerouted; stopped in incremental global routing (GRT-0116); not in the flow
-sector-signoff-2,2026-12-22T15:30,673b84f,sector,signoff,-0.083,-0.083,0.100,0,0,131910,SIGNOFF OPEN: 25 passed; slack (map_thru 15) and electrical (16 slew, 3 capacitance pins) open; 7.21 mW
+sector-signoff-2,2026-12-22T15:30,673b84f,sector,signoff,-0.083,-0.083,0.100,0,0,131910,"SIGNOFF OPEN: 25 passed; slack (map_thru 15) and electrical (16 slew, 3 capacitance pins) open; 7.21 mW"
 bodrum-grt-13,2026-12-22T10:26,de35b42,bodrum,global_route,,,,281,,,top at the 668.84 um sector: die 2763.68 x 1292.68 um; routed sector views; overflow on 5 edges
 sector-route-7,2026-12-22T18:55,75f34f2,sector,route,0.133,0.000,0.098,0,0,138310,recorded run: repeaters every 250 um; jumpers before diodes (256 diodes; was 2300); margins 40%; 0 markers after 9 passes; 0 antenna nets after 2 rounds; 2084 s at 8 threads
 sector-signoff-3,2026-12-22T19:33,4b4be33,sector,signoff,0.133,0.000,0.098,0,0,138310,SIGNOFF PASS: 27 passed; 7.27 mW; scan shift passes (4 chains; 1246 flops)
@@ -65,14 +65,14 @@ sector-grt-7,2026-12-22T18:20,75f34f2,sector,global_route,0.153,0.000,0.112,0,,,
 bodrum-grt-trial-1,2026-12-22T18:40,75f34f2,bodrum,global_route,-0.293,-0.538,0.050,0,,,trial on interim sector views written from the sector's global-route database: 0 overflow (18.28% of the tracks); not used further
 fp50-1,2026-12-22T21:49,86231fa,bodrum,floorplan,,,,,,,floorplan script on a copy of the sector LEF sized 520.72 x 440.80 um: die 2467.44 x 1196.12 um
 fp50-grt-1,2026-12-23T00:05,3f40ae9+,sector,global_route,,,,3629,,,outline fixed at freeze (520.72 x 440.80 um) with the freeze netlist; density 0.58; reserve met1 0.50 met2 0.30; usage 84.7%
-fp50-grt-2,2026-12-23T00:12,f8ce0ad+,sector,global_route,,,,675,,,frozen outline; single evaluation (14,282 cells; 43.3%); density 0.50; overflow in the evaluator and compactor band
+fp50-grt-2,2026-12-23T00:12,f8ce0ad+,sector,global_route,,,,675,,,"frozen outline; single evaluation (14,282 cells; 43.3%); density 0.50; overflow in the evaluator and compactor band"
 fp50-grt-3,2026-12-23T00:19,f8ce0ad+,sector,global_route,,,,391,,,frozen outline; routability mode capped at density 0.60
 fp50-grt-4,2026-12-23T00:27,f8ce0ad+,sector,global_route,,,,577,,,frozen outline; routability cap 0.70; longer wires
 fp50-route-5,2026-12-23T00:57,f8ce0ad+,sector,route,-0.153,,0.297,0,24515,,frozen outline; cap 0.60; reserve met1 0.40 met2 0.25; clock tree without NDR; 28457 markers after pass 0 and 24515 after pass 1 (met1 shorts 14258); stopped
 sector-route-10,2026-12-23T01:18,3f3ebdb,sector,route,,,,0,0,,single evaluation at 30% (624.68 x 527.84 um); 0 markers after the main route and two antenna passes (2350 s at 8 threads); views ss setup +0.226 ns; ff hold +0.003 ns
 sector-signoff-4,2026-12-23T02:44,cfbcfef,sector,signoff,0.145,0.000,0.098,0,0,121030,signoff run --record: SIGNOFF OPEN (27 passed; goals die_area_um2 329730 um2 open in pending); 6.56 mW; IR drop 0.007%
 sector-route-35,2026-12-23T02:57,3e4636d+,sector,route,0.107,0.000,0.107,0,0,,trial at 35% (579.14 x 489.76 um): 0 markers after 22 passes and two antenna passes (6254 s at 8 threads); layout sign-off checks pass but electrical: 5 slew pins up to 1.578 ns and 1 capacitance pin 108 fF
-bodrum-route-6,2026-12-23T04:03,cfbcfef,bodrum,route,,,,0,508,,new RTL and 30% sector: 0 markers after 27 passes; 98 antenna nets took 220 diodes; the reroute went from 8583 markers to 189 after 16 passes, 508 after 17 and 6 after about 30; still running at the stop
+bodrum-route-6,2026-12-23T04:03,cfbcfef,bodrum,route,,,,0,508,,"new RTL and 30% sector: 0 markers after 27 passes; 98 antenna nets took 220 diodes; the reroute went from 8583 markers to 189 after 16 passes, 508 after 17 and 6 after about 30; still running at the stop"
 bodrum-eco-trial-1,2026-12-22T23:55,b20db0f,bodrum,route_repair,-0.117,-0.205,0.034,0,0,,repair after routing as an ECO on a copy of the d00108b route.odb: 3 corners extracted in their own stage; 8 clock nets split; 196 nets rerouted in 612 s; re-extracted hold +0.034/+0.047/+0.037 ns at ss/tt/ff; 2 clock pins over 150 ps; 5 slew pins over 1 ns
 bodrum-grt-15,2026-12-23T01:32,f369706,bodrum,global_route,,,,315,,,new RTL and 30% sector: overflow in the channel between the SRAM rows (met1 106 met3 150); wider row channels made global placement fail (GPL-0305 GPL-0301)
 bodrum-grt-16,2026-12-23T01:52,cfbcfef,bodrum,global_route,-0.190,-0.190,-0.098,0,,,met1 reserve 0.05: 0 overflow; one setup endpoint (hresetn into the fabric synchronizer)
@@ -80,7 +80,7 @@ flat-estimate-1,2026-12-23T03:50,e284acd,flat,flat_timing,-0.439,-1.517,-0.105,,
 bodrum-route-7,2026-12-23T05:27,a7ae581+,bodrum,route,,,,0,1,,hresetn fix placed; 18160 markers at pass 0; 1 met1 short at the SRAM 1 corner from about pass 35; stopped in pass 49 (passes of 10 to 15 min)
 bodrum-route-8,2026-12-23T08:13,2a74a26,bodrum,route,,,,0,1,,same global route; router capped at 36 passes (5516 s at 8 threads); same single short
 bodrum-markers-1,2026-12-23T10:04,2a74a26,bodrum,route_markers,,,,,0,,3 cells moved and 10 nets rerouted: 1140 markers at the first pass to 0; 95 antenna nets; diodes tried before (266 diodes; reroute began at 10223 markers) and taken out
-bodrum-eco-1,2026-12-23T10:30,2a74a26,bodrum,route_repair,0.017,0.000,0.050,,0,,repair on extracted parasitics: routed setup -0.159 ns hold -0.186 ns at ss; repaired setup +0.017 ns and hold +0.336/+0.103/+0.050 ns at ss/tt/ff; 8 clock nets split; 169 nets rerouted to 0 markers; 98 antenna nets; GDS written (flow figures, not sign-off)
+bodrum-eco-1,2026-12-23T10:30,2a74a26,bodrum,route_repair,0.017,0.000,0.050,,0,,"repair on extracted parasitics: routed setup -0.159 ns hold -0.186 ns at ss; repaired setup +0.017 ns and hold +0.336/+0.103/+0.050 ns at ss/tt/ff; 8 clock nets split; 169 nets rerouted to 0 markers; 98 antenna nets; GDS written (flow figures, not sign-off)"
 bodrum-trial-east,2026-12-23T06:40,2bd3adb+,bodrum,global_route,-3.069,,-1.203,0,,,east-side trials in a second build (runs/bodrum_route.rst section 10): gap 100 um (GPL diverged at strip 144 um; -1.479 ns at strip 184 um); framing drop registered; pairing registers held (overflow 8426; then -3.069 ns); none kept
 sector-signoff-5,2026-12-23T07:53,0f72c4f,sector,signoff,0.145,0.000,0.098,0,0,329731,signoff run --record with the test-mode port bench: SIGNOFF OPEN; 27 passed; only the die area goal open; control mutants 95%
 bodrum-signoff-9,2026-12-23T13:08,6fd3d61,bodrum,signoff,-0.322,,-0.459,0,0,3365603,signoff run --record on the top built at 2a74a26: SIGNOFF FAIL; 23 passed; antenna 98 nets; ir feed points of an earlier die; clock split buffer among its sinks made a subtree 1.5 ns late (port skew 1.326 ns); hresetn unbuffered
@@ -93,3 +93,5 @@ flat-timing-3,2026-12-23T17:55,4d6c53c,both,flat,0.276,0.000,0.063,,,,func and s
 sector-release-1,2026-12-23T16:00,4d6c53c,sector,signoff --release,0.145,0.000,0.098,0,0,329731,signoff run --release on the sector built at cfbcfef: SIGNOFF FAIL; 28 passed; only goals (die area) failed
 release-clean-1,2026-12-23T14:51,a417a83,both,make signoff,,,,,,,clean checkout: sector built and signed off (OPEN); top routed to 0 markers in 2750 s; stopped in the first repair round after 7137 s by a pkill meant for another run
 bodrum-signoff-12,2026-12-23T18:13,5433810,bodrum,signoff,-0.247,,0.074,0,0,3365603,same top with the corrected pending list: SIGNOFF OPEN; 25 passed; open slack clocks electrical levels goals
+bodrum-eco-a417a83,2026-12-23T15:16,a417a83,bodrum,route_repair_2,0.035,0.000,0.051,,0,,first round again with the split buffer beside its driver (165 nets; route_eco 694 s); route_ports one buffer at hresetn (65 s); second round at hold margin 0.05 ns: 32 hold buffers and 158 nets to 0 markers in 1642 s (flow figures; the sign-off of this top is bodrum-signoff-10)
+bodrum-handoff-1,2026-12-23T18:15,5433810,both,handoff,,,,,,,make handoff on the kept build of 4d6c53c: top views by corner written in 39 s; sector hand-off views present
