@@ -26,7 +26,7 @@ SECTOR_LAYOUT   := $(abspath $(SECTOR_GDS))
 BODRUM_SDC      := constraints/bodrum_func.sdc constraints/bodrum_shift.sdc constraints/bodrum_ports.sdc
 BODRUM_COMMON   := $(call stamps,flow/bodrum/settings.tcl flow/bodrum/views.tcl flow/common/session.tcl $(BODRUM_SDC)) \
                    $(BODRUM_VIEWS) $(SECTOR_VIEWS)
-BODRUM_ROUTED   := $(call stamps,flow/bodrum/corners.tcl) $(BODRUM_COMMON)
+BODRUM_ROUTED   := $(call stamps,flow/bodrum/corners.tcl flow/common/corners.tcl) $(BODRUM_COMMON)
 
 # A stage runs in its own openroad session, reads the previous stage's
 # database and writes its own, and keeps its log and run time.

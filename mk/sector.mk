@@ -121,11 +121,11 @@ sector-check: $(SECTOR)/place.odb $(call stamps,scripts/check_floorplan.tcl)
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/cts.odb: $(call stamps,flow/sector/cts.tcl flow/sector/corners.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/cts.odb: $(call stamps,flow/sector/cts.tcl flow/common/corners.tcl $(SECTOR_COMMON)) \
                    $(SECTOR)/place.odb
 	$(call sector_stage,cts)
 
-$(SECTOR)/global_route.odb: $(call stamps,flow/sector/global_route.tcl flow/sector/corners.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/global_route.odb: $(call stamps,flow/sector/global_route.tcl flow/common/corners.tcl $(SECTOR_COMMON)) \
                             $(SECTOR)/cts.odb
 	$(call sector_stage,global_route)
 
@@ -146,7 +146,7 @@ $(SECTOR)/final.gds: $(call stamps,flow/sector/gds.sh) $(SECTOR)/final.def
 # ----------------------------------------------------------------------------
 
 # One openroad session a corner
-$(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(call stamps,flow/sector/views.tcl flow/sector/corners.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(call stamps,flow/sector/views.tcl flow/common/corners.tcl $(SECTOR_COMMON)) \
                                                             $(SECTOR)/final.odb
 	$(call sector_stage,views,CORNER=$*,_$*)
 

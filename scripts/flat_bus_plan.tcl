@@ -13,7 +13,7 @@ if {![file exists $database]} { error "bus plan: $database is missing" }
 
 source flow/$level/settings.tcl
 source flow/common/session.tcl
-source flow/$level/corners.tcl
+source flow/common/corners.tcl
 if {$level eq "bodrum"} { source flow/bodrum/views.tcl }
 set threads 1
 

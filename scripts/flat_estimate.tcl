@@ -13,7 +13,7 @@ if {![file exists $database]} { error "flat_estimate: $database is missing" }
 
 source flow/$level/settings.tcl
 source flow/common/session.tcl
-source flow/$level/corners.tcl
+source flow/common/corners.tcl
 if {$level eq "bodrum"} { source flow/$level/views.tcl }
 
 # The top's flow loads ss and ff; flat timing also needs tt.
@@ -44,9 +44,7 @@ foreach net [[ord::get_db_block] getNets] {
 # One corner a session, since extraction holds one corner at a time
 set corner $::env(FLAT_CORNER)
 if {$routed} {
-    set_cut_resistance
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rcx_rules.[dict get $rcx_corner $corner].calibre
+    extract_corner $corner
     write_spef $out/parasitics/$corner.spef
 } else {
     estimate_parasitics -global_routing -spef_file $out/parasitics/estimate.spef

@@ -240,6 +240,11 @@ set rcx_rules        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.s
 set rcx_corner       {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set cut_ohms         {mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38}
 
+# Wire estimates take the mean of these layers' values. The options reach
+# set_wire_rc as written.
+set signal_wire_rc   [list -layers $wire_layers]
+set clock_wire_rc    {-layers {met3 met4}}
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source flow/sector/settings.tcl
 source flow/common/session.tcl
-source flow/sector/corners.tcl
+source flow/common/corners.tcl
 set start [clock milliseconds]
 
 open_stage $build_dir/place.odb

@@ -4,7 +4,7 @@
 
 source flow/sector/settings.tcl
 source flow/common/session.tcl
-source flow/sector/corners.tcl
+source flow/common/corners.tcl
 set start [clock milliseconds]
 
 set ::clock_tree_built 1

@@ -119,6 +119,11 @@ set rc_scale   {ss_100C_1v60 1.11 tt_025C_1v80 1.00 ff_n40C_1v95 0.89}
 set rcx_rules  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set rcx_corner {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
+# Wire estimates take the values of one layer (-layer) here and the mean of
+# several (-layers) in the top. The options reach set_wire_rc as written.
+set signal_wire_rc {-layer met1}
+set clock_wire_rc  {-layer met3}
+
 # The extraction rules hold no via resistance, so each cut gets the PDK's
 # nominal technology LEF value (ohms a cut).
 set cut_ohms   {mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38}

@@ -4,7 +4,7 @@
 
 source flow/sector/settings.tcl
 source flow/common/session.tcl
-source flow/sector/corners.tcl
+source flow/common/corners.tcl
 set start [clock milliseconds]
 
 # One corner a session: with several loaded, the fast view takes the slow
@@ -25,9 +25,7 @@ open_stage $build_dir/final.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
-set_cut_resistance
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $rcx_rules.[dict get $rcx_corner $corner].calibre
+extract_corner $corner
 write_spef $views/${design}_$corner.spef
 puts [format "views %s: setup %.3f ns, hold %.3f ns" $corner [corner_slack $corner max] [corner_slack $corner min]]
 

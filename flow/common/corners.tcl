@@ -1,13 +1,13 @@
 # ============================================================================
-# corners.tcl : sector parasitics by corner
+# corners.tcl : parasitics and slack by corner
 # ============================================================================
 
-# Expects rc_file, rc_scale, corners, rcx_rules, rcx_corner and cut_ohms from
-# the settings file.
+# Expects rc_file, rc_scale, corners, signal_wire_rc, clock_wire_rc, cut_ohms,
+# rcx_rules and rcx_corner from the level's settings file.
 
 # Wire estimates for every loaded corner, the platform's values scaled
 proc set_corner_rc {} {
-    global rc_file rc_scale corners
+    global rc_file rc_scale corners signal_wire_rc clock_wire_rc
     set file  [open $rc_file]
     set lines [split [read $file] \n]
     close $file
@@ -22,8 +22,8 @@ proc set_corner_rc {} {
             }
             set_layer_rc -corner $corner {*}$options
         }
-        set_wire_rc -corner $corner -signal -layer met1
-        set_wire_rc -corner $corner -clock  -layer met3
+        set_wire_rc -corner $corner -signal {*}$signal_wire_rc
+        set_wire_rc -corner $corner -clock  {*}$clock_wire_rc
     }
 }
 
@@ -33,6 +33,15 @@ proc set_cut_resistance {} {
     dict for {name ohms} $cut_ohms {
         [[ord::get_db_tech] findLayer $name] setResistance $ohms
     }
+}
+
+# Parasitics of one corner, extracted with that corner's rules; a session
+# holds one corner when it extracts.
+proc extract_corner {corner} {
+    global rcx_rules rcx_corner
+    set_cut_resistance
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rcx_rules.[dict get $rcx_corner $corner].calibre
 }
 
 # Worst setup and hold slack of one corner, in ns
@@ -48,7 +57,8 @@ proc slack_summary {label} {
     global corners
     set line "$label:"
     foreach corner [dict keys $corners] {
-        append line [format "  %s setup %.3f hold %.3f" $corner [corner_slack $corner max] [corner_slack $corner min]]
+        append line [format "  %s setup %.3f (TNS %.3f) hold %.3f" $corner \
+            [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min]]
     }
     puts $line
 }
