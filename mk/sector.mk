@@ -110,7 +110,7 @@ $(SECTOR)/repair.odb: $(call stamps,flow/sector/repair.tcl flow/common/pins.tcl 
 $(SECTOR)/place.odb: $(call stamps,flow/sector/place_detail.tcl $(SECTOR_COMMON)) $(SECTOR)/repair.odb
 	$(call sector_stage,place_detail)
 
-$(SECTOR)/reports/place_summary.txt: $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/reports/place_summary.txt: $(call stamps,flow/sector/report.tcl flow/common/corners.tcl $(SECTOR_COMMON)) \
                                      $(SECTOR)/place.odb
 	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen)
 
@@ -152,7 +152,7 @@ $(SECTOR)/views/sector_%.lib $(SECTOR)/views/sector_%.spef: $(call stamps,flow/s
 
 $(SECTOR)/views/sector.lef $(SECTOR)/views/sector.v: $(SECTOR)/views/sector_$(firstword $(SECTOR_CORNERS)).lib
 
-$(SECTOR)/reports/final_summary.txt: $(call stamps,flow/sector/report.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/reports/final_summary.txt: $(call stamps,flow/sector/report.tcl flow/common/corners.tcl $(SECTOR_COMMON)) \
                                      $(SECTOR)/final.odb $(SECTOR_CORNERS:%=$(SECTOR)/views/sector_%.spef)
 	$(call sector_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
 

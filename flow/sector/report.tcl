@@ -4,6 +4,7 @@
 
 source flow/sector/settings.tcl
 source flow/common/session.tcl
+source flow/common/corners.tcl
 
 set stage    [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set sdc_file $report_sdc
@@ -28,9 +29,8 @@ file mkdir $reports
 set slow [lindex [dict keys $corners] 0]
 set fast [lindex [dict keys $corners] 1]
 proc slack_line {kind corner side} {
-    set scene [sta::find_scene $corner]
-    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    set worst [corner_slack $corner $side]
+    set total [corner_tns $corner $side]
     return [format "%-6s %-14s WNS %8.3f ns  TNS %10.3f ns" $kind $corner $worst $total]
 }
 set summary [open $reports/${stage}_summary.txt w]
