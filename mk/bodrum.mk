@@ -106,7 +106,7 @@ $(BODRUM_BUILD)/place_global.odb: $(call stamps,flow/bodrum/place_global.tcl flo
                                   $(BODRUM_BUILD)/scan.odb
 	$(call bodrum_stage,place_global)
 
-$(BODRUM_BUILD)/repair.odb: $(call stamps,flow/bodrum/repair.tcl) $(BODRUM_COMMON) \
+$(BODRUM_BUILD)/repair.odb: $(call stamps,flow/bodrum/repair.tcl flow/common/repair.tcl) $(BODRUM_COMMON) \
                             $(BODRUM_BUILD)/place_global.odb
 	$(call bodrum_stage,repair)
 
@@ -142,7 +142,7 @@ bodrum-route-repair: $(BODRUM_BUILD)/route_repair_2.odb
 bodrum-final:        $(BODRUM_BUILD)/final.odb
 bodrum-gds:          $(BODRUM_BUILD)/final.gds
 
-$(BODRUM_BUILD)/cts.odb: $(call stamps,flow/bodrum/cts.tcl) $(BODRUM_ROUTED) $(BODRUM_BUILD)/place.odb
+$(BODRUM_BUILD)/cts.odb: $(call stamps,flow/bodrum/cts.tcl flow/common/repair.tcl) $(BODRUM_ROUTED) $(BODRUM_BUILD)/place.odb
 	$(call bodrum_stage,cts)
 
 $(BODRUM_BUILD)/global_route.odb: $(call stamps,flow/bodrum/global_route.tcl) $(BODRUM_ROUTED) \

@@ -103,7 +103,7 @@ $(SECTOR)/place_global.odb: $(call stamps,flow/sector/place_global.tcl flow/comm
                             $(SECTOR)/scan.odb
 	$(call sector_stage,place_global)
 
-$(SECTOR)/repair.odb: $(call stamps,flow/sector/repair.tcl flow/common/pins.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/repair.odb: $(call stamps,flow/sector/repair.tcl flow/common/pins.tcl flow/common/repair.tcl $(SECTOR_COMMON)) \
                       $(SECTOR)/place_global.odb
 	$(call sector_stage,repair)
 
@@ -121,7 +121,7 @@ sector-check: $(SECTOR)/place.odb $(call stamps,scripts/check_floorplan.tcl)
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-$(SECTOR)/cts.odb: $(call stamps,flow/sector/cts.tcl flow/common/corners.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/cts.odb: $(call stamps,flow/sector/cts.tcl flow/common/corners.tcl flow/common/repair.tcl $(SECTOR_COMMON)) \
                    $(SECTOR)/place.odb
 	$(call sector_stage,cts)
 

@@ -6,6 +6,7 @@ source flow/bodrum/settings.tcl
 source flow/common/session.tcl
 source flow/bodrum/views.tcl
 source flow/bodrum/corners.tcl
+source flow/common/repair.tcl
 set start [clock milliseconds]
 
 open_top_stage $build_dir/place.odb
@@ -175,14 +176,7 @@ slack_summary "tree built"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-estimate_parasitics -placement
-slack_summary "setup repaired"
-
-# Hold is repaired at both corners with margin, never at the cost of setup.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-estimate_parasitics -placement
-slack_summary "hold repaired"
+repair_setup_and_hold
 
 detailed_placement
 optimize_mirroring

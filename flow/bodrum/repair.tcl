@@ -5,6 +5,7 @@
 source flow/bodrum/settings.tcl
 source flow/common/session.tcl
 source flow/bodrum/views.tcl
+source flow/common/repair.tcl
 set start [clock milliseconds]
 
 open_top_stage $build_dir/place_global.odb
@@ -116,13 +117,7 @@ foreach {port pattern} $pin_registers {
         puts "pin registers: [$inst getName] on $port directly"
     }
 }
-estimate_parasitics -placement
-puts "repair_design: setup WNS [format %.3f [sta::worst_slack -max]] ns"
-
-# Setup repair at the slow corner, before legalization
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-estimate_parasitics -placement
-puts "repair_timing: setup WNS [format %.3f [sta::worst_slack -max]] ns"
+repair_setup_placed
 
 close_stage $build_dir/repair.odb
 puts "repair: [stage_time $start]"

@@ -5,6 +5,7 @@
 source flow/sector/settings.tcl
 source flow/common/session.tcl
 source flow/common/corners.tcl
+source flow/common/repair.tcl
 set start [clock milliseconds]
 
 open_stage $build_dir/place.odb
@@ -39,14 +40,7 @@ slack_summary "tree built"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-estimate_parasitics -placement
-slack_summary "setup repaired"
-
-# Hold is repaired at both corners with margin, and never at the cost of setup.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-estimate_parasitics -placement
-slack_summary "hold repaired"
+repair_setup_and_hold
 
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@
 source flow/sector/settings.tcl
 source flow/common/session.tcl
 source flow/common/pins.tcl
+source flow/common/repair.tcl
 set start [clock milliseconds]
 
 open_stage $build_dir/place_global.odb
@@ -23,13 +24,7 @@ global_connect
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-estimate_parasitics -placement
-puts "repair_design: setup WNS [format %.3f [sta::worst_slack -max]] ns"
-
-# Setup repair at the slow corner, before legalization
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-estimate_parasitics -placement
-puts "repair_timing: setup WNS [format %.3f [sta::worst_slack -max]] ns"
+repair_setup_placed
 
 close_stage $build_dir/repair.odb
 puts "repair: [stage_time $start]"
