@@ -131,9 +131,10 @@ edit seen by `make -n` and then undone still reruns its stages once.
 
 ## Known weaknesses
 
-- The sector and top flows still repeat code (corner set-up, detailed
-  routing, removal of dead drivers, repair); `duplicates` lists them. The
-  move into `flow/common` was not done.
+- The sector and top flows still repeat some code (detailed routing,
+  removal of dead drivers, global routing set-up); `duplicates` lists it.
+  Corner set-up and the setup and hold repair on placement estimates are
+  shared in `flow/common`.
 - The frozen sector outline does not route; 35% routed in a trial with six
   electrical pins over their limits, and the top was not rebuilt on it.
 - The pairing logic of the map input is placed between the map pins and the
