@@ -183,7 +183,8 @@ $(BODRUM_BUILD)/route_ports.odb: $(call stamps,flow/bodrum/route_ports.tcl flow/
 
 # Second round of repair, on parasitics extracted from the first round's
 # routed result with its diodes and port buffers
-ROUTE_ROUND_2 := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2 ROUTE_ROUND=2
+ROUTE_ROUND_2  := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2
+ROUTE_REPAIR_2 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SPLIT_AT=midway ROUTE_LOAD_SPLIT=1
 
 $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
                                                       $(BODRUM_ROUTED) \
@@ -193,7 +194,7 @@ $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef: $(call stamps,flow/bodrum/
 $(BODRUM_BUILD)/route_edit_2.odb: $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
                                   $(BODRUM_ROUTED) \
                                   $(BODRUM_BUILD)/route_ports.odb $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef
-	$(call bodrum_stage,route_repair,$(ROUTE_ROUND_2) ROUTE_OUTPUT=route_edit_2.odb,_2)
+	$(call bodrum_stage,route_repair,$(ROUTE_ROUND_2) $(ROUTE_REPAIR_2) ROUTE_OUTPUT=route_edit_2.odb,_2)
 
 $(BODRUM_BUILD)/route_repair_2.odb: $(call stamps,flow/bodrum/route_eco.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
                                     $(BODRUM_BUILD)/route_edit_2.odb

@@ -1,6 +1,10 @@
 # ============================================================================
-# eco.tcl : nets changed by a repair after routing
+# eco.tcl : edits and rerouting on the routed top
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Nets changed by an edit
+# ----------------------------------------------------------------------------
 
 # Pins of every signal net, with their positions
 proc net_pins {} {
@@ -32,6 +36,10 @@ proc destroy_changed_wires {before after} {
     }
     return $count
 }
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
 
 # Wires of the nets named by the router's remaining markers are destroyed,
 # so that the next detailed_route routes them afresh. Returns the count.
@@ -87,4 +95,55 @@ proc move_marker_cells {report reach} {
         }
     }
     return $moved
+}
+
+# Markers in a router report
+proc marker_count {report} {
+    set file [open $report]
+    set count [regexp -all {bbox = } [read $file]]
+    close $file
+    return $count
+}
+
+# The cells beside each marker of the report move away from it, and their
+# nets and the marker's nets are routed again. Later passes are capped,
+# because passes on a few stubborn markers took a minute each without
+# mending them. Returns the count of nets routed again.
+proc mend_markers {report output label} {
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set moved [move_marker_cells $report 4.0]
+    legalize
+    set rerouted [destroy_marker_wires $report]
+    incr rerouted [destroy_changed_wires $pins_before [net_pins]]
+    global_route -end_incremental
+    puts "$label: [llength $moved] cells moved, $rerouted nets of router markers routed again"
+    if {$rerouted} { detailed_route -output_drc $output -droute_end_iter 20 -verbose 1 }
+    return $rerouted
+}
+
+# ----------------------------------------------------------------------------
+# Legalization of new cells
+# ----------------------------------------------------------------------------
+
+# Every placed cell but those given is locked, so that legalization seats
+# only the new ones in free sites. Returns the locked cells.
+proc lock_placed {{except {}}} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $except $inst] >= 0} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+
+# The placement check runs without padding, since locked cells may stand
+# beside padded ones.
+proc legalize {{locked {}}} {
+    set_cell_padding
+    detailed_placement
+    clear_cell_padding
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 }

@@ -9,8 +9,8 @@ set start [clock milliseconds]
 
 # ROUTE_INPUT and ROUTE_OUTPUT name the databases of the repair's round
 # (route_repair.tcl), relative to the build folder.
-set source   [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "route_edit.odb"}]
-set result   [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "route_repair.odb"}]
+set source [stage_setting ROUTE_INPUT route_edit.odb]
+set result [stage_setting ROUTE_OUTPUT route_repair.odb]
 set ::clock_tree_built 1
 open_top_stage $build_dir/$source
 set_thread_count $route_threads

@@ -11,8 +11,8 @@ set start [clock milliseconds]
 # The repair after routing runs in two rounds (route_repair.tcl), and each
 # reads parasitics of its own routed database: ROUTE_INPUT and
 # ROUTE_PARASITICS name them, relative to the build folder.
-set source   [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "route_markers.odb"}]
-set folder   [expr {[info exists ::env(ROUTE_PARASITICS)] ? $::env(ROUTE_PARASITICS) : "route_parasitics"}]
+set source [stage_setting ROUTE_INPUT route_markers.odb]
+set folder [stage_setting ROUTE_PARASITICS route_parasitics]
 set corners $view_corners
 set ::clock_tree_built 1
 open_top_stage $build_dir/$source

@@ -1,6 +1,5 @@
 # ============================================================================
-# route_ports.tcl : a buffer between each input port and the logic that it
-# reaches directly, on the routed top
+# route_ports.tcl : buffers between input ports and logic, routed top
 # ============================================================================
 
 source flow/bodrum/settings.tcl
@@ -55,18 +54,7 @@ foreach bterm [$block getBTerms] {
 global_connect
 
 # Only the new buffers move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_cell_padding
-detailed_placement
-clear_cell_padding
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize [lock_placed $added]
 
 set changed [destroy_changed_wires $pins_before [net_pins]]
 global_route -end_incremental

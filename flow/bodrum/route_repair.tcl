@@ -17,10 +17,9 @@ set start [clock milliseconds]
 # 518 fF net that the first round had not seen. ROUTE_INPUT,
 # ROUTE_PARASITICS and ROUTE_OUTPUT name the databases and the parasitics
 # folder, relative to the build folder.
-set source   [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "route_markers.odb"}]
-set folder   [expr {[info exists ::env(ROUTE_PARASITICS)] ? $::env(ROUTE_PARASITICS) : "route_parasitics"}]
-set result   [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "route_edit.odb"}]
-set round    [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 1}]
+set source [stage_setting ROUTE_INPUT route_markers.odb]
+set folder [stage_setting ROUTE_PARASITICS route_parasitics]
+set result [stage_setting ROUTE_OUTPUT route_edit.odb]
 
 # The second round keeps more hold margin, places a clock split halfway to
 # its sinks and splits the loads of data nets over their limits; the first
@@ -33,8 +32,10 @@ set round    [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 1}]
 # it reads no estimate on nets with extracted parasitics (EST-0027).
 # A margin of 0.15 ns put in 179 hold buffers, and the reroute of their 525
 # nets stood at 1,449 markers after 57 minutes; 0.08 ns covers the 0.1 ns
-# gap seen at ff with fewer buffers.
-if {$round >= 2} { set hold_margin 0.08 }
+# gap seen at ff with fewer buffers. mk/bodrum.mk sets these by round.
+set hold_margin [stage_setting ROUTE_HOLD_MARGIN $hold_margin]
+set split_at    [stage_setting ROUTE_SPLIT_AT driver]
+set load_split  [stage_setting ROUTE_LOAD_SPLIT 0]
 
 # Every corner that sign-off times, so that hold is repaired at tt as well
 set corners $view_corners
@@ -89,12 +90,12 @@ proc sink_slew {net corner} {
 # Routed clock wires came out longer than the tree builder's estimates, and
 # 10 clock_core pins and the fabric leaves reached 178 to 204 ps at the
 # typical corner, over the 150 ps limit. The sinks of each such net are
-# sorted by y, and the upper half gets a buffer of its own beside the net's
-# driver, fed from the driver's input. The buffer stands beside the driver,
-# not among its sinks, so that the driver's input net gains no wire: placed
-# at its sinks, the buffer of a single register 520 um from its leaf driver
-# hung 600 um of wire on the level-3 net above (584 fF, 0.88 ns of slew at
-# ss), which made that whole subtree 1.5 ns late at sign-off (commit
+# sorted by x, and the eastern half gets a buffer of its own beside the
+# net's driver, fed from the driver's input. The buffer stands beside the
+# driver, not among its sinks, so that the driver's input net gains no wire:
+# placed at its sinks, the buffer of a single register 520 um from its leaf
+# driver hung 600 um of wire on the level-3 net above (584 fF, 0.88 ns of
+# slew at ss), which made that whole subtree 1.5 ns late at sign-off (commit
 # 2a74a26).
 set buffer_master [[ord::get_db] findMaster $cts_root_buffer]
 set split_nets {}
@@ -127,7 +128,7 @@ foreach entry $split_nets {
         $iterm connect $east_net
     }
     set box [$leaf_buffer getBBox]
-    if {$round >= 2} {
+    if {$split_at eq "midway"} {
         set sum_x 0
         set sum_y 0
         foreach iterm $east {
@@ -149,14 +150,14 @@ foreach entry $split_nets {
 global_connect
 
 # ----------------------------------------------------------------------------
-# Data nets over their limits (second round)
+# Data nets over their limits
 # ----------------------------------------------------------------------------
 
 # Driver pins over their capacitance limit, and drivers of load pins over
 # their slew limit, at the slow corner, from the extracted parasitics
 proc overloaded_drivers {corner} {
     sta::redirect_string_begin
-    report_check_types -max_capacitance -max_slew -violators -scene $corner
+    report_check_types -max_capacitance -max_slew -violators -scenes $corner
     set text [sta::redirect_string_end]
     set drivers {}
     foreach line [split $text \n] {
@@ -174,7 +175,7 @@ proc overloaded_drivers {corner} {
 
 # The loads of each such net farther from its driver than the median move
 # to a buffer of their own at their centroid, fed from the net.
-if {$round >= 2} {
+if {$load_split} {
     set load_master [[ord::get_db] findMaster $port_buffer]
     set count 0
     dict for {name driver} [overloaded_drivers ss_100C_1v60] {
@@ -224,10 +225,7 @@ slack_summary "repaired"
 # Legalization moves the new and resized cells and, where they collide,
 # their neighbours. With the other cells locked it failed to seat 18 of the
 # new ones (DPL-0033).
-set_cell_padding
-detailed_placement
-clear_cell_padding
-check_placement -verbose
+legalize
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets

@@ -49,6 +49,12 @@ proc instance_area {inst} {
     return [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
 }
 
+# A stage setting from the environment, or its default
+proc stage_setting {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
 proc stage_time {start} {
     return [format "%.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
