@@ -18,7 +18,9 @@ handoff: sector-views sector-handoff
 # Both levels to GDS, the command at each level, then the project's own
 # checks. The checks run one after the other, since flat timing reads the
 # netlists and parasitics that the top's run leaves; each runs even when one
-# before it failed, and the target fails at the end if any did, naming them.
+# before it failed, or when a level's verdict is FAIL (the clean-checkout run
+# of 6f85a05 stopped after the top's verdict and ran none of them), and the
+# target fails at the end if any did or a verdict is FAIL, naming them.
 signoff: signoff-bodrum
 	@failed=""; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
@@ -27,17 +29,17 @@ signoff: signoff-bodrum
 	$(MAKE) --no-print-directory flat-check FLAT_TOP_RUN=$(SIGNOFF_OUT)/bodrum \
 	    FLAT_SECTOR_RUN=$(SIGNOFF_OUT)/sector || failed="$$failed flat-timing"; \
 	for level in sector bodrum; do \
-	    python3 -c 'import json, sys; print(sys.argv[1], "SIGNOFF", json.load(open(sys.argv[2]))["verdict"])' \
-	        $$level $(SIGNOFF_OUT)/$$level/report.json || failed="$$failed $$level-report"; \
+	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[2]))["verdict"]; print(sys.argv[1], "SIGNOFF", verdict); sys.exit(verdict in ("FAIL", "ERROR"))' \
+	        $$level $(SIGNOFF_OUT)/$$level/report.json || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-sector: sector-gds sector-views
-	signoff run signoff/sector.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sector
+	-signoff run signoff/sector.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sector
 
 # The top's levels check reads the sector's run, so the sector goes first.
 # The top is built by a second make for the reason given at handoff, beside
 # the sector's run.
 signoff-bodrum: sector-gds sector-views
 	$(MAKE) --no-print-directory -j2 signoff-sector bodrum-gds
-	signoff run signoff/bodrum.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/bodrum
+	-signoff run signoff/bodrum.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/bodrum
