@@ -517,3 +517,67 @@ Clock pins over 150 ps at tt    0                1 (370 ps)       0
 Pins over 1 ns of slew at ss    32               24               12
 IR drop, VDD                    error (feeds)    0.207%           0.207%
 ==============================  ===============  ===============  ===============
+
+12 Branch nets of the register tree
+===================================
+
+The slew pins of section 11 are the inputs of leaf buffers on two branch
+nets of the register tree, ``clknet_4_9__leaf_clk_core_regs`` and
+``clknet_4_11__leaf_clk_core_regs``. On the clean-checkout build of commit
+``6f85a05`` (section 13) the branch driver ``clkbuf_4_9__f_clk_core_regs``
+stands at x = 2,392 um and drives seven leaf buffers 430 to 1,160 um away,
+four of them near x = 1,370 um, while ``clkbuf_4_11__f_clk_core_regs``
+stands at x = 1,908 um and drives twelve leaf buffers near x = 2,440 to
+2,640 um, beside the first driver. The tree builder crossed the two
+branches. The same holds for 56 of the 135 leaf buffers of
+``clk_core_regs``. The slew at the leaf buffer inputs at ss was read on
+each stage of that build (OpenSTA on the stage's database, estimates up to
+global routing, extracted parasitics after routing).
+
+==================================  ==========  ==========  ============
+Stage                               4_9         4_11        Parasitics
+==================================  ==========  ==========  ============
+Clock tree                          0.864 ns    0.806 ns    placement
+Global routing                      0.902 ns    0.934 ns    global route
+Routed, before repair               1.022 ns    1.011 ns    extracted
+==================================  ==========  ==========  ============
+
+Four changes were tried, each judged at the clock tree and at global
+routing, and the last through routing.
+
+===  ============================================  =================================================
+#    Change                                         Result
+===  ============================================  =================================================
+1    ``clock_tree_synthesis                         No change on the branch nets (0.864 and 0.806 ns);
+     -distance_between_buffers`` 400 and 250 um     the option buffers only the trunk
+2    A repeater halfway between each branch         Branch slew 0.687 and 0.678 ns after the tree,
+     driver and its loads' centroid where the       but 0.788 and 0.923 ns at global routing, since
+     load slew at ss exceeded 0.5 or 0.6 ns         the loads stay spread; setup at global routing
+                                                    -0.385 ns (TNS -0.836) against -0.006 ns
+                                                    (TNS -0.011). Not kept
+3    After routing, the loads of a tree net over    Incremental global routing overflowed (GRT-0232):
+     0.9 ns at ss halved along their spread, the    44 on met3 with only the 4_9 split, 82 to 97 with
+     far half on a buffer beside the driver         both, with the buffer beside the driver, halfway
+     (first repair round)                           or at the loads. Not kept
+4    After the tree, each leaf buffer moved to      57 leaf buffers moved. Branch slew at ss 0.739 ns
+     the nearest branch driver of its level when    at most after global routing; port registers
+     that is nearer by more than 200 um             4.507 to 4.760 ns (4.470 to 4.843 before); setup
+     (``cts_branch_gain``)                          at global routing -0.318 ns (TNS -1.055)
+===  ============================================  =================================================
+
+Trial 4 was taken through detailed routing and the first repair round in a
+build of its own from the clean run's placed top. Routed, before repair,
+the worst leaf buffer input on a branch net of ``clk_core_regs`` read
+0.691 ns at ss (``clknet_4_8__leaf_clk_core_regs``, 28 loads) against 1.022
+and 1.011 ns on the clean run's 4_9 and 4_11 nets, and the port registers
+lay between 4.616 and 4.871 ns (mean 4.728 ns) against 4.531 to 4.853 ns.
+Detailed routing took 3,693 s to 0 markers (2,527 s in the clean run,
+beside other runs on the machine). The first repair round ended at setup
++0.009 ns at ss and hold +0.055 ns at ff (+0.005 and +0.050 ns in the clean
+run). The change is kept (``cts.tcl``, ``cts_branch_gain``); the build was
+stopped in the first antenna stage, so its second round and sign-off are
+not on record, and the pending slew row keeps the clean run's figures. Two
+other nets stay high: ``clknet_1_0_0_clk_core`` of the sector clock tree
+(0.920 ns routed, 0.857 ns in the clean run) and
+``clknet_4_12__leaf_clk_core_regs``, which carries two SRAM clock buffers
+and one register 520 um away (2.083 ns before the first round's split).

@@ -95,3 +95,12 @@ release-clean-1,2026-12-23T14:51,a417a83,both,make signoff,,,,,,,clean checkout:
 bodrum-signoff-12,2026-12-23T18:13,5433810,bodrum,signoff,-0.247,,0.074,0,0,3365603,same top with the corrected pending list: SIGNOFF OPEN; 25 passed; open slack clocks electrical levels goals
 bodrum-eco-a417a83,2026-12-23T15:16,a417a83,bodrum,route_repair_2,0.035,0.000,0.051,,0,,first round again with the split buffer beside its driver (165 nets; route_eco 694 s); route_ports one buffer at hresetn (65 s); second round at hold margin 0.05 ns: 32 hold buffers and 158 nets to 0 markers in 1642 s (flow figures; the sign-off of this top is bodrum-signoff-10)
 bodrum-handoff-1,2026-12-23T18:15,5433810,both,handoff,,,,,,,make handoff on the kept build of 4d6c53c: top views by corner written in 39 s; sector hand-off views present
+release-clean-2,2026-12-23T23:25,6f85a05,both,make signoff,-0.268,-0.933,0.082,0,0,3365603,"clean checkout on a new machine, 15624 s: sector SIGNOFF OPEN (same figures as cfbcfef); top SIGNOFF FAIL on a stale port skew row (0.457 ns now passes) and excepted_endpoints 1024 vs 1022; 15 slew pins; make stopped before its own checks"
+checks-clean-2,2026-12-23T23:35,6f85a05,both,checks,0.276,0.000,0.055,,,,"run by hand on the clean build: four-state pass; scan shift 24 chains 0 mismatches; flat timing met inside the design, map_in hold budget at ff missed in sectors 0 and 3 (0.035 and 0.082 ns), top input -0.371 ns"
+sector-release-2,2026-12-23T20:44,6f85a05,sector,signoff --release,0.145,0.000,0.098,0,0,329731,"clean build: SIGNOFF FAIL, 28 passed, only goals failed; 905 s"
+bodrum-signoff-13,2026-12-23T23:57,4a3ca8e,bodrum,signoff,-0.268,-0.933,0.082,0,0,3365603,"clean build of 6f85a05 with the corrected pending list and --record: SIGNOFF OPEN, 26 passed; open slack electrical levels goals; 1790 s"
+bodrum-release-1,2026-12-24T00:02,4a3ca8e,bodrum,signoff --release,-0.268,-0.933,0.082,0,0,3365603,"clean build of 6f85a05: SIGNOFF FAIL, 27 passed; failed slack electrical levels goals; 2097 s"
+bodrum-cts-branch-1,2026-12-23T20:15,6f85a05+,bodrum,cts,0.058,0.000,0.314,,,,"distance_between_buffers 400 and 250 um: branch nets unchanged (0.864 and 0.806 ns at ss)"
+bodrum-cts-branch-2,2026-12-23T20:35,6f85a05+,bodrum,global_route,-0.385,-0.836,0.390,0,,,"repeater halfway on tree nets over 0.6 ns: branch slew 0.788 and 0.923 ns at global routing; not kept"
+bodrum-eco-branch-3,2026-12-23T20:55,629795a+,bodrum,route_repair,,,,82,,,"branch nets over 0.9 ns split after routing: incremental global routing overflow 44 to 97 (GRT-0232); not kept"
+bodrum-cts-branch-4,2026-12-23T22:34,629795a+,bodrum,route_repair,0.009,0.000,0.055,0,0,,"leaf buffers moved to the nearest branch driver (57): routed branch slew 0.691 ns at most; route 3693 s; stopped in the first antenna stage"

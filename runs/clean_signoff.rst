@@ -1,0 +1,143 @@
+.. ===========================================================================
+.. clean_signoff.rst : make signoff from a clean checkout
+.. ===========================================================================
+
+=================================
+Sign-off from a clean checkout
+=================================
+
+``make signoff`` was run on a fresh clone of commit ``6f85a05`` with an
+empty build folder, on a machine with 15 cores and 47 GB that had not built
+the design before. It started at 19:05 UTC on 2026-12-23 and built both
+levels to GDS and signed off the sector and the top in 15,624 s. The top's
+verdict was SIGNOFF FAIL, and the make stopped there, before its own
+checks. Four-state, scan shift and flat timing were then run by hand on the
+same build with the commands that ``make signoff`` uses, and the top was
+signed off again on that build with the pending list corrected (section 3).
+
+1 Stages
+========
+
+Each stage ran once, in the order of the make. The sector stages ran first;
+the top's synthesis and placement ran beside the sector's sign-off.
+
+==========================  ========  ==========================================
+Stage                       Time      Result
+==========================  ========  ==========================================
+Sector, synthesis to CTS    160 s     14,282 cells synthesized
+Sector, global routing      61 s
+Sector, detailed routing    2,867 s   0 markers
+Sector, finish, GDS, views  24 s      views by corner, one session each
+Sector, ``signoff run``     about     SIGNOFF OPEN, 28 passed, open: goals
+                            1,000 s
+Top, synthesis to CTS       220 s
+Top, global routing         243 s
+Top, detailed routing       2,527 s   0 markers after 36 passes at most
+First repair round          830 s     53 hold buffers, 8 clock splits,
+                                      178 nets routed again
+Antenna diodes              2,040 s   105 nets over the rule, then 6, 1, 0
+Port buffers                96 s      one buffer at ``hresetn``
+Second repair round         4,144 s   242 nets routed again
+Antenna diodes, second      730 s
+Finish and GDS              23 s
+Top, ``signoff run``        about     SIGNOFF FAIL, see section 2
+                            1,700 s
+==========================  ========  ==========================================
+
+The sector came out the same as the sector of commit ``cfbcfef`` on the
+earlier machine: its sign-off figures (setup +0.145 ns, hold +0.098 ns,
+6.559 mW, 329,731 um2) equal those in ``runs/signoff.csv`` to the last digit
+recorded, and ``record`` passed.
+
+2 Verdicts
+==========
+
+The table gives the verdict of each level and each of the project's own
+checks.
+
+=====================================  ==============================================================
+Check                                  Result
+=====================================  ==============================================================
+``signoff run``, sector                SIGNOFF OPEN: 28 passed; open: goals (die area)
+``signoff run``, top                   SIGNOFF FAIL: 25 passed; failed: clocks, record; open: slack,
+                                       electrical, levels, goals
+``signoff run --release``, sector      SIGNOFF FAIL: 28 passed; failed: goals (905 s)
+``signoff run --release``, top         SIGNOFF FAIL: 27 passed; failed: slack, electrical, levels,
+                                       goals (section 3)
+Four-state                             pass (45 s)
+Scan shift                             24 chains (4 of the sector, 20 of the top with the sector
+                                       netlist), 0 mismatches (92 s)
+Flat timing                            func and shift at ss, tt and ff: setup and hold met inside the
+                                       design (setup +0.276 ns, hold +0.055 ns worst); func at ff
+                                       misses the 0.1 ns map_in hold budget of sector 0
+                                       (``map_in_data[0]`` at 0.035 ns) and sector 3
+                                       (``map_in_half`` at 0.082 ns), whose paths meet hold; the top's
+                                       own ``map_bcid`` input misses setup by 0.371 ns at ss (303 s)
+=====================================  ==============================================================
+
+The top's ``clocks`` failed only on a pending row under which nothing
+failed: port skew, which the top of ``4d6c53c`` missed by 0.024 ns, passes
+here (0.457 ns at ss, ``u_register_block.u_fabric_reset_sync.stage[0]`` at
+5.017 ns against a mean of 4.56 ns over 457 port registers). ``record``
+failed on ``excepted_endpoints``, 1,024 against the 1,022 recorded from the
+earlier top. The open items are those of the earlier top, with new
+figures:
+
+==============================  ===================  ==========================
+Figure                          Top of ``4d6c53c``   Clean run of ``6f85a05``
+==============================  ===================  ==========================
+Setup WNS at ss                 -0.247 ns            -0.268 ns (4 endpoints)
+Hold WNS, worst corner          +0.074 ns            +0.082 ns (ff)
+Port skew at ss, clk_core       0.524 ns             0.457 ns
+Pins over 1 ns of slew at ss    12                   15
+Power, workload at tt           64.04 mW             64.14 mW
+IR drop, VDD and VSS            0.207%, 0.181%       0.215%, 0.181%
+Antenna nets                    0                    0
+==============================  ===================  ==========================
+
+Of the 15 slew pins, 13 are leaf buffer inputs on two branch nets of the
+register tree (1.004 to 1.023 ns) and two are repeater inputs
+(``wire4962/A`` 1.141 ns, ``wire5058/A`` 1.123 ns). The branch nets are the
+subject of ``runs/bodrum_route.rst`` section 12.
+
+``make signoff`` ran ``signoff run`` as a plain recipe line, so the FAIL
+verdict stopped it before its own checks. The target now runs the checks
+after any verdict and fails at the end on a FAIL (commit ``4a3ca8e``).
+
+3 Sign-off with the corrected pending list
+==========================================
+
+The port skew row was removed and the setup and slew rows given the figures
+above (commit ``4a3ca8e``). The top was then signed off again on the same
+build with ``signoff run signoff/bodrum.toml --record``: SIGNOFF OPEN, 26
+checks passed; open: slack, electrical, levels and goals, each under its
+pending row; ``record`` wrote the run's figures to ``runs/signoff.csv``
+(1,790 s). ``signoff run signoff/bodrum.toml --release`` on the same build
+gave SIGNOFF FAIL, 27 passed, failed: slack, electrical, levels and goals
+(2,097 s), as a release run admits no open item.
+
+4 Commits after the run
+=======================
+
+The commits after ``6f85a05`` move repeated code into procedures
+(``flow/common/corners.tcl``, ``flow/common/repair.tcl``, marker mending
+and legalization among locked cells in ``flow/bodrum/eco.tcl``) and pass
+the second repair round's settings from mk. Each changed stage was rerun
+from the clean run's databases and compared with that run's output.
+
+=========================================  ====================================================
+Stages rerun                               Comparison
+=========================================  ====================================================
+Sector, floorplan to final, and its views  every database byte-identical; DEF, netlist, Liberty,
+                                           LEF and SDC identical; SPEF identical but for the date
+Top, floorplan to global routing           every database byte-identical
+``route_markers``                          database byte-identical
+``route_repair``, first and second round   databases byte-identical
+``route_ports``                            database byte-identical
+``route_antenna``, after the second round  database byte-identical
+=========================================  ====================================================
+
+The top's detailed routing, the reroutes of both repair rounds
+(``route_eco``), the first antenna stage, finish and GDS were not rerun on
+the new code; the reroutes' script changed only in how it reads its
+settings, and the first antenna stage runs the same script as the second.

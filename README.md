@@ -11,7 +11,7 @@ per bunch at a constant latency of 14 core cycles. The design is one hardened
 map input, the classifier SRAMs, the topology unit and an AHB-Lite slave on
 its own fabric clock.
 
-![Top level routed, built at commit 4d6c53c](runs/bodrum_routed_4d6c53c.png)
+![Top level routed, clean-checkout build of commit 6f85a05](runs/bodrum_routed_6f85a05.png)
 
 The documents are in [doc/](doc/index.rst): the
 [interface specification](doc/interface.rst), the
@@ -23,31 +23,31 @@ the [partition budgets](doc/budgets.rst) and the
 
 ## Targets and results
 
-Each measured figure names the run and the commit that made it. Routed
-timing is sign-off's, with extracted parasitics, 5% OCV derates and the
-specified uncertainty. Figures that rest on the SRAM's typical-only view
-are estimates. "Top built at 4d6c53c" means the top's flow of that commit
-on the routed top of 2a74a26, with the stages after routing redone
-(runs/bodrum_route.rst, section 11).
+Each measured figure names the run and the commit that made it. "Clean run"
+is `make signoff` on a fresh clone of commit 6f85a05 with an empty build
+folder (runs/clean_signoff.rst), the build of release 1.0. Routed timing is
+sign-off's, with extracted parasitics, 5% OCV derates and the specified
+uncertainty. Figures that rest on the SRAM's typical-only view are
+estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | `signoff run signoff/bodrum.toml --record`, top built at 4d6c53c |
+| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | top sign-off, clean run of 6f85a05 |
 | Latency, second half-map to word 1 | constant, at most 16 cycles | 14, spread 0 over every sector and bunch | same run |
 | Footprint | 3 x 3 planned, 2 x 3 to 3 x 4 accepted | 3 x 3 (nearest to 18,000 cells before the single evaluation) | `make sector-footprints`, 3dd0213 |
-| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284 | `signoff run signoff/sector.toml --record`, 0f72c4f |
-| Top cells | about 10,000 | 8,089 synthesized; 13,764 placed with buffers, tree and repair, 14,915 taps | top sign-off and `make bodrum-routed-report`, 4d6c53c |
+| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284 | sector sign-off, clean run of 6f85a05 |
+| Top cells | about 10,000 | 8,089 synthesized; 13,773 placed with buffers, tree and repair, 14,915 taps | top sign-off and `make bodrum-routed-report`, clean run of 6f85a05 |
 | Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35% routed) | `make sector-route`, cfbcfef; runs/sector_outline.rst |
-| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3,365,603 um2 (miss, follows the sector outline) | top sign-off, 4d6c53c |
-| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff run signoff/bodrum.toml --record`, 4d6c53c |
-| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | `signoff run signoff/sector.toml --record`, 0f72c4f |
-| Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | CI, 0f72c4f |
-| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | `signoff run signoff/sector.toml --record`, 0f72c4f (sector built at cfbcfef) |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | hold met at every corner; setup -0.247 ns at ss on the `map_bcid` input into the far sectors' half flag (4 endpoints), met elsewhere; 0 antenna nets; 12 pins over the 1 ns slew limit at ss (worst 1.111 ns); 14 of 457 port registers over 0.5 ns of skew (worst 0.524 ns); 64.04 mW; IR drop 0.207% (VDD), 0.181% (VSS) | `signoff run signoff/bodrum.toml --record`, top built at 4d6c53c |
-| Flat timing, both levels extracted | every mode and corner met, sector budgets held | func and shift at ss, tt and ff met inside the design (setup +0.276 ns, hold +0.063 ns worst); every setup budget held in all four contexts; map_in hold budget (0.1 ns) missed in sectors 0 and 3 at ff (0.027, 0.061 ns), paths met | `make flat-timing`, top built at 4d6c53c; runs/flat_timing.rst section 6 |
-| Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` on the sign-off netlists, 4d6c53c |
-| Four-state | no X or Z on control outputs after reset | pass | `make four-state`, 4d6c53c |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (only the die area goal); top SIGNOFF OPEN (25 checks pass; slack, clocks, electrical, levels and goals open, each listed) | `signoff run --record`, 0f72c4f and 4d6c53c |
+| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3,365,603 um2 (miss, follows the sector outline) | top sign-off, clean run of 6f85a05 |
+| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | top sign-off, clean run of 6f85a05 |
+| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | sector sign-off, clean run of 6f85a05 |
+| Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | sign-off of both levels, clean run of 6f85a05 |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | sector sign-off, clean run of 6f85a05 (same figures as the sector of cfbcfef) |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | hold met at every corner (+0.082 ns at ff); setup -0.268 ns at ss on the `map_bcid` input into the far sectors' half flag (4 endpoints), met elsewhere; 0 antenna nets; port skew 0.457 ns at ss (within 0.5); 15 pins over the 1 ns slew limit at ss (worst 1.141 ns); 64.14 mW; IR drop 0.215% (VDD), 0.181% (VSS) | top sign-off, clean run of 6f85a05 |
+| Flat timing, both levels extracted | every mode and corner met, sector budgets held | func and shift at ss, tt and ff met inside the design (setup +0.276 ns, hold +0.055 ns worst); every setup budget held in all four contexts; map_in hold budget (0.1 ns) missed in sectors 0 and 3 at ff (0.035, 0.082 ns), paths met; the top's `map_bcid` input -0.371 ns at ss | `make flat-check` on the clean run of 6f85a05; runs/clean_signoff.rst |
+| Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` on the sign-off netlists, clean run of 6f85a05 |
+| Four-state | no X or Z on control outputs after reset | pass | `make four-state`, clean run of 6f85a05 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (only the die area goal); top SIGNOFF FAIL in the clean run on a stale pending row (port skew now passes) and one recorded figure; with the corrected list SIGNOFF OPEN (26 passed; open slack, electrical, levels, goals); `--release` FAIL at both levels | clean run of 6f85a05 |
 
 ## Status
 
@@ -73,18 +73,37 @@ a buffer at each input port that reached logic directly, a second round of
 repair on parasitics extracted from the first round's result, and antenna
 diodes again. Each was added for a failure that the top's sign-off showed
 (runs/bodrum_route.rst, section 11). What the top still misses, each listed
-in `signoff/pending` with its figure: setup on one input path, slew on 12
-pins, port skew on 14 registers, and the die area, which follows the
-sector outline.
+in `signoff/pending` with its figure: setup on one input path, slew on 15
+pins, and the die area, which follows the sector outline.
 
-Release 1.0 is not declared. `signoff run signoff/sector.toml --release`
-on the sector of cfbcfef gave SIGNOFF FAIL with 28 checks passed and only
-`goals` failed (the open die area goal), and the top has open items, so it
-was not run there. `make signoff` from a clean checkout was started at
-commit a417a83: it built the sector and signed it off (SIGNOFF OPEN), routed
-the top to 0 router markers in 2,750 s, and was then stopped during the
-top's first repair round, after 1 hour 59 minutes, by a `pkill` meant for
-another run. No clean-checkout run has completed on the current flow.
+## Release 1.0
+
+Release 1.0 is the design that `make signoff` built from a clean checkout
+of commit 6f85a05 (runs/clean_signoff.rst). It is not signed off. The
+sector's verdict is SIGNOFF OPEN, with only its die area goal open, and
+`signoff run --release` on it gives SIGNOFF FAIL on that goal alone. The
+top's verdict in that run was SIGNOFF FAIL, on a pending row under which
+nothing failed any more (port skew, which now passes) and on one figure
+that moved from the record (`excepted_endpoints`, 1,024 against 1,022).
+With the pending list corrected, the top signed off on the same build gives
+SIGNOFF OPEN (26 checks passed; open: slack, electrical, levels, goals),
+and `signoff run --release` gives SIGNOFF FAIL on those four (27 passed).
+
+Every item still open, with its figure and cause:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Setup at ss, `map_bcid` into `u_map_input.slice_half[2]` | -0.268 ns, 4 endpoints (flat timing -0.371 ns) | the pairing logic is placed east of the map pins after its registers' eastern loads; five floorplan and RTL trials on record (runs/bodrum_route.rst, section 10) |
+| Slew at ss | 15 pins over 1 ns, worst 1.141 ns | 13 leaf buffer inputs on two branch nets whose drivers stand up to 1.2 mm away, and two repeater inputs that the second repair round reads before its own reroute (runs/bodrum_route.rst, section 12) |
+| Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4 (runs/sector_outline.rst) |
+| map_in hold budget at ff, flat timing | 0.035 ns (sector 0) and 0.082 ns (sector 3) against 0.1 ns | the budget is not a constraint of the top's own repair; the paths meet hold |
+
+The commits after 6f85a05 change the flow's code, the pending list and the
+`make signoff` target. The code changes were checked against the clean run
+by rebuilding the changed stages: every sector database, view and netlist,
+the top's databases through global routing, and the top's marker mending,
+both repair rounds, port buffers and second antenna stage came out
+byte-identical (runs/clean_signoff.rst, section 4).
 
 ## Build and test
 
@@ -134,29 +153,33 @@ edit seen by `make -n` and then undone still reruns its stages once.
 - The sector and top flows still repeat some code (detailed routing,
   removal of dead drivers, global routing set-up); `duplicates` lists it.
   Corner set-up and the setup and hold repair on placement estimates are
-  shared in `flow/common`.
+  shared in `flow/common`, and marker mending and legalization of new
+  cells among locked ones in `flow/bodrum/eco.tcl`.
 - The frozen sector outline does not route; 35% routed in a trial with six
   electrical pins over their limits, and the top was not rebuilt on it.
 - The pairing logic of the map input is placed between the map pins and the
   topology strip, because its registers follow their eastern loads; the
-  `map_bcid` input into the far sectors' half flag misses setup by 0.247 ns
-  (runs/bodrum_route.rst, section 10).
-- The top's clock tree is not balanced for its port registers (14 over
-  0.5 ns of skew at ss), and clock nets are split after routing only by
-  their sinks' slew at tt, so leaf buffer inputs reach 1.04 ns at ss.
+  `map_bcid` input into the far sectors' half flag misses setup by 0.268 ns
+  in the clean run (runs/bodrum_route.rst, section 10).
+- The tree builder hangs leaf buffers on branch drivers up to 1.2 mm away;
+  13 leaf buffer inputs end over the 1 ns slew limit at ss in the clean run.
+  Clock nets are split after routing only by their sinks' slew at tt.
 - The second repair round splits the loads of nets over their limits as it
-  reads them before its own reroute; 12 pins end over the 1 ns slew limit
-  at ss.
-- The stages after routing were redone on the routed top of 2a74a26 with
-  the stamps of `route_markers.tcl`, `route_repair.tcl`, `route_eco.tcl`,
-  `route.tcl` and `route_antenna.tcl` marked current by hand where a change
-  left the behaviour of the stages already run unchanged (comments, new
-  settings whose defaults are the old behaviour). A clean checkout reruns
-  them all; no clean-checkout run has completed on the current flow.
-- A clean-checkout run of a417a83 routed the top to 0 markers in 2,750 s,
-  where the kept build of 2a74a26, on the same scripts, left one short after
-  36 passes (5,516 s); the two routes are not identical, and why was not
-  found.
+  reads them before its own reroute; two repeater inputs end over the 1 ns
+  slew limit at ss.
+- The port skew of clk_core passes in the clean run with 0.043 ns to spare
+  (0.457 ns at ss against 0.5), and the kept build of 4d6c53c missed it by
+  0.024 ns; the tree is not balanced for port registers.
+- The kept build of 2a74a26 and the clean runs route the top differently on
+  the same scripts (0 markers in 2,527 s and 2,750 s against one short
+  after 36 passes), and why was not found. The clean run of 6f85a05
+  repeated the sector of cfbcfef exactly.
+- `make signoff` in the clean run stopped after the top's FAIL verdict, and
+  its own checks were run by hand on that build; the target now runs them
+  after any verdict, which has not yet been seen in a full run.
+- Byte-identical rebuilds stand in for a second clean run of the commits
+  after 6f85a05; the top's detailed routing, first antenna stage and GDS
+  were not rebuilt on them.
 - Mutant survivors without a test: the image_loaded reset
   (sector #93, visible only with a one-edge reset, which the contract
   excludes), `slice_valid` stuck at 1 in sector 3 and the reset of the map
