@@ -66,6 +66,59 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # ----------------------------------------------------------------------------
+# Leaf buffers on the nearest branch
+# ----------------------------------------------------------------------------
+
+# The tree builder hung 56 of the 135 leaf buffers of clk_core_regs on a
+# branch driver up to 1.2 mm away while another driver of the same level
+# stood a few hundred microns off (top of commit 6f85a05). Routed, two such
+# branch nets reached 1.02 ns of slew at ss, over the 1 ns limit, with the
+# registers below them late. Each leaf buffer moves to the nearest driver
+# of its tree's last branch level when that is nearer by more than
+# cts_branch_gain; the level's depth stays the same.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_to {inst net} {
+    lassign [inst_center $inst] x y
+    lassign [inst_center [[$net getFirstOutput] getInst]] dx dy
+    return [expr {abs($x - $dx) + abs($y - $dy)}]
+}
+
+set branches {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    if {[regexp {^clknet_\d+_\d+__leaf_(\S+)$} [$net getName] -> tree]} { dict lappend branches $tree $net }
+}
+set gain [expr {round($cts_branch_gain * [[ord::get_db] getDbuPerMicron])}]
+dict for {tree nets} $branches {
+    set moved 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match clkbuf_leaf_* [$inst getName]]} continue
+            set here [distance_to $inst $net]
+            set best $net
+            set best_distance $here
+            foreach other $nets {
+                set distance [distance_to $inst $other]
+                if {$distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$here - $best_distance <= $gain} continue
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    puts "cts: $moved leaf buffers of $tree moved to a nearer branch of [llength $nets]"
+}
+
+# ----------------------------------------------------------------------------
 # Fabric clock
 # ----------------------------------------------------------------------------
 

@@ -213,6 +213,8 @@ set clock_slew_target 0.140
 set fabric_leaves    2
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
+# A leaf buffer moves to another branch driver nearer by this much (um)
+set cts_branch_gain  200.0
 set sram_clock_pins  {clk0 clk1}
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set hold_margin      0.05
