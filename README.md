@@ -103,7 +103,10 @@ The commits after 6f85a05 change the flow's code, the pending list and the
 by rebuilding the changed stages: every sector database, view and netlist,
 the top's databases through global routing, and the top's marker mending,
 both repair rounds, port buffers and second antenna stage came out
-byte-identical (runs/clean_signoff.rst, section 4).
+byte-identical (runs/clean_signoff.rst, section 4). Commit ac27871 then
+changed the top's clock tree to mend the branch-net slew (runs/bodrum_route.rst,
+section 12); it is not part of release 1.0, and the next clean run will be
+the first full sign-off of it.
 
 ## Build and test
 
