@@ -141,3 +141,11 @@ The top's detailed routing, the reroutes of both repair rounds
 (``route_eco``), the first antenna stage, finish and GDS were not rerun on
 the new code; the reroutes' script changed only in how it reads its
 settings, and the first antenna stage runs the same script as the second.
+
+5 Hand-off views
+================
+
+``make handoff`` on the clean build wrote the views of both levels in
+46 s: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff (each corner in a
+session of its own) and SDC for the func and shift modes, under
+``build/sector/handoff/`` and ``build/bodrum/handoff/``.

@@ -104,3 +104,4 @@ bodrum-cts-branch-1,2026-12-23T20:15,6f85a05+,bodrum,cts,0.058,0.000,0.314,,,,"d
 bodrum-cts-branch-2,2026-12-23T20:35,6f85a05+,bodrum,global_route,-0.385,-0.836,0.390,0,,,"repeater halfway on tree nets over 0.6 ns: branch slew 0.788 and 0.923 ns at global routing; not kept"
 bodrum-eco-branch-3,2026-12-23T20:55,629795a+,bodrum,route_repair,,,,82,,,"branch nets over 0.9 ns split after routing: incremental global routing overflow 44 to 97 (GRT-0232); not kept"
 bodrum-cts-branch-4,2026-12-23T22:34,629795a+,bodrum,route_repair,0.009,0.000,0.055,0,0,,"leaf buffers moved to the nearest branch driver (57): routed branch slew 0.691 ns at most; route 3693 s; stopped in the first antenna stage"
+bodrum-handoff-2,2026-12-24T00:55,6f85a05,both,handoff,,,,,,,"make handoff on the clean-checkout build: views of both levels in 46 s"

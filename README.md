@@ -135,8 +135,8 @@ SPEF in a session of its own corner: `build/bodrum/handoff/` holds
 `bodrum.gds`, `bodrum.lef`, `bodrum.v`, `bodrum_func.sdc`,
 `bodrum_shift.sdc` and `bodrum_CORNER.lib` and `.spef` for ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95; `build/sector/handoff/` holds the same for
-`sector`. On the kept build of 4d6c53c it wrote the top's views in 39 s;
-from a clean checkout it first builds both levels. The integration notes
+`sector`. On the clean-checkout build of 6f85a05 it wrote the views of both
+levels in 46 s; from an empty build folder it first builds both levels. The integration notes
 list what each view is for.
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
