@@ -21,6 +21,10 @@ handoff: sector-views sector-handoff
 # before it failed, or when a level's verdict is FAIL (the clean-checkout run
 # of 6f85a05 stopped after the top's verdict and ran none of them), and the
 # target fails at the end if any did or a verdict is FAIL, naming them.
+# Under this target alone a level's FAIL verdict does not stop the make;
+# signoff-sector and signoff-bodrum on their own still fail on it.
+SIGNOFF_VERDICT ?=
+signoff: export SIGNOFF_VERDICT := -
 signoff: signoff-bodrum
 	@failed=""; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
@@ -35,11 +39,11 @@ signoff: signoff-bodrum
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-sector: sector-gds sector-views
-	-signoff run signoff/sector.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sector
+	$(SIGNOFF_VERDICT)signoff run signoff/sector.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sector
 
 # The top's levels check reads the sector's run, so the sector goes first.
 # The top is built by a second make for the reason given at handoff, beside
 # the sector's run.
 signoff-bodrum: sector-gds sector-views
 	$(MAKE) --no-print-directory -j2 signoff-sector bodrum-gds
-	-signoff run signoff/bodrum.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/bodrum
+	$(SIGNOFF_VERDICT)signoff run signoff/bodrum.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/bodrum
