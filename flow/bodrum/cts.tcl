@@ -218,6 +218,7 @@ release_test_controls
 set_wire_rc -signal -layers $wire_layers
 set_corner_rc
 estimate_parasitics -placement
+constrain_on_parasitics {estimate_parasitics -placement}
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 slack_summary "tree built"

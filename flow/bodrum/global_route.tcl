@@ -41,6 +41,7 @@ foreach inst [instances_of $sector_master] {
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+constrain_on_parasitics {estimate_parasitics -global_routing}
 slack_summary "global route"
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ if {$routed} { set ::clock_tree_built 1 }
 open_top_stage $build_dir/$stage.odb
 if {$routed} {
     extract_corner [lindex [dict keys $corners] 0]
+    constrain_on_parasitics {extract_corner [lindex [dict keys $corners] 0]}
 } else {
     estimate_parasitics -placement
 }

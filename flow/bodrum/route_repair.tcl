@@ -50,6 +50,7 @@ set reports $build_dir/reports
 # 0.53 ns more setup slack on an SRAM read path than sign-off; these read
 # sign-off's figures on the same routed top.
 read_corner_parasitics $build_dir/$folder
+constrain_on_parasitics {read_corner_parasitics $build_dir/$folder}
 slack_summary "routed"
 set pins_before [net_pins]
 global_route -start_incremental

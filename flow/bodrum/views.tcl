@@ -30,6 +30,23 @@ proc open_top_stage {database} {
     set_wire_rc -signal -layers $::wire_layers
 }
 
+# Port budgets count from the built tree's mean clock arrival, which the
+# constraints measure when they are read (at_mean_arrival picks the register
+# nearest the mean as the reference pin). Read before any parasitics, as
+# open_top_stage reads them, the pick rests on latencies without wires: on
+# the routed top of 6f85a05 the register so picked stood 0.26 ns earlier at
+# ss than the one that sign-off picks, and the flow timed map_bcid into
+# u_map_input.slice_half[2] at 0.000 ns where sign-off read -0.268 ns. Each
+# stage that times with the built tree therefore reads the constraints again
+# once its parasitics are in, and then the parasitics again (the script given),
+# since a load set after an arrival was asked for is timed on the old net
+# model until then. Sign-off reads them in the same order.
+proc constrain_on_parasitics {reload} {
+    read_constraints
+    release_test_controls
+    uplevel 1 $reload
+}
+
 proc instances_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

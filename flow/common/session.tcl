@@ -16,18 +16,22 @@ proc read_views {{with_lef 0}} {
 }
 
 proc read_timing {} {
-    global rc_file sdc_file min_layer max_layer clock_layer dont_use
+    global rc_file min_layer max_layer clock_layer dont_use
     foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
+    read_constraints
+    source $rc_file
+    set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
+}
 
-    # A constraint that matches nothing only warns, so any warning stops here.
+# A constraint that matches nothing only warns, so any warning stops here.
+proc read_constraints {} {
+    global sdc_file
     sta::redirect_string_begin
     set failed [catch {read_sdc $sdc_file} message]
     set said [sta::redirect_string_end]
     puts -nonewline $said
     if {$failed} { error "constraints: $message" }
     if {[regexp {\[(WARNING|ERROR) STA-} $said]} { error "constraints: $sdc_file warns, see above" }
-    source $rc_file
-    set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer-$max_layer
 }
 
 proc open_stage {database} {
