@@ -132,7 +132,7 @@ $(SECTOR)/global_route.odb: $(call stamps,flow/sector/global_route.tcl flow/comm
 $(SECTOR)/route.odb: $(call stamps,flow/sector/route.tcl $(SECTOR_COMMON)) $(SECTOR)/global_route.odb
 	$(call sector_stage,route)
 
-$(SECTOR)/final.odb $(SECTOR)/final.def &: $(call stamps,flow/sector/finish.tcl $(SECTOR_COMMON)) \
+$(SECTOR)/final.odb $(SECTOR)/final.def &: $(call stamps,flow/sector/finish.tcl flow/common/scan.tcl $(SECTOR_COMMON)) \
                                            $(SECTOR)/route.odb
 	$(call sector_stage,finish)
 

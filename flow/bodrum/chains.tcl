@@ -37,28 +37,6 @@ proc clear_chain_end {members} {
     return [concat [lreplace $members $index $index] [list $end]]
 }
 
-# Removes a net that drives nothing, with the buffer or tie behind it, and
-# so on back along a chain of such cells.
-proc remove_dead_drivers {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { return }
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || [[$driver getMaster] isSequential]} { return }
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-        }
-        if {[llength $inputs] > 1} { return }
-        puts "scan: removed [$driver getName], which drove [$net getName] alone"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net [expr {[llength $inputs] ? [lindex $inputs 0] : "NULL"}]
-    }
-}
-
 proc stitch_chain {chain members} {
     set block   [ord::get_db_block]
     set scan_in  [$block findBTerm "$::scan_in_port\[$chain\]"]

@@ -219,3 +219,38 @@ proc scan_remove_dangling_ties {} {
         odb::dbInst_destroy $inst
     }
 }
+
+# Removes a net that drives nothing, with the buffer or tie that drives it
+# alone, and so on back along a chain of such cells. Antenna diodes on such a
+# net protect nothing once it is gone, and go with it. Used where a scan port
+# leaves the net that the RTL tied it to.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::diode_master} {
+                lappend diodes [$iterm getInst]
+                continue
+            }
+            if {[$iterm isInputSignal]} { return }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] isSequential]} { return }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || $other eq $net} continue
+            if {[$iterm isOutputSignal]} { return }
+            if {[$iterm isInputSignal]} { lappend inputs $other }
+        }
+        if {[llength $inputs] > 1} { return }
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+        }
+        puts "scan: removed [$driver getName], which drove [$net getName] alone"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net [expr {[llength $inputs] ? [lindex $inputs 0] : "NULL"}]
+    }
+}
