@@ -524,7 +524,7 @@ IR drop, VDD                    error (feeds)    0.207%           0.207%
 The slew pins of section 11 are the inputs of leaf buffers on two branch
 nets of the register tree, ``clknet_4_9__leaf_clk_core_regs`` and
 ``clknet_4_11__leaf_clk_core_regs``. On the clean-checkout build of commit
-``6f85a05`` (section 13) the branch driver ``clkbuf_4_9__f_clk_core_regs``
+``6f85a05`` (runs/clean_signoff.rst) the branch driver ``clkbuf_4_9__f_clk_core_regs``
 stands at x = 2,392 um and drives seven leaf buffers 430 to 1,160 um away,
 four of them near x = 1,370 um, while ``clkbuf_4_11__f_clk_core_regs``
 stands at x = 1,908 um and drives twelve leaf buffers near x = 2,440 to
@@ -581,3 +581,57 @@ other nets stay high: ``clknet_1_0_0_clk_core`` of the sector clock tree
 (0.920 ns routed, 0.857 ns in the clean run) and
 ``clknet_4_12__leaf_clk_core_regs``, which carries two SRAM clock buffers
 and one register 520 um away (2.083 ns before the first round's split).
+
+13 Reference register of the port budgets
+=========================================
+
+The setup miss on ``map_bcid`` (sections 10 and 11) was seen only by
+sign-off: the second repair round of the clean-checkout build of ``6f85a05``
+read setup 0.000 ns at ss on every path, where sign-off read -0.268 ns on
+``map_bcid[8]`` into ``u_map_input.slice_half[2]``. The two analyses time
+the same path from different registers. The budgets count from the mean
+clock arrival (``at_mean_arrival`` in ``constraints/bodrum_ports.sdc``),
+which takes as reference pin the register nearest the mean when the SDC is
+read. Every stage read the SDC as it opened the database, before any
+parasitics, so the pick rested on clock latencies without wires. Read in an
+OpenSTA session on the round's input database (``route_ports.odb``) with the
+round's SPEF of each corner:
+
+=====================================  =========================================  ==================
+Order                                  Reference register (late arrival at ss)    ``map_bcid`` slack
+=====================================  =========================================  ==================
+SDC, then SPEF (the flow)              ``u_topology_unit.bcid_pipe[61]`` (4.55)   0.000 ns
+SPEF, SDC again, SPEF again            ``u_map_input.group_count[47]`` (4.81)     -0.260 ns
+Sign-off on the final database         ``u_map_input.group_count[58]`` (4.79)     -0.268 ns
+=====================================  =========================================  ==================
+
+With one corner or all three loaded the pick after the SPEF was the same
+register. The sector's flow has the same order; read again on the sector's
+final database the constraints left setup at ss unchanged (+0.145 ns) and
+moved the worst hold from +0.220 to +0.248 ns at ss and from +0.088 to
++0.101 ns at ff (sign-off: +0.098 ns), so the sector's flow is left as it
+is for now.
+
+The stages that time with the built tree (``cts.tcl``, ``global_route.tcl``,
+both ``route_repair.tcl`` rounds and the routed report) now read the
+constraints again once their parasitics are in, and then the parasitics
+again, as sign-off does (``constrain_on_parasitics`` in
+``flow/bodrum/views.tcl``, commit ``799599c``). On a top rebuilt with it
+from synthesis (with the sector views of ``6f85a05``, which are the same as
+now):
+
+=========================================  ==========================  ==========================
+Step                                       Before (clean run 6f85a05)  With the reread
+=========================================  ==========================  ==========================
+Tree built, repaired and legalized, ss     +0.058 ns                   +0.015 ns
+Global routing, before repair, ss          +0.134 ns                   -0.066 ns (TNS -0.132)
+Global routing repair, ss                  no violation seen           2 endpoints, -0.214 to
+                                                                       -0.146 ns (``slice_half``)
+After the diodes (placement estimates)     -0.006 ns                   -0.163 ns (TNS -0.408)
+=========================================  ==========================  ==========================
+
+The clean run's tree stage predates the leaf-buffer change of section 12,
+so the first row compares two changes. The flow now sees the miss that
+sign-off sees, from the tree on; the repair at global routing recovers
+about 70 ps of it by sizing, since the path is a chain of repeaters to the
+topology strip and back (section 10).
