@@ -65,38 +65,6 @@ proc destroy_marker_wires {report} {
     return $count
 }
 
-# Standard cells within reach of a router marker move that far away from
-# it along their row, for legalization to seat. The router left met1 shorts
-# at a buffer whose input pin stood 2.7 um from the corner of SRAM 1, and
-# routing its nets again left eight. Returns the moved cells.
-proc move_marker_cells {report reach} {
-    set block [ord::get_db_block]
-    set unit  [[ord::get_db] getDbuPerMicron]
-    set reach [expr {round($reach * $unit)}]
-    set file  [open $report]
-    set text  [read $file]
-    close $file
-    set moved {}
-    set pattern {bbox = \(\s*([0-9.]+),\s*([0-9.]+)\) - \(\s*([0-9.]+),\s*([0-9.]+)\)}
-    foreach {match x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
-        set cx [expr {round(($x0 + $x1) / 2 * $unit)}]
-        set cy [expr {round(($y0 + $y1) / 2 * $unit)}]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getType] ne "CORE"} continue
-            if {[$inst getPlacementStatus] ne "PLACED"} continue
-            if {[lsearch -exact $moved $inst] >= 0} continue
-            set box [$inst getBBox]
-            set dx [expr {max([$box xMin] - $cx, $cx - [$box xMax], 0)}]
-            set dy [expr {max([$box yMin] - $cy, $cy - [$box yMax], 0)}]
-            if {$dx > $reach || $dy > $reach} continue
-            set step [expr {([$box xMin] + [$box xMax]) / 2 >= $cx ? $reach : -$reach}]
-            $inst setLocation [expr {[$box xMin] + $step}] [$box yMin]
-            lappend moved $inst
-        }
-    }
-    return $moved
-}
-
 # Markers in a router report
 proc marker_count {report} {
     set file [open $report]
@@ -105,19 +73,21 @@ proc marker_count {report} {
     return $count
 }
 
-# The cells beside each marker of the report move away from it, and their
-# nets and the marker's nets are routed again. Later passes are capped,
-# because passes on a few stubborn markers took a minute each without
-# mending them. Returns the count of nets routed again.
+# The nets of each marker of the report are routed again. Later passes are
+# capped, because passes on a few stubborn markers took a minute each without
+# mending them. Cells beside the markers were moved away by 4 um and
+# legalized here before, which mended one met1 short at the corner of SRAM 1
+# (route record, section 9); on the top of 799599c the same step moved 16
+# cells around one met1 short in the map strip, and the router went from
+# 4,380 markers in its first pass to 795 after ten (30 minutes), where it was
+# stopped. Routing only the short's two nets again took it to 1 in 5 passes,
+# the least of six ways tried there (route record, section 14). Returns the
+# count of nets routed again.
 proc mend_markers {report output label} {
-    set pins_before [net_pins]
     global_route -start_incremental
-    set moved [move_marker_cells $report 4.0]
-    legalize
     set rerouted [destroy_marker_wires $report]
-    incr rerouted [destroy_changed_wires $pins_before [net_pins]]
     global_route -end_incremental
-    puts "$label: [llength $moved] cells moved, $rerouted nets of router markers routed again"
+    puts "$label: $rerouted nets of router markers routed again"
     if {$rerouted} { detailed_route -output_drc $output -droute_end_iter 20 -verbose 1 }
     return $rerouted
 }
