@@ -635,3 +635,47 @@ so the first row compares two changes. The flow now sees the miss that
 sign-off sees, from the tree on; the repair at global routing recovers
 about 70 ps of it by sizing, since the path is a chain of repeaters to the
 topology strip and back (section 10).
+
+14 Mending the router's last marker on the top of 799599c
+=========================================================
+
+The top of commit ``799599c`` (section 13, with the leaf-buffer change of
+section 12) was routed to one marker in 36 passes (3,102 s at 8 threads):
+a met1 short between ``_04353_`` and ``_04354_`` at x = 44.32, y = 1004.46
+um, in the map strip by the west edge, on the input pin B of the and3_1
+``_10016_``. The mending stage (``route_markers.tcl``) then moved the 16
+cells within 4 um of the marker 4 um away along their rows and legalized
+them, and routed the 60 nets whose pins moved: the router began at 4,380
+markers and had 795 after ten passes (about 30 minutes), where the build was
+stopped. Seven other ways were tried on copies of the same routed
+database, each with at most 20 router passes at 4 or 8 threads.
+
+=============================================  ===========  ====================================  ==================
+Way                                            Nets routed  Markers by pass                       Left
+=============================================  ===========  ====================================  ==================
+Cells within 4 um moved 4 um, legalized        60           4,380, 2,664, ... 797, 795, 795       795 (stopped)
+(the stage as it was)
+Cells within 1 um moved 1 um, legalized        5            113, 37, 41, 37                       37 (stopped)
+The cell at the marker mirrored in its row     5            22, 5, 7, 7, 1 and 1 to the end       1: short of
+                                                                                                  ``_04355_`` to VSS
+The cell with the marker's pin moved, others   2            25, 17, 6, 6, 1 and 1 to the end      1 (legalized back
+locked                                                                                            to its own site)
+The same cell traded with the nearest cell     8            88, 86, 69, 56, 56, 18, 18, 14, 14    14 (stopped)
+of its width in the row
+The same cell legalized into a free site two   5            1,027, 669, 457                       457 (stopped)
+rows up, a placeholder on its old site
+As above, with the 38 nets whose met1 and      43           1,149, 620                            620 (stopped)
+met2 guides cross the new site
+The 18 nets of every cell within 3 um          18           186, 140, 90                          90 (stopped)
+The marker's two nets only                     2            23, 7, 7, 7, 1 and 1 to the end       1: short of
+                                                                                                  ``_04353_`` to VDD
+=============================================  ===========  ====================================  ==================
+
+Each way that moved a cell into routed space, or tore up the wires around
+the marker, began with tens to thousands of markers, and none reached zero.
+Routing the marker's nets again is the fastest way to one marker, and it is
+what the stage now does (commit ``ac7d91f``). The short stays at the same
+pin: the router reaches pin B of ``_10016_`` only across a rail, whichever
+way the cell faces. It is a listed miss of this build; the cause lies in the
+placement of that cell among its neighbours, which a routed database cannot
+change without rerouting its surroundings.
