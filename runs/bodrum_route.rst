@@ -675,7 +675,7 @@ Each way that moved a cell into routed space, or tore up the wires around
 the marker, began with tens to thousands of markers, and none reached zero.
 Routing the marker's nets again is the fastest way to one marker, and it is
 what the stage now does (commit ``ac7d91f``). The short stays at the same
-pin: the router reaches pin B of ``_10016_`` only across a rail, whichever
-way the cell faces. It is a listed miss of this build; the cause lies in the
+cell: the router reaches a pin of ``_10016_`` only across a rail,
+whichever way the cell faces. It is a listed miss of this build; the cause lies in the
 placement of that cell among its neighbours, which a routed database cannot
 change without rerouting its surroundings.
