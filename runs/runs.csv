@@ -105,3 +105,7 @@ bodrum-cts-branch-2,2026-12-23T20:35,6f85a05+,bodrum,global_route,-0.385,-0.836,
 bodrum-eco-branch-3,2026-12-23T20:55,629795a+,bodrum,route_repair,,,,82,,,"branch nets over 0.9 ns split after routing: incremental global routing overflow 44 to 97 (GRT-0232); not kept"
 bodrum-cts-branch-4,2026-12-23T22:34,629795a+,bodrum,route_repair,0.009,0.000,0.055,0,0,,"leaf buffers moved to the nearest branch driver (57): routed branch slew 0.691 ns at most; route 3693 s; stopped in the first antenna stage"
 bodrum-handoff-2,2026-12-24T00:55,6f85a05,both,handoff,,,,,,,"make handoff on the clean-checkout build: views of both levels in 46 s"
+bodrum-grt-reread-1,2026-12-24T01:59,799599c,bodrum,global_route,-0.163,-0.408,0.054,0,,,"constraints read again on the stage's parasitics: map_bcid seen from the tree on; global routing -0.066 ns before repair, repair -0.214 to -0.146 ns on slice_half; after diodes (placement estimates) -0.163 ns"
+bodrum-route-reread-1,2026-12-24T02:57,799599c,bodrum,route,,,,0,1,,"36 passes at 8 threads, 3102 s: one met1 short at the and3_1 _10016_ in the map strip (x 44.32 y 1004.46 um); byte-identical to the clean continuation's route.odb"
+bodrum-mend-1,2026-12-24T03:31,799599c,bodrum,route_markers,,,,,795,,"16 cells within 4 um moved and legalized, 60 nets: router 4380 markers in the first pass, 795 after ten (30 min); stopped"
+bodrum-mend-2,2026-12-24T04:10,799599c+,bodrum,route_markers,,,,,1,,"seven other ways on copies of route.odb (runs/bodrum_route.rst section 14): marker nets only 1 left (short to VDD); mirrored 1; swapped 14; moved to a free site 457 and 620; neighbours' nets 90; taken as ac7d91f"
