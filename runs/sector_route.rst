@@ -342,3 +342,36 @@ Sign-off on this database (``signoff run signoff/sector.toml --record``)
 passed every check; its first run failed only on the three pending rows
 that the misses above had left, under which nothing failed any more, and
 the rows were removed.
+
+10 Map inputs from the edge
+===========================
+
+Flat timing of the clean-checkout build of ``6f85a05`` found the map inputs
+of sectors 0 and 3 arriving 0.035 and 0.082 ns after the sector's mean edge
+at ff, inside the 0.1 ns hold budget, while the paths themselves met hold
+(doc/budgets.rst, section 3). The earliest time of ``map_in_*`` was set to
+0.0 ns in ``constraints/sector_ports.sdc`` and the sector built again from
+synthesis at the flow's thread counts, beside other runs, with nothing else
+changed. Figures against the sector of the clean continuation run of
+``799599c``, whose flow is the same as before:
+
+=====================================  ====================  ====================
+Figure                                 Before (0.1 ns)       After (0.0 ns)
+=====================================  ====================  ====================
+Hold buffers after the tree            277 (355 endpoints)   319 (397 endpoints)
+Setup WNS at ss, global route repair   +0.113 ns             +0.003 ns
+Router markers by pass                 14,855 ... 1, 0,      14,489 ... 12, 0,
+                                       then 2 antenna        then 1 antenna
+                                       rounds to 0           round to 0
+Detailed routing time                  2,250 s               2,100 s
+Sign-off setup WNS at ss               +0.145 ns             +0.172 ns
+Sign-off hold WNS                      +0.098 ns             +0.094 ns
+Cell area                              121,032 um2           121,505 um2
+Power                                  6.559 mW              6.550 mW
+Sign-off verdict                       OPEN, goals only      OPEN, goals only
+=====================================  ====================  ====================
+
+The sign-off run with ``--record`` passed 27 checks (drc and lvs among them)
+and left only the die area goal open, as before; its figures now stand in
+runs/signoff.csv. The top has not yet been built on this sector, so the
+flat timing of the new budget is to come from the next full run.
