@@ -679,3 +679,27 @@ cell: the router reaches a pin of ``_10016_`` only across a rail,
 whichever way the cell faces. It is a listed miss of this build; the cause lies in the
 placement of that cell among its neighbours, which a routed database cannot
 change without rerouting its surroundings.
+
+15 A detour after the repair at global routing
+==============================================
+
+With the constraints read on the stage's parasitics (section 13), the
+repair at global routing of the top of ``799599c`` sized 20 cells and added
+2 buffers on the paths from ``map_bcid`` into the far sectors' half flags,
+in the map strip along the west edge (setup before the repair -0.066 ns). The incremental global route
+that follows the repair then sent ``net3661`` (from ``wire3667``, at x =
+141, y = 1151 um, to ``slice_valid[0]``, ``slice_valid[1]`` and a repeater
+at x = 58 um between y = 882 and 1076 um) round a detour: its 107 guides
+span x = 13.8 to 710.7 um and y = 586.5 to 1152.3 um. The stage's summary
+after the repair read setup -1.173 ns at ss on global-route estimates
+(``u_map_input.slice_valid[2]``, 0.466 pF and 1.10 ns of slew behind
+``wire3667``), but its last summary, on placement estimates after the
+diodes, read -0.163 ns, so the detour passed unseen. Detailed routing
+followed the guides. On the routed top the first repair round read setup
+-1.822 ns at ss (TNS -4.258 ns) and ended at -0.868 ns (TNS -1.736 ns);
+the resizer could not rebuffer the net (RSZ-0075 on ``wire3667``).
+
+The detour says that the map strip by the west edge has no spare track
+near x = 60 um between y = 880 and 1,150 um, where the router's last
+marker also stands (section 14). The stage's summary on placement
+estimates after the diodes is no guard against such a net.
