@@ -153,11 +153,25 @@ edit seen by `make -n` and then undone still reruns its stages once.
 
 ## Known weaknesses
 
-- The sector and top flows still repeat some code (detailed routing,
-  removal of dead drivers, global routing set-up); `duplicates` lists it.
-  Corner set-up and the setup and hold repair on placement estimates are
-  shared in `flow/common`, and marker mending and legalization of new
-  cells among locked ones in `flow/bodrum/eco.tcl`.
+- The sector and top flows still repeat some code (detailed routing and
+  global routing set-up, which differ in their options by level). Corner
+  set-up, the setup and hold repair on placement estimates and the removal
+  of dead drivers are shared in `flow/common`, and marker mending and
+  legalization of new cells among locked ones in `flow/bodrum/eco.tcl`.
+- The sector's stages read the constraints before their parasitics, so
+  the reference register of the port budgets is picked on latencies
+  without wires; the top's stages read them again on their parasitics
+  since 799599c. Read again on the sector's final database they left setup
+  unchanged and moved hold by under 0.03 ns (runs/bodrum_route.rst,
+  section 13).
+- The repair at global routing can leave a net with a long detour where
+  the map strip by the west edge is full, and the stage's last summary, on
+  placement estimates after the diodes, does not show it
+  (runs/bodrum_route.rst, section 15).
+- The router's last marker can stand at a cell whose pins it reaches only
+  across a rail; marker mending now routes the marker's nets again without
+  moving cells, which left one short on the top of 799599c
+  (runs/bodrum_route.rst, section 14).
 - The frozen sector outline does not route; 35% routed in a trial with six
   electrical pins over their limits, and the top was not rebuilt on it.
 - The pairing logic of the map input is placed between the map pins and the
