@@ -703,3 +703,25 @@ The detour says that the map strip by the west edge has no spare track
 near x = 60 um between y = 880 and 1,150 um, where the router's last
 marker also stands (section 14). The stage's summary on placement
 estimates after the diodes is no guard against such a net.
+
+The jumpers (``repair_antennas -jumper_only``) had been put in before the
+repair. Moved after it, with the whole top routed globally again between
+the repair and the jumpers, the same stage from the same tree read:
+
+==========================================  ======================  ======================
+Summary at ss (global-route estimates)      Jumpers first           Repair, route, jumpers
+==========================================  ======================  ======================
+Global route                                -0.066 ns (TNS -0.132)  -0.066 ns (TNS -0.132)
+After the repair's incremental route        -1.173 ns (TNS -2.710)  -0.144 ns (TNS -0.322)
+Routed again                                --                      -0.149 ns (TNS -0.339)
+After the diodes (placement estimates)      -0.163 ns (TNS -0.408)  -0.161 ns (TNS -0.403)
+Hold at ff after the diodes                 +0.054 ns               +0.055 ns
+Guides of ``net3661``                       107, x 13.8 to 710.7    26, x 55.2 to 151.8
+Jumpers                                     535 on 487 nets         517 on 471 nets, then
+                                                                    26 in later rounds
+Stage time (4 threads)                      222 s                   197 s
+==========================================  ======================  ======================
+
+The stage now runs in that order (``global_route.tcl``). It was judged at
+global routing only; the detailed route and the stages after it have not
+yet run on it.

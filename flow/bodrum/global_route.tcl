@@ -45,16 +45,6 @@ constrain_on_parasitics {estimate_parasitics -global_routing}
 slack_summary "global route"
 
 # ----------------------------------------------------------------------------
-# Jumpers
-# ----------------------------------------------------------------------------
-
-# The macro LEF copies state a gate area on every input, so nets into the
-# SRAMs and sectors are judged here as in the GDS. Jumpers to a higher layer
-# go first, because they load no net: diodes alone came to over 1,600 and
-# cost the slow corner 0.76 ns on the nets that they guarded.
-repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin -jumper_only
-
-# ----------------------------------------------------------------------------
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
@@ -70,6 +60,28 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 slack_summary "repaired"
+
+# The jumpers come after the repair, and the whole top is routed again
+# before them. With the jumpers placed first, the incremental route after the
+# repair of the top of 799599c sent one changed net (net3661, in the map
+# strip by the west edge) round a detour to x = 710 um, and setup at ss read
+# -1.173 ns; the detailed route followed it. With the jumpers after the
+# repair it read -0.144 ns, -0.149 ns once routed again, and the net kept
+# within 100 um of its pins (route record, section 15). A new route drops
+# jumpers, so they follow it.
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_again.rpt -verbose
+estimate_parasitics -global_routing
+slack_summary "routed again"
+
+# ----------------------------------------------------------------------------
+# Jumpers
+# ----------------------------------------------------------------------------
+
+# The macro LEF copies state a gate area on every input, so nets into the
+# SRAMs and sectors are judged here as in the GDS. Jumpers to a higher layer
+# go first, because they load no net: diodes alone came to over 1,600 and
+# cost the slow corner 0.76 ns on the nets that they guarded.
+repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin -jumper_only
 
 # ----------------------------------------------------------------------------
 # Diodes
