@@ -149,3 +149,57 @@ settings, and the first antenna stage runs the same script as the second.
 46 s: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff (each corner in a
 session of its own) and SDC for the func and shift modes, under
 ``build/sector/handoff/`` and ``build/bodrum/handoff/``.
+
+6 A second clean run, stopped
+=============================
+
+A second ``make signoff`` from a fresh clone, with an empty build folder
+and an empty home, was started on 2026-12-24 at 01:47 UTC on commit
+``71a6e93`` and stopped 17 minutes later in the sector's detailed route,
+to take commit ``799599c`` (the top's constraints read on the stage's
+parasitics, runs/bodrum_route.rst section 13). It was started again from
+an empty build folder on ``799599c`` at 02:04.
+
+==========================  ========  ==========================================
+Stage                       Time      Result
+==========================  ========  ==========================================
+Sector, synthesis to        194 s
+global routing
+Sector, detailed routing    2,250 s   0 markers
+Sector, finish, GDS, views  23 s
+Sector, ``signoff run``     1,056 s   SIGNOFF OPEN, 28 passed, open: goals;
+                            (longest  the same figures as before
+                            check)
+Top, synthesis to CTS       201 s     the same databases as a top built beside
+                                      it from the same commit
+Top, global routing         222 s     setup -0.066 ns at ss before repair
+Top, detailed routing       3,716 s   one met1 short after 36 passes
+Marker mending (as it was)  stopped   4,380 markers in the first pass, 795
+                                      after ten on the top built beside it
+==========================  ========  ==========================================
+
+The make was stopped in ``route_markers`` and started again in the same
+folder on ``799599c`` with the mending change of ``ac7d91f`` applied (the
+same code; only its comment was corrected afterwards), which reran the
+top's stages from ``route_markers`` on and the sector's sign-off:
+
+==========================  ========  ==========================================
+Stage                       Time      Result
+==========================  ========  ==========================================
+Marker mending              1,003 s   the short's two nets routed again: 1
+                                      marker left
+Extraction                  16 s
+First repair round          35 s      routed: setup -1.822 ns at ss (TNS
+                                      -4.258 ns), hold -0.002 ns at ff;
+                                      repaired: -0.868 ns (TNS -1.736 ns),
+                                      hold +0.051 ns at ff and +0.108 ns at tt
+First reroute               stopped   2,608 markers in the first pass, 1 from
+                                      the 27th; stopped in the 29th (47 min)
+==========================  ========  ==========================================
+
+The setup miss after routing came from the detour of ``net3661``
+(runs/bodrum_route.rst, section 15), which the global routing stage has
+since been changed to avoid (commit ``2861634``). The run was stopped there,
+since its later figures would have been those of the old stage order, and
+no top sign-off came of it. Release 1.0 therefore stays the run of
+``6f85a05`` above.
