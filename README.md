@@ -96,17 +96,36 @@ Every item still open, with its figure and cause:
 | Setup at ss, `map_bcid` into `u_map_input.slice_half[2]` | -0.268 ns, 4 endpoints (flat timing -0.371 ns) | the pairing logic is placed east of the map pins after its registers' eastern loads; five floorplan and RTL trials on record (runs/bodrum_route.rst, section 10) |
 | Slew at ss | 15 pins over 1 ns, worst 1.141 ns | 13 leaf buffer inputs on two branch nets whose drivers stand up to 1.2 mm away, and two repeater inputs that the second repair round reads before its own reroute (runs/bodrum_route.rst, section 12) |
 | Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4 (runs/sector_outline.rst) |
-| map_in hold budget at ff, flat timing | 0.035 ns (sector 0) and 0.082 ns (sector 3) against 0.1 ns | the budget is not a constraint of the top's own repair; the paths meet hold |
+| map_in hold budget at ff, flat timing | 0.035 ns (sector 0) and 0.082 ns (sector 3) against 0.1 ns | the near sectors' flag registers stand beside the pins and the paths meet hold; the budget has since been set to 0.0 ns and the sector signed off on it alone (OPEN, goals only; runs/sector_route.rst, section 10), but the top has not been rebuilt on that sector |
 
 The commits after 6f85a05 change the flow's code, the pending list and the
 `make signoff` target. The code changes were checked against the clean run
 by rebuilding the changed stages: every sector database, view and netlist,
 the top's databases through global routing, and the top's marker mending,
 both repair rounds, port buffers and second antenna stage came out
-byte-identical (runs/clean_signoff.rst, section 4). Commit ac27871 then
-changed the top's clock tree to mend the branch-net slew (runs/bodrum_route.rst,
-section 12); it is not part of release 1.0, and the next clean run will be
-the first full sign-off of it.
+byte-identical (runs/clean_signoff.rst, section 4). Later commits change
+the design's build, each judged at an early stage and none yet signed off
+in a full run:
+
+- ac27871: leaf buffers of the register tree hung on their nearest branch
+  driver (branch-net slew 0.691 ns at most after routing, against 1.022;
+  runs/bodrum_route.rst, section 12).
+- 799599c: the top's stages read the constraints again once their
+  parasitics are in, so that the port budgets count from the register
+  that sign-off picks. Before it the flow timed the `map_bcid` path at
+  0.000 ns where sign-off read -0.268 ns (section 13).
+- ac7d91f: marker mending routes the marker's nets again without moving
+  cells (section 14).
+- 2861634: the global routing stage repairs, routes the whole top again,
+  then puts in the jumpers; the old order let a net detour by 1.3 mm in
+  the map strip after the repair (section 15).
+- The sector's map inputs may arrive with the edge (earliest time 0.0 ns,
+  was 0.1 ns); the sector signed off on it alone (runs/sector_route.rst,
+  section 10).
+
+A second clean run, on 799599c, was stopped after the top's first repair
+round (runs/clean_signoff.rst, section 6); the next clean run will be the
+first full sign-off of these changes.
 
 ## Build and test
 
@@ -194,9 +213,11 @@ edit seen by `make -n` and then undone still reruns its stages once.
 - `make signoff` in the clean run stopped after the top's FAIL verdict, and
   its own checks were run by hand on that build; the target now runs them
   after any verdict, which has not yet been seen in a full run.
-- Byte-identical rebuilds stand in for a second clean run of the commits
-  after 6f85a05; the top's detailed routing, first antenna stage and GDS
-  were not rebuilt on them.
+- Byte-identical rebuilds stand in for a clean run of the refactoring
+  commits after 6f85a05; the changes to the build listed under Release 1.0
+  have been judged only up to global routing or the first repair round.
+- Neither level is signed off on the current commit: the last full
+  sign-off is the clean run of 6f85a05.
 - Mutant survivors without a test: the image_loaded reset
   (sector #93, visible only with a one-edge reset, which the contract
   excludes), `slice_valid` stuck at 1 in sector 3 and the reset of the map
