@@ -119,7 +119,7 @@ in a full run:
 - 2861634: the global routing stage repairs, routes the whole top again,
   then puts in the jumpers; the old order let a net detour by 1.3 mm in
   the map strip after the repair (section 15).
-- The sector's map inputs may arrive with the edge (earliest time 0.0 ns,
+- 0f329f2: the sector's map inputs may arrive with the edge (earliest time 0.0 ns,
   was 0.1 ns); the sector signed off on it alone (runs/sector_route.rst,
   section 10).
 
