@@ -32,14 +32,9 @@ source /opt/signoff/sdc.tcl
 set clock_edge [at_mean_arrival clk_core]
 set period     [get_property [get_clocks clk_core] period]
 
-# Map slice and reset. The map inputs may arrive with the edge: in sectors
-# 0 and 3 the top's flag registers stand beside the pins, and flat timing
-# of the clean-checkout build of 6f85a05 found map_in_half and map_in_data
-# 0.035 and 0.082 ns after the mean edge at ff, so the sector repairs its own
-# hold from the edge on.
+# Map slice and reset
 set_input_delay  {*}$clock_edge -max 4.5 [get_ports {map_in_* rst_n}]
-set_input_delay  {*}$clock_edge -min 0.0 [get_ports map_in_*]
-set_input_delay  {*}$clock_edge -min 0.1 [get_ports rst_n]
+set_input_delay  {*}$clock_edge -min 0.1 [get_ports {map_in_* rst_n}]
 
 # Map and descriptor feedthroughs
 # The far sector's bus enters 2.0 ns after the edge and must leave by 4.5 ns,

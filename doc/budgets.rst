@@ -40,13 +40,11 @@ Times are in ns after the clock edge of section 1.
 =================================  ==========  ======  ======  ===========================================
 Ports                              Direction   Max     Min     Derivation
 =================================  ==========  ======  ======  ===========================================
-``map_in_data``, ``map_in_valid``,  Input      4.5     0.0     A far sector's slice leaves its register in
+``map_in_data``, ``map_in_valid``,  Input      4.5     0.1     A far sector's slice leaves its register in
 ``map_in_half``                                                the map input strip, runs about 700 um to
                                                                the near sector and crosses its feedthrough;
                                                                4.5 ns is the near sector's feedthrough
-                                                               output bound below. The near sectors' flag
-                                                               registers stand beside the pins, so the
-                                                               earliest time is the edge (section 3)
+                                                               output bound below
 ``rst_n``                          Input       4.5     0.1     From the sector's own reset distribution
                                                                register in the top, placed by the sector
 ``map_thru_in``, ``desc_thru_in``  Input       2.0     0.1     The top's wire from the strip or the far
@@ -87,19 +85,21 @@ register for each sector, placed by the sector that it feeds (the
 specification, section 2, gives the flag copies of ``map_input`` and the
 distribution flops of ``reset_sync``).
 
-The second change is to the earliest time of the map inputs, from 0.1 ns to
-0.0 ns, made after the release run. Flat timing of the clean-checkout build
-of ``6f85a05`` found ``map_in_half`` of sector 0 and ``map_in_data`` of
-sector 3 at 0.035 and 0.082 ns after the mean edge at ff: the top's flag and
-slice registers for the near sectors stand beside their pins, and their
-paths met hold in flat timing, so the top's paths were right and the
-budget was not. The sector now repairs its own hold on the map inputs from
-the edge on. Built on its own with that budget, the sector took 319 hold
-buffers after the tree against 277, and its sign-off passed every check but
-the die area goal (setup +0.172 ns at ss, hold +0.094 ns at ff, against
-+0.145 and +0.098 ns; runs/sector_route.rst). The top has not yet been
-rebuilt with that sector, so the figures of section 4 are those of the
-budgets before the change.
+A second change was tried and taken back: the earliest time of the map
+inputs from 0.1 ns to 0.0 ns. Flat timing of the clean-checkout build of
+``6f85a05`` found ``map_in_half`` of sector 0 and ``map_in_data`` of sector
+3 at 0.035 and 0.082 ns after the mean edge at ff: the top's flag and slice
+registers for the near sectors stand beside their pins, and their paths met
+hold in flat timing. Built on its own with the earliest time at the edge,
+the sector took 319 hold buffers after the tree against 277 and signed off
+on every check but the die area goal (setup +0.172 ns at ss, hold
++0.094 ns at ff, against +0.145 and +0.098 ns). The top built on that
+sector's views, with nothing else changed, was placed differently and
+stopped in the global routing stage: the incremental route after the
+repair found the congestion too high (GRT-0232), and setup at ss had read
+-0.425 ns (TNS -8.290 ns) before the repair, on the same ``map_bcid`` path,
+against -0.066 ns on the old views (runs/sector_route.rst, section 10). The
+budget of 0.1 ns stands, and the miss stays listed.
 
 4 Check in the four placed contexts
 ===================================

@@ -352,8 +352,8 @@ at ff, inside the 0.1 ns hold budget, while the paths themselves met hold
 (doc/budgets.rst, section 3). The earliest time of ``map_in_*`` was set to
 0.0 ns in ``constraints/sector_ports.sdc`` and the sector built again from
 synthesis at the flow's thread counts, beside other runs, with nothing else
-changed. Figures against the sector of the clean continuation run of
-``799599c``, whose flow is the same as before:
+changed. Figures against the sector of the second clean run of
+``799599c``, whose flow is the same:
 
 =====================================  ====================  ====================
 Figure                                 Before (0.1 ns)       After (0.0 ns)
@@ -372,6 +372,31 @@ Sign-off verdict                       OPEN, goals only      OPEN, goals only
 =====================================  ====================  ====================
 
 The sign-off run with ``--record`` passed 27 checks (drc and lvs among them)
-and left only the die area goal open, as before; its figures now stand in
-runs/signoff.csv. The top has not yet been built on this sector, so the
-flat timing of the new budget is to come from the next full run.
+and left only the die area goal open, as before. The top was then built on
+this sector's views from synthesis, with the flow of commit ``94c7be8``
+(global routing in the order of runs/bodrum_route.rst, section 15):
+
+=====================================  ======================  ======================
+Top, at ss unless named                On the old views        On the new views
+=====================================  ======================  ======================
+Tree built, hold at ff                 -0.210 ns               -0.239 ns
+Tree repaired and legalized            setup +0.015 ns, hold   setup -0.009 ns, hold
+                                       +0.048 ns at ff         -0.105 ns at ff
+                                                               (``map_bcid[8]`` into
+                                                               ``bunch_bcid[8]``)
+Global route, before repair            -0.066 ns (TNS -0.132)  -0.425 ns (TNS -8.290),
+                                                               hold -0.647 ns
+Repair at global routing               -0.214 to -0.146 ns,    -0.519 to -0.471 ns,
+                                       2 endpoints             33 endpoints; 24 hold
+                                                               buffers
+Incremental route after the repair     routed                  GRT-0232, congestion
+                                                               too high: stage stopped
+=====================================  ======================  ======================
+
+The sector's clock tree paths in the new views are the same as in the old
+ones, so the top's tree was not given another target; the timing-driven
+placement of the top moved with the new arcs, and its worst paths stayed
+the ``map_bcid`` input paths of section 10 of the top's route record. The
+change was taken back (the sector's constraints, its sign-off settings, the
+flat budgets and its rows of runs/signoff.csv), and the miss stays listed
+under ``flat_timing``.

@@ -6,16 +6,16 @@
 # the latest arrivals against the budgets, the fast corner the earliest
 # against the hold budgets.
 
-# Group, ports, kind, latest and earliest time in ns (the sector's
-# constraints/sector_ports.sdc); a feedthrough has no earliest time
+# Group, ports, kind, budget in ns
 set budget_groups {
-    map_in      {map_in_*}                              input   4.5 0.0
-    map_thru    {map_thru}                              through 2.5 -
-    desc_thru   {desc_thru}                             through 2.5 -
-    desc_out    {desc_valid* desc_data* desc_overflow*} output  2.0 0.0
-    halo_out    {halo_lo_out* halo_hi_out*}             output  1.5 0.0
-    halo_in     {halo_lo_in* halo_hi_in*}               input   4.5 0.1
+    map_in      {map_in_*}                              input   4.5
+    map_thru    {map_thru}                              through 2.5
+    desc_thru   {desc_thru}                             through 2.5
+    desc_out    {desc_valid* desc_data* desc_overflow*} output  2.0
+    halo_out    {halo_lo_out* halo_hi_out*}             output  1.5
+    halo_in     {halo_lo_in* halo_hi_in*}               input   4.5
 }
+set hold_budget {input 0.1 output 0.0}
 
 set side [expr {$corner eq "ff_n40C_1v95" ? "min" : "max"}]
 
@@ -75,10 +75,10 @@ puts $table $heading
 note $heading
 foreach sector $sectors {
     set mean [dict get $sector_mean $sector]
-    foreach {group patterns kind budget earliest} $budget_groups {
+    foreach {group patterns kind budget} $budget_groups {
         if {$side eq "min"} {
             if {$kind eq "through"} continue
-            set budget $earliest
+            set budget [dict get $hold_budget $kind]
         }
         set worst ""
         set worst_port "-"

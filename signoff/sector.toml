@@ -29,7 +29,7 @@ against = "mean"
 
 [[timing.port]]
 name = "map_in_*"
-input_ns = [0.0, 4.5]
+input_ns = [0.1, 4.5]
 
 [[timing.port]]
 name = "rst_n"
