@@ -96,7 +96,7 @@ Every item still open, with its figure and cause:
 | Setup at ss, `map_bcid` into `u_map_input.slice_half[2]` | -0.268 ns, 4 endpoints (flat timing -0.371 ns) | the pairing logic is placed east of the map pins after its registers' eastern loads; five floorplan and RTL trials on record (runs/bodrum_route.rst, section 10) |
 | Slew at ss | 15 pins over 1 ns, worst 1.141 ns | 13 leaf buffer inputs on two branch nets whose drivers stand up to 1.2 mm away, and two repeater inputs that the second repair round reads before its own reroute (runs/bodrum_route.rst, section 12) |
 | Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4 (runs/sector_outline.rst) |
-| map_in hold budget at ff, flat timing | 0.035 ns (sector 0) and 0.082 ns (sector 3) against 0.1 ns | the near sectors' flag registers stand beside the pins and the paths meet hold; the budget has since been set to 0.0 ns and the sector signed off on it alone (OPEN, goals only; runs/sector_route.rst, section 10), but the top has not been rebuilt on that sector |
+| map_in hold budget at ff, flat timing | 0.035 ns (sector 0) and 0.082 ns (sector 3) against 0.1 ns | the near sectors' flag registers stand beside the pins and the paths meet hold; a budget of 0.0 ns was tried: the sector signed off on it alone, but the top built on that sector stopped in global routing on congestion, and the change was taken back (runs/sector_route.rst, section 10) |
 
 The commits after 6f85a05 change the flow's code, the pending list and the
 `make signoff` target. The code changes were checked against the clean run
@@ -119,9 +119,6 @@ in a full run:
 - 2861634: the global routing stage repairs, routes the whole top again,
   then puts in the jumpers; the old order let a net detour by 1.3 mm in
   the map strip after the repair (section 15).
-- 0f329f2: the sector's map inputs may arrive with the edge (earliest time 0.0 ns,
-  was 0.1 ns); the sector signed off on it alone (runs/sector_route.rst,
-  section 10).
 
 A second clean run, on 799599c, was stopped after the top's first repair
 round (runs/clean_signoff.rst, section 6); the next clean run will be the
