@@ -181,9 +181,10 @@ edit seen by `make -n` and then undone still reruns its stages once.
   unchanged and moved hold by under 0.03 ns (runs/bodrum_route.rst,
   section 13).
 - The repair at global routing can leave a net with a long detour where
-  the map strip by the west edge is full, and the stage's last summary, on
-  placement estimates after the diodes, does not show it
-  (runs/bodrum_route.rst, section 15).
+  the map strip by the west edge is full (runs/bodrum_route.rst, section
+  15); the stage now routes the whole top again after the repair, but its
+  incremental route can still stop on congestion (GRT-0232), as it did on a
+  top placed on other sector views (runs/sector_route.rst, section 10).
 - The router's last marker can stand at a cell whose pins it reaches only
   across a rail; marker mending now routes the marker's nets again without
   moving cells, which left one short on the top of 799599c
