@@ -725,3 +725,42 @@ Stage time (4 threads)                      222 s                   197 s
 The stage now runs in that order (``global_route.tcl``). It was judged at
 global routing only; the detailed route and the stages after it have not
 yet run on it.
+
+16 The top of the current flow through the first repair round
+=============================================================
+
+The top was built again from synthesis on the flow of commit ``b40ab54``
+(the reread of section 13, the marker mending of section 14 and the global
+routing order of section 15; the sector views of the clean runs, which are
+the same) and taken through the first repair round:
+
+=========================================  ==========================  ==========================
+Step                                       Second clean run, 799599c   Current flow
+=========================================  ==========================  ==========================
+Global routing stage                       222 s; -0.163 ns after the  201 s; -0.161 ns after the
+                                           diodes (placement est.)     diodes (placement est.)
+Detailed routing (8 threads)               3,716 s, 36 passes, one     2,434 s, 0 markers
+                                           met1 short
+Marker mending                             1,003 s, 1 marker left      nothing to mend (4 s)
+Routed, before repair, ss                  -1.822 ns (TNS -4.258 ns)   -0.331 ns (TNS -0.792 ns)
+Routed, before repair, hold ff / tt        -0.002 / +0.054 ns          -0.009 / +0.022 ns
+First repair round                         5 setup endpoints,          4 setup endpoints, 7 cells
+                                           RSZ-0075 on ``wire3667``    resized, 32 hold buffers,
+                                                                       116 nets to route again
+Repaired, setup at ss                      -0.868 ns (TNS -1.736 ns)   +0.006 ns (TNS 0)
+Repaired, hold at ff / tt                  +0.051 / +0.108 ns          +0.051 / +0.115 ns
+=========================================  ==========================  ==========================
+
+Each figure after routing is on the round's own extraction of each corner,
+with the constraints read on it as sign-off reads them, so the ``map_bcid``
+paths are timed from sign-off's reference register. On the routed database
+before repair, read in OpenSTA at ss, the 408 port registers' clock
+arrivals average 4.727 ns and one stands more than 0.5 ns from the mean:
+the clock gate ``u_topology_unit.gen_counter[4].u_gate.u_cell`` at
+4.106 ns, whose enable comes from ``map_bcid[9]``. The only clock net with
+a load over 0.6 ns of slew is ``clknet_1_0_0_clk_core`` of the sectors'
+tree (0.826 ns); every branch net of the register tree stays under it.
+
+The reroute of the first round, the antenna stages, the second round and
+sign-off of this top have not run; the next clean run is to take it to
+sign-off.
