@@ -729,7 +729,7 @@ yet run on it.
 16 The top of the current flow through the first repair round
 =============================================================
 
-The top was built again from synthesis on the flow of commit ``b40ab54``
+The top was built again from synthesis at commit ``2861634``, whose top flow is that of ``b40ab54``
 (the reread of section 13, the marker mending of section 14 and the global
 routing order of section 15; the sector views of the clean runs, which are
 the same) and taken through the first repair round:
