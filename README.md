@@ -118,7 +118,10 @@ in a full run:
   cells (section 14).
 - 2861634: the global routing stage repairs, routes the whole top again,
   then puts in the jumpers; the old order let a net detour by 1.3 mm in
-  the map strip after the repair (section 15).
+  the map strip after the repair (section 15). With these changes the top
+  routed to 0 markers and read setup +0.006 ns at ss and hold +0.051 ns at
+  ff after the first repair round, timed as sign-off times it (section 16);
+  its later stages and sign-off have not run.
 
 A second clean run, on 799599c, was stopped after the top's first repair
 round (runs/clean_signoff.rst, section 6); the next clean run will be the
