@@ -761,6 +761,8 @@ the clock gate ``u_topology_unit.gen_counter[4].u_gate.u_cell`` at
 a load over 0.6 ns of slew is ``clknet_1_0_0_clk_core`` of the sectors'
 tree (0.826 ns); every branch net of the register tree stays under it.
 
-The reroute of the first round, the antenna stages, the second round and
-sign-off of this top have not run; the next clean run is to take it to
-sign-off.
+The first round's reroute (``route_eco``) then took 1,855 s: 1,358
+markers in its first pass and 0 after 22, with 98 nets over the antenna
+rule left for the antenna stage, as in the clean run of ``6f85a05`` (105).
+The antenna stages, the second round and sign-off of this top have not
+run; the next clean run is to take it to sign-off.

@@ -113,3 +113,4 @@ sector-mapin-edge-1,2026-12-24T04:46,11d1be8+,sector,signoff --record,0.172,0.00
 bodrum-grt-order-1,2026-12-24T05:25,8ab27c8+,bodrum,global_route,-0.161,-0.403,0.055,0,,,"jumpers after the repair and a full global route between: after the repair -0.144 ns on global-route estimates (was -1.173 with net3661 detoured to x 710 um); net3661 within x 55 to 152 um; not yet routed"
 bodrum-mapin-edge-1,2026-12-24T05:53,94c7be8,bodrum,global_route,-0.471,-1.100,,GRT-0232,,,"top built on the sector with map_in from the edge: tree repair left hold -0.105 ns at ff; global route -0.425 ns (TNS -8.290) and hold -0.647 ns before repair; incremental route after the repair stopped on congestion; budget change taken back"
 bodrum-route-order-1,2026-12-24T06:10,2861634,bodrum,route_repair,0.006,0.000,0.051,0,0,,"top flow of b40ab54 from synthesis: detailed routing 2434 s to 0 markers; routed -0.331 ns (TNS -0.792) at ss; first repair round +0.006 ns, hold +0.051 ns ff, +0.115 ns tt; later stages and sign-off not run"
+bodrum-route-order-2,2026-12-24T06:49,2861634,bodrum,route_eco,,,,,0,,"first round's reroute: 1358 markers in the first pass, 0 after 22, 1855 s; 98 nets over the antenna rule for the antenna stage"
