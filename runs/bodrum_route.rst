@@ -647,7 +647,7 @@ um, in the map strip by the west edge, on the input pin B of the and3_1
 cells within 4 um of the marker 4 um away along their rows and legalized
 them, and routed the 60 nets whose pins moved: the router began at 4,380
 markers and had 795 after ten passes (about 30 minutes), where the build was
-stopped. Seven other ways were tried on copies of the same routed
+stopped. Eight other ways were tried on copies of the same routed
 database, each with at most 20 router passes at 4 or 8 threads.
 
 =============================================  ===========  ====================================  ==================
@@ -673,7 +673,8 @@ The marker's two nets only                     2            23, 7, 7, 7, 1 and 1
 
 Each way that moved a cell into routed space, or tore up the wires around
 the marker, began with tens to thousands of markers, and none reached zero.
-Routing the marker's nets again is the fastest way to one marker, and it is
+Routing the marker's nets again reaches one marker as soon as any way (the
+fifth pass, as the mirrored cell did) and moves no cell, and it is
 what the stage now does (commit ``ac7d91f``). The short stays at the same
 cell: the router reaches a pin of ``_10016_`` only across a rail,
 whichever way the cell faces. It is a listed miss of this build; the cause lies in the

@@ -108,7 +108,7 @@ bodrum-handoff-2,2026-12-24T00:55,6f85a05,both,handoff,,,,,,,"make handoff on th
 bodrum-grt-reread-1,2026-12-24T01:59,799599c,bodrum,global_route,-0.163,-0.408,0.054,0,,,"constraints read again on the stage's parasitics: map_bcid seen from the tree on; global routing -0.066 ns before repair, repair -0.214 to -0.146 ns on slice_half; after diodes (placement estimates) -0.163 ns"
 bodrum-route-reread-1,2026-12-24T02:57,799599c,bodrum,route,,,,0,1,,"36 passes at 8 threads, 3102 s: one met1 short at the and3_1 _10016_ in the map strip (x 44.32 y 1004.46 um); byte-identical to the clean continuation's route.odb"
 bodrum-mend-1,2026-12-24T03:31,799599c,bodrum,route_markers,,,,,795,,"16 cells within 4 um moved and legalized, 60 nets: router 4380 markers in the first pass, 795 after ten (30 min); stopped"
-bodrum-mend-2,2026-12-24T04:10,799599c+,bodrum,route_markers,,,,,1,,"seven other ways on copies of route.odb (runs/bodrum_route.rst section 14): marker nets only 1 left (short to VDD); mirrored 1; swapped 14; moved to a free site 457 and 620; neighbours' nets 90; taken as ac7d91f"
+bodrum-mend-2,2026-12-24T04:10,799599c+,bodrum,route_markers,,,,,1,,"eight other ways on copies of route.odb (runs/bodrum_route.rst section 14): marker nets only 1 left (short to VDD); mirrored 1; moved with others locked 1 (back on its own site); cells within 1 um moved 37; swapped 14; moved to a free site 457 and 620; neighbours' nets 90; taken as ac7d91f"
 sector-mapin-edge-1,2026-12-24T04:46,11d1be8+,sector,signoff --record,0.172,0.000,0.094,0,0,329731,"map_in earliest time 0.0 ns (was 0.1): 319 hold buffers after the tree (277); SIGNOFF OPEN, 27 passed, only goals; top not rebuilt on it"
 bodrum-grt-order-1,2026-12-24T05:25,8ab27c8+,bodrum,global_route,-0.161,-0.403,0.055,0,,,"jumpers after the repair and a full global route between: after the repair -0.144 ns on global-route estimates (was -1.173 with net3661 detoured to x 710 um); net3661 within x 55 to 152 um; not yet routed"
 bodrum-mapin-edge-1,2026-12-24T05:53,94c7be8,bodrum,global_route,-0.471,-1.100,,GRT-0232,,,"top built on the sector with map_in from the edge: tree repair left hold -0.105 ns at ff; global route -0.425 ns (TNS -8.290) and hold -0.647 ns before repair; incremental route after the repair stopped on congestion; budget change taken back"

@@ -80,9 +80,9 @@ proc marker_count {report} {
 # (route record, section 9); on the top of 799599c the same step moved 16
 # cells around one met1 short in the map strip, and the router went from
 # 4,380 markers in its first pass to 795 after ten (30 minutes), where it was
-# stopped. Routing only the short's two nets again took it to 1 in 5 passes,
-# the least of six ways tried there (route record, section 14). Returns the
-# count of nets routed again.
+# stopped. Routing only the short's two nets again took it to 1 in 5 passes;
+# none of the nine ways tried there did better, and this one moves nothing
+# (route record, section 14). Returns the count of nets routed again.
 proc mend_markers {report output label} {
     global_route -start_incremental
     set rerouted [destroy_marker_wires $report]
