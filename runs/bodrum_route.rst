@@ -762,6 +762,11 @@ the clock gate ``u_topology_unit.gen_counter[4].u_gate.u_cell`` at
 a load over 0.6 ns of slew is ``clknet_1_0_0_clk_core`` of the sectors'
 tree (0.826 ns); every branch net of the register tree stays under it.
 
+.. image:: bodrum_routed_2861634.png
+
+The routed top of this build before repair (``route.odb``), drawn by
+``report.tcl`` with ``STAGE=route``.
+
 The first round's reroute (``route_eco``) then took 1,855 s: 1,358
 markers in its first pass and 0 after 22, with 98 nets over the antenna
 rule left for the antenna stage, as in the clean run of ``6f85a05`` (105).
