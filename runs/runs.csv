@@ -114,3 +114,5 @@ bodrum-grt-order-1,2026-12-24T05:25,8ab27c8+,bodrum,global_route,-0.161,-0.403,0
 bodrum-mapin-edge-1,2026-12-24T05:53,94c7be8,bodrum,global_route,-0.471,-1.100,,GRT-0232,,,"top built on the sector with map_in from the edge: tree repair left hold -0.105 ns at ff; global route -0.425 ns (TNS -8.290) and hold -0.647 ns before repair; incremental route after the repair stopped on congestion; budget change taken back"
 bodrum-route-order-1,2026-12-24T06:10,2861634,bodrum,route_repair,0.006,0.000,0.051,0,0,,"top flow of b40ab54 from synthesis: detailed routing 2434 s to 0 markers; routed -0.331 ns (TNS -0.792) at ss; first repair round +0.006 ns, hold +0.051 ns ff, +0.115 ns tt; later stages and sign-off not run"
 bodrum-route-order-2,2026-12-24T06:49,2861634,bodrum,route_eco,,,,,0,,"first round's reroute: 1358 markers in the first pass, 0 after 22, 1855 s; 98 nets over the antenna rule for the antenna stage"
+release-clean-3,2026-12-24T02:04,799599c,both,make signoff,-0.868,-1.736,0.051,0,1,,"second clean checkout, stopped: sector SIGNOFF OPEN (same figures); top routed to one met1 short (3716 s); continued from route_markers with the mending of ac7d91f; first repair round -1.822 ns routed, -0.868 ns repaired; stopped in the first reroute; no top sign-off (runs/clean_signoff.rst section 6)"
+bodrum-skew-1,2026-12-24T05:08,8ab27c8,bodrum,cts,,,,,,,"trial of clock delay buffers on late map input capture registers on the tree stage's database: script crashed (Signal 11 in get_property on a path end); slice_half[2] clocked after the mean on placement estimates; not taken further"
