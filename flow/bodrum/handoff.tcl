@@ -44,8 +44,11 @@ foreach lib [dict get $macro_libs $corner] { read_liberty -corner $corner $lib }
 read_db $build_dir/final.odb
 read_timing
 
+# Extraction fills the database, not the timer: read the parasitics back
+# before the view is written (as the sector's views do).
 extract_corner $corner
 write_spef $handoff/bodrum_$corner.spef
+read_spef -corner $corner $handoff/bodrum_$corner.spef
 puts [format "handoff %s: setup %.3f ns, hold %.3f ns" $corner [corner_slack $corner max] [corner_slack $corner min]]
 write_timing_model -library_name bodrum_$corner -cell_name bodrum $handoff/bodrum_$corner.lib
 

@@ -13,14 +13,19 @@ set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set routed [expr {$stage in {route final}}]
 if {$routed} { set ::clock_tree_built 1 }
 open_top_stage $build_dir/$stage.odb
+set reports $build_dir/reports
+file mkdir $reports
+# Extraction fills the database, not the timer: the parasitics are written
+# and read back.
 if {$routed} {
+    set slow_spef $reports/${stage}_[lindex [dict keys $corners] 0].spef
     extract_corner [lindex [dict keys $corners] 0]
-    constrain_on_parasitics {extract_corner [lindex [dict keys $corners] 0]}
+    write_spef $slow_spef
+    read_spef -corner [lindex [dict keys $corners] 0] $slow_spef
+    constrain_on_parasitics {read_spef -corner [lindex [dict keys $corners] 0] $slow_spef}
 } else {
     estimate_parasitics -placement
 }
-set reports $build_dir/reports
-file mkdir $reports
 
 # ----------------------------------------------------------------------------
 # Timing

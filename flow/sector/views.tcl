@@ -25,8 +25,13 @@ open_stage $build_dir/final.odb
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# Extraction fills the database, not the timer: the view is timed on the
+# parasitics only once they are read back. Without it every view left out
+# the sector's wires (setup 0.226 ns at ss against sign-off's 0.145 ns on
+# the clean-checkout build of 6f85a05).
 extract_corner $corner
 write_spef $views/${design}_$corner.spef
+read_spef -corner $corner $views/${design}_$corner.spef
 puts [format "views %s: setup %.3f ns, hold %.3f ns" $corner [corner_slack $corner max] [corner_slack $corner min]]
 
 # ----------------------------------------------------------------------------
