@@ -42,7 +42,8 @@ endef
 
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
         bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-check-routed bodrum-cts bodrum-global-route \
-        bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views bodrum-routed-report
+        bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views bodrum-routed-report \
+        bodrum-clock-report
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -222,6 +223,10 @@ $(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh flow/bodrum/gds.py) 
 bodrum-routed-report: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/report.tcl)
 	$(call bodrum_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
 	@cat $(BODRUM_BUILD)/reports/final_summary.txt
+
+# Clock arrivals at the port registers and slow clock nets, routed top
+bodrum-clock-report: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/clock_report.tcl)
+	$(call bodrum_stage,clock_report,STAGE=final)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
