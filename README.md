@@ -123,6 +123,15 @@ in a full run:
   ff after the first repair round, timed as sign-off times it (section 16);
   its later stages and sign-off have not run.
 
+- 0ebc5a6: the sector's timing views are written with the sector's
+  extracted parasitics read back. Until then they were written from a
+  timer without the sector's wires (`extract_parasitics` does not
+  annotate the timer), so every top, release 1.0's included, was timed
+  at the sector pins by views whose clock-to-output was up to 1.0 ns
+  short at ss; the top's sign-off does not compare a block's Liberty with
+  its layout, and flat timing, which reads both levels' SPEF, was not
+  affected (runs/bodrum_route.rst, section 17).
+
 A second clean run, on 799599c, was stopped after the top's first repair
 round (runs/clean_signoff.rst, section 6); the next clean run will be the
 first full sign-off of these changes.
