@@ -99,7 +99,9 @@ stopped in the global routing stage: the incremental route after the
 repair found the congestion too high (GRT-0232), and setup at ss had read
 -0.425 ns (TNS -8.290 ns) before the repair, on the same ``map_bcid`` path,
 against -0.066 ns on the old views (runs/sector_route.rst, section 10). The
-budget of 0.1 ns stands, and the miss stays listed.
+budget of 0.1 ns stands. On the top built on sector views that carry the
+sector's wires (commit ``12f6181``) it holds in all four contexts
+(section 4), so the miss no longer stands.
 
 4 Check in the four placed contexts
 ===================================
@@ -113,38 +115,41 @@ latest departure, and reports each group against its budget
 (``scripts/flat_budgets.tcl``). A missing register, an unlinked netlist or
 an unannotated net fails the run.
 
-The figures below are from ``make flat-timing`` on the sector built at
-commit ``cfbcfef`` (signed off at ``0f72c4f``) and the top built at commit
-``4d6c53c``, each with the netlist and SPEF that its sign-off run wrote.
-Each cell gives the latest arrival or departure at ss_100C_1v60 (``max``)
-or the earliest at ff_n40C_1v95 (``min``), in ns after that sector's mean
-clock arrival, and in brackets the margin against the bound. A dash marks a
-feedthrough that the sector's place leaves tied.
+The figures below are from ``make flat-timing`` in ``make signoff`` on the
+clean-checkout build of commit ``12f6181`` (runs/clean_signoff.rst section
+7), with the netlist and SPEF that each level's sign-off run wrote. That
+top is the first built on sector views that carry the sector's own wires
+(runs/bodrum_route.rst, section 17). Each cell gives the latest arrival or
+departure at ss_100C_1v60 (``max``) or the earliest at ff_n40C_1v95
+(``min``), in ns after that sector's mean clock arrival, and in brackets
+the margin against the bound. A dash marks a feedthrough that the sector's
+place leaves tied.
 
 ===========  ========  =================  =================  =================  =================
-Group        Bound     Sector 0           Sector 1           Sector 2           Sector 3         
+Group        Bound     Sector 0           Sector 1           Sector 2           Sector 3
 ===========  ========  =================  =================  =================  =================
-map_in       max 4.5   2.198 (+2.302)     3.693 (+0.807)     3.684 (+0.816)     2.258 (+2.242)   
-map_in       min 0.1   0.027 (-0.073)     0.529 (+0.429)     0.546 (+0.446)     0.061 (-0.039)   
-map_thru     max 2.5   1.914 (+0.586)     --                 --                 1.913 (+0.587)   
-desc_thru    max 2.5   --                 1.798 (+0.702)     1.843 (+0.657)     --               
-desc_out     max 2.0   1.499 (+0.501)     1.538 (+0.462)     1.546 (+0.454)     1.501 (+0.499)   
-desc_out     min 0.0   0.182 (+0.182)     0.179 (+0.179)     0.174 (+0.174)     0.181 (+0.181)   
-halo_out     max 1.5   1.250 (+0.250)     1.200 (+0.300)     1.224 (+0.276)     1.216 (+0.284)   
-halo_out     min 0.0   0.162 (+0.162)     0.160 (+0.160)     0.160 (+0.160)     0.161 (+0.161)   
-halo_in      max 4.5   2.251 (+2.249)     2.100 (+2.400)     2.174 (+2.326)     2.184 (+2.316)   
-halo_in      min 0.1   0.180 (+0.080)     0.154 (+0.054)     0.168 (+0.068)     0.144 (+0.044)   
+map_in       max 4.5   2.696 (+1.804)     4.086 (+0.414)     4.103 (+0.397)     2.398 (+2.102)
+map_in       min 0.1   0.232 (+0.132)     0.777 (+0.677)     0.728 (+0.628)     0.240 (+0.140)
+map_thru     max 2.5   1.914 (+0.586)     --                 --                 1.912 (+0.588)
+desc_thru    max 2.5   --                 1.787 (+0.713)     1.796 (+0.704)     --
+desc_out     max 2.0   1.523 (+0.477)     1.559 (+0.441)     1.563 (+0.437)     1.519 (+0.481)
+desc_out     min 0.0   0.181 (+0.181)     0.175 (+0.175)     0.174 (+0.174)     0.181 (+0.181)
+halo_out     max 1.5   1.233 (+0.267)     1.212 (+0.288)     1.230 (+0.270)     1.214 (+0.286)
+halo_out     min 0.0   0.160 (+0.160)     0.160 (+0.160)     0.160 (+0.160)     0.160 (+0.160)
+halo_in      max 4.5   2.168 (+2.332)     2.247 (+2.253)     2.187 (+2.313)     2.164 (+2.336)
+halo_in      min 0.1   0.147 (+0.047)     0.151 (+0.051)     0.170 (+0.070)     0.174 (+0.074)
 ===========  ========  =================  =================  =================  =================
 
-Every setup budget holds in all four contexts, with at least 0.240 ns to
-spare (the halo outputs of sector 0). The hold budget of the map inputs
-(0.1 ns) is missed in sectors 0 and 3, whose map flag registers stand
-beside their pins: ``map_in_half`` arrives 0.027 ns and 0.061 ns after the
-edge. The paths themselves meet hold in flat timing (0.063 ns inside the
-design at ff, worst over every endpoint), so the miss is against the
-budget, which keeps 0.1 ns for the sector's own hold repair, and not a
-failing path. It stands listed under ``flat_timing`` in the pending list.
-The other hold budgets hold, the halo inputs by 0.044 ns at least.
+Every budget, setup and hold, holds in all four contexts with the one set
+of budgets of section 2. The least margins are the halo inputs' hold
+(0.047 ns, sector 0) and the halo outputs' setup (0.267 ns, sector 0). The
+map input hold budget of 0.1 ns, which the top of ``6f85a05`` missed in
+sectors 0 and 3 (0.035 and 0.082 ns after the edge), now holds by
+0.132 ns and 0.140 ns. With the sector's wires in its views, the top's
+hold repair sees the sector's real hold requirement at its map pins
+(0.518 ns at ff, against 0.355 ns in the views without wires) and delays
+those paths. The far sectors' map inputs arrive 4.086 and 4.103 ns after
+the edge at ss, 0.4 ns inside the budget.
 
 The verdict of flat timing by mode and corner on the same run is given
 below; "inside" counts every endpoint of the design, "ports" those timed
@@ -153,16 +158,16 @@ from the top's own input ports.
 ======  ============  ===================  ===================  ===========================
 Mode    Corner        Setup, inside/ports  Hold, inside/ports   Verdict
 ======  ============  ===================  ===================  ===========================
-func    ss_100C_1v60  +0.276 / -0.351 ns   +0.379 / +0.327 ns   PASS (the port miss is the
-                                                                top's own input path)
-func    tt_025C_1v80  +3.818 / +0.749 ns   +0.130 / +0.107 ns   PASS
-func    ff_n40C_1v95  +4.339 / +1.009 ns   +0.063 / +0.057 ns   FAIL: map_in hold budget of
-                                                                sectors 0 and 3
-shift   ss_100C_1v60  +8.781 / +0.062 ns   +0.379 / +0.327 ns   PASS
-shift   tt_025C_1v80  +10.563 / +0.749 ns  +0.130 / +0.107 ns   PASS
-shift   ff_n40C_1v95  +11.267 / +1.009 ns  +0.063 / +0.057 ns   PASS
+func    ss_100C_1v60  +0.276 / +0.090 ns   +0.133 / +0.416 ns   PASS
+func    tt_025C_1v80  +3.518 / +0.760 ns   +0.019 / +0.154 ns   PASS
+func    ff_n40C_1v95  +4.172 / +1.016 ns   +0.024 / +0.087 ns   PASS
+shift   ss_100C_1v60  +8.971 / +0.090 ns   +0.133 / +0.416 ns   PASS
+shift   tt_025C_1v80  +10.735 / +0.760 ns  +0.019 / +0.154 ns   PASS
+shift   ff_n40C_1v95  +11.390 / +1.016 ns  +0.024 / +0.087 ns   PASS
 ======  ============  ===================  ===================  ===========================
 
-The port miss at ss is ``map_bcid`` into the far sectors' half flag
-(``u_map_input.slice_half[2]``), the top's input path that its sign-off
-lists; it does not cross a sector port.
+The top's own ``map_bcid`` input into the far sectors' half flag
+(``u_map_input.slice_half[2]``), which missed setup by 0.371 ns in flat
+timing of the clean run of ``6f85a05``, meets it here (ports' setup WNS
++0.090 ns at ss). The worst hold inside the design, +0.019 ns at tt, is a
+top-level path; no path fails.
