@@ -203,3 +203,107 @@ since been changed to avoid (commit ``2861634``). The run was stopped there,
 since its later figures would have been those of the old stage order, and
 no top sign-off came of it. Release 1.0 therefore stays the run of
 ``6f85a05`` above.
+
+7 The third clean run, on corrected sector views
+================================================
+
+``make signoff`` was run on a fresh clone of commit ``12f6181`` with an
+empty build folder and an empty home, on the same machine, from 07:31 to
+10:22 UTC on 2026-12-24 (10,264 s). The commit writes the sector's timing
+views with its extracted parasitics read back (``0ebc5a6``,
+runs/bodrum_route.rst section 17); every earlier top, release 1.0's of
+``6f85a05`` included, was timed at the sector pins by views without the
+sector's wires. A top built beside it in a work folder from the same
+views came out byte-identical in every database.
+
+==========================  ========  ==========================================
+Stage                       Time      Result
+==========================  ========  ==========================================
+Sector, synthesis to        204 s     13,470 cells in the design check
+global routing
+Sector, detailed routing    2,198 s   0 markers; ``final.odb`` byte-identical
+                                      to that of the clean run of ``6f85a05``
+Sector, finish, GDS, views  29 s      views with the sector's wires
+Sector, ``signoff run``     648 s     SIGNOFF OPEN, 28 passed, open: goals;
+                            (longest  ``record`` passed (same figures)
+                            check)
+Top, synthesis to CTS       128 s     501 hold buffers at the tree stage
+Top, global routing         164 s     -0.082 ns at ss after the diodes
+                                      (placement estimates)
+Top, detailed routing       2,520 s   one met1 short
+Marker mending              176 s     0 markers
+First repair round          33 s      routed -0.203 ns at ss; repaired
+                                      +0.125 ns, hold +0.052 ns at ff
+First reroute               1,001 s   one met5 spacing marker
+Antenna diodes              2,163 s   93 nets over the rule, then 11, 2, 0;
+                                      0 router markers
+Port buffers                51 s      one buffer
+Second repair round         219 s     +0.049 ns at ss, hold +0.080 ns at ff,
+                                      +0.146 ns at tt; 0 markers
+Antenna diodes, second      57 s      2 nets, then 0
+Finish and GDS              19 s
+Top, ``signoff run``        1,138 s   SIGNOFF FAIL (see below)
+                            (longest
+                            check)
+Four-state                  26 s      pass
+Scan shift                  36 s      24 chains, 0 mismatches
+Flat timing                 about     PASS in func and shift at ss, tt and ff
+                            80 s
+==========================  ========  ==========================================
+
+The top's verdict in the make was SIGNOFF FAIL on the pending list and the
+record of the earlier top: setup now passes at every corner, so the setup
+row stood over nothing, and ``record`` found setup slack, wire length and
+excepted endpoints moved. The make ran its own checks after the verdict, as
+the target now does, and failed at the end naming the top.
+
+The pending list was then corrected (commits ``5548298`` and ``7156264``:
+the setup and flat timing rows removed, the slew row given the new
+figures), and the top was signed off again on the same build with
+``signoff run signoff/bodrum.toml --record`` (1,293 s for the longest
+check): SIGNOFF OPEN, 27 passed; open: electrical, levels and goals, each
+under its pending row. ``record`` wrote the figures to ``runs/signoff.csv``.
+
+===================================  ==========================  ==========================
+Figure                               Clean run of ``6f85a05``    Clean run of ``12f6181``
+===================================  ==========================  ==========================
+Top, setup WNS at ss                 -0.268 ns (4 endpoints)     +0.046 ns
+Top, hold WNS, worst corner          +0.082 ns (ff)              +0.019 ns (tt)
+Port skew at ss, clk_core            0.457 ns                    0.342 ns
+Pins over 1 ns of slew at ss         15 (worst 1.141 ns)         50 (worst 2.538 ns)
+Power, workload at tt                64.14 mW                    63.99 mW
+IR drop, VDD                         0.215%                      0.203%
+Antenna nets                         0                           0
+Top cell area                        154,046 um2                 152,299 um2
+Flat timing                          FAIL: map_in hold budget    PASS in every mode and
+                                     at ff; ``map_bcid`` -0.371  corner; every budget held
+                                     ns at ss                    in all four contexts
+===================================  ==========================  ==========================
+
+Of the 50 slew pins, 35 are on one net that the global routing stage's
+diode pass sent round a detour (runs/bodrum_route.rst, section 18). The
+bus plan and the budgets were measured again on this build
+(doc/bus_plan.rst, doc/budgets.rst).
+
+8 Release bars and hand-off views on the third clean run
+========================================================
+
+On the build of section 7, with the pending list of ``7156264``:
+
+======================================  ==================================================
+Run                                     Verdict
+======================================  ==================================================
+``signoff run --release``, sector       SIGNOFF FAIL: 28 passed; failed: goals (die area);
+                                        1,125 s for the longest check
+``signoff run --release``, top          SIGNOFF FAIL: 28 passed; failed: electrical,
+                                        levels, goals; 2,167 s for the longest check
+``make handoff``                        both levels' views written in 52 s: GDS, LEF,
+                                        netlist, SDC by mode, Liberty and SPEF at ss, tt
+                                        and ff, each corner in a session of its own, with
+                                        the parasitics read back before the view
+======================================  ==================================================
+
+A release run admits no open item, so each level fails on the items that
+its ordinary run leaves open: the die area goal at both levels, the top's
+slew pins, and the top's ``levels`` check, which is open while the sector
+is.

@@ -116,3 +116,8 @@ bodrum-route-order-1,2026-12-24T06:10,2861634,bodrum,route_repair,0.006,0.000,0.
 bodrum-route-order-2,2026-12-24T06:49,2861634,bodrum,route_eco,,,,,0,,"first round's reroute: 1358 markers in the first pass, 0 after 22, 1855 s; 98 nets over the antenna rule for the antenna stage"
 release-clean-3,2026-12-24T02:04,799599c,both,make signoff,-0.868,-1.736,0.051,0,1,,"second clean checkout, stopped: sector SIGNOFF OPEN (same figures); top routed to one met1 short (3716 s); continued from route_markers with the mending of ac7d91f; first repair round -1.822 ns routed, -0.868 ns repaired; stopped in the first reroute; no top sign-off (runs/clean_signoff.rst section 6)"
 bodrum-skew-1,2026-12-24T05:08,8ab27c8,bodrum,cts,,,,,,,"trial of clock delay buffers on late map input capture registers on the tree stage's database: script crashed (Signal 11 in get_property on a path end); slice_half[2] clocked after the mean on placement estimates; not taken further"
+views-parasitics-1,2026-12-24T07:30,12f6181,sector,views,0.164,,0.095,,,,"sector views written again from the final database of 6f85a05 with the SPEF read back: ss setup 0.226 -> 0.164 ns, ff hold 0.003 -> 0.095 ns; desc_* clock to output up to +1.0 ns at ss (route record section 17)"
+release-clean-4,2026-12-24T07:31,12f6181,both,make signoff,0.046,0.000,0.019,0,0,,"third clean checkout, 10264 s: sector SIGNOFF OPEN (28 passed, goals open); top SIGNOFF FAIL in the make on the stale setup row and record; with the pending list of 7156264 and --record SIGNOFF OPEN (27 passed; open electrical, levels, goals); flat timing, scan shift, four-state pass (runs/clean_signoff.rst section 7)"
+release-bars-2,2026-12-24T10:59,7156264,both,signoff --release,,,,,,,"release bars on the build of 12f6181: sector FAIL on goals; top FAIL on electrical, levels, goals (runs/clean_signoff.rst section 8)"
+bodrum-gr-detour-1,2026-12-24T10:20,12f6181,bodrum,global_route,-1.433,-7.747,,0,,,"replay of the global routing stage: the diode pass sent net1624 1.6 mm beyond its pins; routing the whole top again after it undid the jumpers (249 nets, 42 after jumpers again) and left 20 other detours, -1.433 ns on estimates; not taken (route record section 18)"
+bodrum-gr-detour-2,2026-12-24T11:03,12f6181,bodrum,global_route,-0.262,-0.525,,0,,,"replay without the diode pass: 14 nets over 300 um beyond their pins (as routed again), 89 nets over the antenna rule on estimates; not built further"

@@ -11,7 +11,7 @@ per bunch at a constant latency of 14 core cycles. The design is one hardened
 map input, the classifier SRAMs, the topology unit and an AHB-Lite slave on
 its own fabric clock.
 
-![Top level routed, clean-checkout build of commit 6f85a05](runs/bodrum_routed_6f85a05.png)
+![Top level routed, clean-checkout build of commit 12f6181](runs/bodrum_routed_12f6181.png)
 
 The documents are in [doc/](doc/index.rst): the
 [interface specification](doc/interface.rst), the
@@ -24,30 +24,32 @@ the [partition budgets](doc/budgets.rst) and the
 ## Targets and results
 
 Each measured figure names the run and the commit that made it. "Clean run"
-is `make signoff` on a fresh clone of commit 6f85a05 with an empty build
-folder (runs/clean_signoff.rst), the build of release 1.0. Routed timing is
+is `make signoff` on a fresh clone of commit 12f6181 with an empty build
+folder and an empty home (runs/clean_signoff.rst, section 7), the build of
+release 1.0; the top's verdict and record are from `signoff run --record`
+on that build with the pending list of 7156264. Routed timing is
 sign-off's, with extracted parasitics, 5% OCV derates and the specified
 uncertainty. Figures that rest on the SRAM's typical-only view are
 estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | top sign-off, clean run of 6f85a05 |
+| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | top sign-off, clean run of 12f6181 |
 | Latency, second half-map to word 1 | constant, at most 16 cycles | 14, spread 0 over every sector and bunch | same run |
 | Footprint | 3 x 3 planned, 2 x 3 to 3 x 4 accepted | 3 x 3 (nearest to 18,000 cells before the single evaluation) | `make sector-footprints`, 3dd0213 |
-| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284 | sector sign-off, clean run of 6f85a05 |
-| Top cells | about 10,000 | 8,089 synthesized; 13,773 placed with buffers, tree and repair, 14,915 taps | top sign-off and `make bodrum-routed-report`, clean run of 6f85a05 |
+| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284 | sector sign-off, clean run of 12f6181 |
+| Top cells | about 10,000 | 8,089 synthesized; 13,670 placed with buffers, tree, repair and diodes, 14,915 taps | top sign-off and `make bodrum-routed-report` on the same final database |
 | Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35% routed) | `make sector-route`, cfbcfef; runs/sector_outline.rst |
-| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3,365,603 um2 (miss, follows the sector outline) | top sign-off, clean run of 6f85a05 |
-| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | top sign-off, clean run of 6f85a05 |
-| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | sector sign-off, clean run of 6f85a05 |
-| Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | sign-off of both levels, clean run of 6f85a05 |
-| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | sector sign-off, clean run of 6f85a05 (same figures as the sector of cfbcfef) |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | hold met at every corner (+0.082 ns at ff); setup -0.268 ns at ss on the `map_bcid` input into the far sectors' half flag (4 endpoints), met elsewhere; 0 antenna nets; port skew 0.457 ns at ss (within 0.5); 15 pins over the 1 ns slew limit at ss (worst 1.141 ns); 64.14 mW; IR drop 0.215% (VDD), 0.181% (VSS) | top sign-off, clean run of 6f85a05 |
-| Flat timing, both levels extracted | every mode and corner met, sector budgets held | func and shift at ss, tt and ff met inside the design (setup +0.276 ns, hold +0.055 ns worst); every setup budget held in all four contexts; map_in hold budget (0.1 ns) missed in sectors 0 and 3 at ff (0.035, 0.082 ns), paths met; the top's `map_bcid` input -0.371 ns at ss | `make flat-check` on the clean run of 6f85a05; runs/clean_signoff.rst |
-| Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` on the sign-off netlists, clean run of 6f85a05 |
-| Four-state | no X or Z on control outputs after reset | pass | `make four-state`, clean run of 6f85a05 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (only the die area goal); top SIGNOFF FAIL in the clean run on a stale pending row (port skew now passes) and one recorded figure; with the corrected list SIGNOFF OPEN (26 passed; open slack, electrical, levels, goals); `--release` FAIL at both levels | clean run of 6f85a05 |
+| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3,365,603 um2 (miss, follows the sector outline) | top sign-off, clean run of 12f6181 |
+| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | top sign-off, clean run of 12f6181 |
+| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | sector sign-off, clean run of 12f6181 |
+| Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | sign-off of both levels, clean run of 12f6181 |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | sector sign-off, clean run of 12f6181 (the same final database as the sector of 6f85a05) |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup met at every corner (+0.046 ns at ss), hold met at every corner (+0.019 ns at tt, +0.024 ns at ff); 0 antenna nets; port skew 0.342 ns at ss (within 0.5); 50 pins over the 1 ns slew limit at ss (worst 2.538 ns); 63.99 mW; IR drop 0.203% (VDD), 0.179% (VSS) | top sign-off, clean run of 12f6181 |
+| Flat timing, both levels extracted | every mode and corner met, sector budgets held | PASS in func and shift at ss, tt and ff (setup +0.276 ns inside, +0.090 ns from the ports; hold +0.019 ns worst); every budget held in all four contexts, map_in hold by 0.132 ns at least | `make flat-check` in the clean run of 12f6181; doc/budgets.rst |
+| Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` in the clean run of 12f6181 |
+| Four-state | no X or Z on control outputs after reset | pass | `make four-state` in the clean run of 12f6181 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (28 passed; only the die area goal open); top SIGNOFF OPEN (27 passed; open: electrical slew, levels, goals); in the make itself the top's verdict was FAIL on the stale setup row and the old record | clean run of 12f6181; runs/clean_signoff.rst section 7 |
 
 ## Status
 
@@ -64,7 +66,9 @@ four-state run.
 The sector is built from the new netlist at 30% utilization and signs off
 apart from its die area goal (SIGNOFF OPEN, only `goals` open). The outline
 fixed at RTL freeze was tried five times and does not route on met1 to met4
-(runs/sector_outline.rst).
+(runs/sector_outline.rst). Since 0ebc5a6 its timing views are written with
+its extracted parasitics; before that they left out the sector's wires
+(runs/bodrum_route.rst, section 17).
 
 The top's stages after detailed routing are scripted ECOs on the routed
 database: mending of the router's markers, a first round of repair on each
@@ -72,69 +76,41 @@ corner's extracted parasitics, antenna diodes with every other cell locked,
 a buffer at each input port that reached logic directly, a second round of
 repair on parasitics extracted from the first round's result, and antenna
 diodes again. Each was added for a failure that the top's sign-off showed
-(runs/bodrum_route.rst, section 11). What the top still misses, each listed
-in `signoff/pending` with its figure: setup on one input path, slew on 15
-pins, and the die area, which follows the sector outline.
+(runs/bodrum_route.rst, section 11). Setup, hold at ss, tt and ff, port
+skew, antennas, DRC, LVS and flat timing pass. What the top still misses,
+each listed in `signoff/pending` with its figure: slew on 50 pins, 35 of
+them on one net that the global routing stage's diode pass sent round a
+detour, and the die area, which follows the sector outline.
 
 ## Release 1.0
 
 Release 1.0 is the design that `make signoff` built from a clean checkout
-of commit 6f85a05 (runs/clean_signoff.rst). It is not signed off. The
-sector's verdict is SIGNOFF OPEN, with only its die area goal open, and
-`signoff run --release` on it gives SIGNOFF FAIL on that goal alone. The
-top's verdict in that run was SIGNOFF FAIL, on a pending row under which
-nothing failed any more (port skew, which now passes) and on one figure
-that moved from the record (`excepted_endpoints`, 1,024 against 1,022).
-With the pending list corrected, the top signed off on the same build gives
-SIGNOFF OPEN (26 checks passed; open: slack, electrical, levels, goals),
-and `signoff run --release` gives SIGNOFF FAIL on those four (27 passed).
+of commit 12f6181 (runs/clean_signoff.rst, section 7). It is not signed
+off. The sector's verdict is SIGNOFF OPEN, with only its die area goal
+open. The top's verdict in the make was SIGNOFF FAIL: its setup row stood
+over nothing once setup passed, and its record held the earlier top's
+figures. With the pending list corrected (5548298, 7156264), `signoff run
+--record` on the same build gives SIGNOFF OPEN (27 passed; open:
+electrical, levels, goals). The verdicts of `signoff run --release` at both
+levels on that build are in runs/clean_signoff.rst, section 8. Four-state,
+scan shift and flat timing pass.
+
+An earlier clean run, of 6f85a05 (runs/clean_signoff.rst, sections 1 to
+5), had been named release 1.0. Its top was timed at the sector pins by
+sector views without the sector's wires, and it missed setup by 0.268 ns
+and the map input hold budget in flat timing; it is kept as a record.
 
 Every item still open, with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Setup at ss, `map_bcid` into `u_map_input.slice_half[2]` | -0.268 ns, 4 endpoints (flat timing -0.371 ns) | the pairing logic is placed east of the map pins after its registers' eastern loads; five floorplan and RTL trials on record (runs/bodrum_route.rst, section 10) |
-| Slew at ss | 15 pins over 1 ns, worst 1.141 ns | 13 leaf buffer inputs on two branch nets whose drivers stand up to 1.2 mm away, and two repeater inputs that the second repair round reads before its own reroute (runs/bodrum_route.rst, section 12) |
+| Slew at ss, top | 50 pins over 1 ns, worst 2.538 ns; 35 of them on `net1624` (34 antenna diodes and a repeater input), 3 on two repeater chains of the topology strip (up to 1.344 ns), 12 on the sectors' clock branch `clknet_1_0_0_clk_core` (up to 1.052 ns) | the global routing stage's diode pass routes the nets it changes again around the rest, and in the full map strip by the west edge it sent `net1624` 1.6 mm beyond its pins; routing the whole top again afterwards undid the jumpers and moved the detours to 20 other nets (-1.433 ns on estimates), so it was not taken (runs/bodrum_route.rst, section 18) |
 | Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4 (runs/sector_outline.rst) |
-| map_in hold budget at ff, flat timing | 0.035 ns (sector 0) and 0.082 ns (sector 3) against 0.1 ns | the near sectors' flag registers stand beside the pins and the paths meet hold; a budget of 0.0 ns was tried: the sector signed off on it alone, but the top built on that sector stopped in global routing on congestion, and the change was taken back (runs/sector_route.rst, section 10) |
 
-The commits after 6f85a05 change the flow's code, the pending list and the
-`make signoff` target. The code changes were checked against the clean run
-by rebuilding the changed stages: every sector database, view and netlist,
-the top's databases through global routing, and the top's marker mending,
-both repair rounds, port buffers and second antenna stage came out
-byte-identical (runs/clean_signoff.rst, section 4). Later commits change
-the design's build, each judged at an early stage and none yet signed off
-in a full run:
-
-- ac27871: leaf buffers of the register tree hung on their nearest branch
-  driver (branch-net slew 0.691 ns at most after routing, against 1.022;
-  runs/bodrum_route.rst, section 12).
-- 799599c: the top's stages read the constraints again once their
-  parasitics are in, so that the port budgets count from the register
-  that sign-off picks. Before it the flow timed the `map_bcid` path at
-  0.000 ns where sign-off read -0.268 ns (section 13).
-- ac7d91f: marker mending routes the marker's nets again without moving
-  cells (section 14).
-- 2861634: the global routing stage repairs, routes the whole top again,
-  then puts in the jumpers; the old order let a net detour by 1.3 mm in
-  the map strip after the repair (section 15). With these changes the top
-  routed to 0 markers and read setup +0.006 ns at ss and hold +0.051 ns at
-  ff after the first repair round, timed as sign-off times it (section 16);
-  its later stages and sign-off have not run.
-
-- 0ebc5a6: the sector's timing views are written with the sector's
-  extracted parasitics read back. Until then they were written from a
-  timer without the sector's wires (`extract_parasitics` does not
-  annotate the timer), so every top, release 1.0's included, was timed
-  at the sector pins by views whose clock-to-output was up to 1.0 ns
-  short at ss; the top's sign-off does not compare a block's Liberty with
-  its layout, and flat timing, which reads both levels' SPEF, was not
-  affected (runs/bodrum_route.rst, section 17).
-
-A second clean run, on 799599c, was stopped after the top's first repair
-round (runs/clean_signoff.rst, section 6); the next clean run will be the
-first full sign-off of these changes.
+The commits after 12f6181 change the pending list, the records and the
+documents, and the `bus-plan` and `flat-estimate` targets (which now pass
+the sector's views to their sessions); none changes a stage of either
+level's build.
 
 ## Build and test
 
@@ -163,8 +139,8 @@ SPEF in a session of its own corner: `build/bodrum/handoff/` holds
 `bodrum.gds`, `bodrum.lef`, `bodrum.v`, `bodrum_func.sdc`,
 `bodrum_shift.sdc` and `bodrum_CORNER.lib` and `.spef` for ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95; `build/sector/handoff/` holds the same for
-`sector`. On the clean-checkout build of 6f85a05 it wrote the views of both
-levels in 46 s; from an empty build folder it first builds both levels. The integration notes
+`sector`. On the clean-checkout build of 12f6181 it wrote the views of both
+levels in 52 s; from an empty build folder it first builds both levels. The integration notes
 list what each view is for.
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
@@ -186,48 +162,48 @@ edit seen by `make -n` and then undone still reruns its stages once.
   set-up, the setup and hold repair on placement estimates and the removal
   of dead drivers are shared in `flow/common`, and marker mending and
   legalization of new cells among locked ones in `flow/bodrum/eco.tcl`.
+- Until 0ebc5a6 the timing views of both levels were written without
+  their wires: `extract_parasitics` fills the database and not the timer.
+  Nothing in the flow compares a level's Liberty view with its layout, and
+  sign-off does not judge it either; flat timing, which reads the SPEF of
+  both levels, is the only check of the views (runs/bodrum_route.rst,
+  section 17).
+- The global routing stage's diode pass routes the nets it changes again
+  around the rest and can send a net round a long detour where the map
+  strip by the west edge is full: `net1624` in the clean run, 35 pins over
+  the slew limit (runs/bodrum_route.rst, section 18). Routing the whole top
+  again after it was tried and moved the detours elsewhere. Nothing in the
+  flow reports a detoured net; the scan used for section 18 was a replay
+  of the stage outside `make`.
 - The sector's stages read the constraints before their parasitics, so
   the reference register of the port budgets is picked on latencies
   without wires; the top's stages read them again on their parasitics
   since 799599c. Read again on the sector's final database they left setup
   unchanged and moved hold by under 0.03 ns (runs/bodrum_route.rst,
   section 13).
-- The repair at global routing can leave a net with a long detour where
-  the map strip by the west edge is full (runs/bodrum_route.rst, section
-  15); the stage now routes the whole top again after the repair, but its
-  incremental route can still stop on congestion (GRT-0232), as it did on a
-  top placed on other sector views (runs/sector_route.rst, section 10).
-- The router's last marker can stand at a cell whose pins it reaches only
-  across a rail; marker mending now routes the marker's nets again without
-  moving cells, which left one short on the top of 799599c
-  (runs/bodrum_route.rst, section 14).
+- The incremental route after the repair at global routing can stop on
+  congestion (GRT-0232), as it did on a top placed on other sector views
+  (runs/sector_route.rst, section 10).
+- The router can leave a marker at a cell whose pins it reaches only
+  across a rail; marker mending routes the marker's nets again without
+  moving cells, which cleared the one short of the clean run of 12f6181 in
+  176 s and left one on the top of 799599c (runs/bodrum_route.rst, section
+  14). The first reroute has no mending of its own: its one marker in the
+  clean run was cleared by the antenna stage's routing.
 - The frozen sector outline does not route; 35% routed in a trial with six
   electrical pins over their limits, and the top was not rebuilt on it.
-- The pairing logic of the map input is placed between the map pins and the
-  topology strip, because its registers follow their eastern loads; the
-  `map_bcid` input into the far sectors' half flag misses setup by 0.268 ns
-  in the clean run (runs/bodrum_route.rst, section 10).
-- The tree builder hangs leaf buffers on branch drivers up to 1.2 mm away;
-  13 leaf buffer inputs end over the 1 ns slew limit at ss in the clean run.
-  Clock nets are split after routing only by their sinks' slew at tt.
-- The second repair round splits the loads of nets over their limits as it
-  reads them before its own reroute; two repeater inputs end over the 1 ns
-  slew limit at ss.
-- The port skew of clk_core passes in the clean run with 0.043 ns to spare
-  (0.457 ns at ss against 0.5), and the kept build of 4d6c53c missed it by
-  0.024 ns; the tree is not balanced for port registers.
+- The `map_bcid` input into the far sectors' half flag meets setup in the
+  clean run of 12f6181 after both repair rounds, with the port paths at
+  +0.090 ns in flat timing; it missed by 0.268 ns on the earlier views
+  (runs/bodrum_route.rst, section 10).
+- The sectors' clock branch `clknet_1_0_0_clk_core` ends with 8 leaf buffer
+  inputs over the 1 ns slew limit at ss (1.052 ns at most). Clock nets are
+  split after routing only by their sinks' slew at tt.
+- Hold at tt is met by 0.019 ns at sign-off, the least margin of any
+  corner; the repair rounds' own extraction read +0.146 ns at tt.
 - The kept build of 2a74a26 and the clean runs route the top differently on
-  the same scripts (0 markers in 2,527 s and 2,750 s against one short
-  after 36 passes), and why was not found. The clean run of 6f85a05
-  repeated the sector of cfbcfef exactly.
-- `make signoff` in the clean run stopped after the top's FAIL verdict, and
-  its own checks were run by hand on that build; the target now runs them
-  after any verdict, which has not yet been seen in a full run.
-- Byte-identical rebuilds stand in for a clean run of the refactoring
-  commits after 6f85a05; the changes to the build listed under Release 1.0
-  have been judged only up to global routing or the first repair round.
-- Neither level is signed off on the current commit: the last full
-  sign-off is the clean run of 6f85a05.
+  the same scripts, and why was not found. The top built in a work folder
+  beside the clean run of 12f6181 came out byte-identical to it.
 - Mutant survivors without a test: the image_loaded reset
   (sector #93, visible only with a one-edge reset, which the contract
   excludes), `slice_valid` stuck at 1 in sector 3 and the reset of the map
