@@ -8,6 +8,9 @@ BODRUM_KIT      := $(BODRUM_BUILD)/kit
 # abstract (CI). Chosen when make starts, so a sector built in the same call
 # is not seen: build the sector's views first.
 SECTOR_ABSTRACT ?= $(if $(wildcard $(BUILD)/sector/views/sector.lef),$(BUILD)/sector/views,$(BUILD)/sector/abstract)
+# Every openroad session of the top, the bus plan and the flat estimate
+# included, reads the sector's views from here (flow/bodrum/settings.tcl).
+export SECTOR_ABSTRACT
 BODRUM_RTL      ?= $(addprefix rtl/,bodrum.sv map_input.sv shape_classifier.sv template_ram.sv \
                    topology_unit.sv ahb_slave.sv register_block.sv reset_sync.sv sync_bit.sv \
                    sync_bit_reset.sv clock_gate.sv)

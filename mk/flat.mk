@@ -66,7 +66,7 @@ flat-estimate:
 	@for corner in $(FLAT_CORNERS); do \
 	    for level in sector:$(FLAT_SECTOR_DB) bodrum:$(FLAT_TOP_DB); do \
 	        echo "flat: estimate $${level%%:*} $$corner from $${level#*:}"; \
-	        SECTOR_ABSTRACT=$(SECTOR_ABSTRACT) FLAT_LEVEL=$${level%%:*} FLAT_DB=$${level#*:} FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/provisional/$${level%%:*} \
+	        FLAT_LEVEL=$${level%%:*} FLAT_DB=$${level#*:} FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/provisional/$${level%%:*} \
 	            openroad -no_init -no_splash -threads 2 -exit scripts/flat_estimate.tcl \
 	            > $(FLAT_BUILD)/estimate_$${level%%:*}_$$corner.log 2>&1 || exit 1; \
 	    done; \
@@ -84,11 +84,11 @@ bus-plan: $(FLAT_BUILD)/bus/bus_plan.txt
 
 $(FLAT_BUILD)/bus/feedthroughs.tsv: $(abspath $(FLAT_SECTOR_DB)) $(call stamps,scripts/flat_bus_plan.tcl)
 	@mkdir -p $(dir $@)
-	SECTOR_ABSTRACT=$(SECTOR_ABSTRACT) BUS_LEVEL=sector BUS_DB=$(FLAT_SECTOR_DB) BUS_OUT=$(dir $@) \
+	BUS_LEVEL=sector BUS_DB=$(FLAT_SECTOR_DB) BUS_OUT=$(dir $@) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/flat_bus_plan.tcl > $(FLAT_BUILD)/bus/sector.log 2>&1 \
 	    || { tail -5 $(FLAT_BUILD)/bus/sector.log; exit 1; }
 
 $(FLAT_BUILD)/bus/bus_plan.txt: $(abspath $(FLAT_TOP_DB)) $(FLAT_BUILD)/bus/feedthroughs.tsv $(call stamps,scripts/flat_bus_plan.tcl)
-	SECTOR_ABSTRACT=$(SECTOR_ABSTRACT) BUS_LEVEL=bodrum BUS_DB=$(FLAT_TOP_DB) BUS_OUT=$(dir $@) BUS_FEEDTHROUGHS=$(FLAT_BUILD)/bus/feedthroughs.tsv \
+	BUS_LEVEL=bodrum BUS_DB=$(FLAT_TOP_DB) BUS_OUT=$(dir $@) BUS_FEEDTHROUGHS=$(FLAT_BUILD)/bus/feedthroughs.tsv \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/flat_bus_plan.tcl > $(FLAT_BUILD)/bus/top.log 2>&1 \
 	    || { tail -5 $(FLAT_BUILD)/bus/top.log; exit 1; }

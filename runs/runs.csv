@@ -121,3 +121,4 @@ release-clean-4,2026-12-24T07:31,12f6181,both,make signoff,0.046,0.000,0.019,0,0
 release-bars-2,2026-12-24T10:59,7156264,both,signoff --release,,,,,,,"release bars on the build of 12f6181: sector FAIL on goals; top FAIL on electrical, levels, goals (runs/clean_signoff.rst section 8)"
 bodrum-gr-detour-1,2026-12-24T10:20,12f6181,bodrum,global_route,-1.433,-7.747,,0,,,"replay of the global routing stage: the diode pass sent net1624 1.6 mm beyond its pins; routing the whole top again after it undid the jumpers (249 nets, 42 after jumpers again) and left 20 other detours, -1.433 ns on estimates; not taken (route record section 18)"
 bodrum-gr-detour-2,2026-12-24T11:03,12f6181,bodrum,global_route,-0.262,-0.525,,0,,,"replay without the diode pass: 14 nets over 300 um beyond their pins (as routed again), 89 nets over the antenna rule on estimates; not built further"
+bodrum-views-fix-1,2026-12-24T07:31,12f6181,bodrum,make bodrum-gds,0.049,0.000,0.080,0,0,,"top from synthesis in a work folder on the sector views of 0ebc5a6 (written from the final database of 6f85a05), beside the clean run: every database byte-identical to the clean run's; a sign-off preview there gave setup +0.046 ns and the same slew pins (route record section 18)"
