@@ -73,10 +73,10 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Worst slew at those pins, at one corner
-proc sink_slew {net corner} {
+# Worst slew at some pins, at one corner
+proc pins_slew {iterms corner} {
     set worst 0.0
-    foreach iterm [clock_sinks $net] {
+    foreach iterm $iterms {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         sta::redirect_string_begin
         report_slews -scenes $corner -digits 4 $pin
@@ -98,32 +98,20 @@ proc sink_slew {net corner} {
 # input, and the copy takes the loads on the far side of the median along
 # the loads' longer extent. The level count stays the same, and the
 # driver's input net gains a pin but no wire.
-proc load_slew {net corner} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        sta::redirect_string_begin
-        report_slews -scenes $corner -digits 4 $pin
-        set text [sta::redirect_string_end]
-        foreach value [regexp -all -inline {\d+\.\d+} $text] {
-            set worst [expr {max($worst, $value)}]
-        }
-    }
-    return $worst
-}
-
 set cloned {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {clkbuf} [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
     set buffers {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {clkbuf} [[[$iterm getInst] getMaster] getName]]} { lappend buffers $iterm }
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        if {[regexp {clkbuf} [[[$iterm getInst] getMaster] getName]]} { lappend buffers $iterm }
     }
     if {[llength $buffers] < 2} continue
-    set slew [load_slew $net $branch_slew_corner]
+    set slew [pins_slew $loads $branch_slew_corner]
     if {$slew > $branch_slew_target} { lappend cloned [list $net $driver $slew $buffers] }
 }
 foreach entry $cloned {
@@ -174,7 +162,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set slew [sink_slew $net $clock_slew_corner]
+    set slew [pins_slew [clock_sinks $net] $clock_slew_corner]
     if {$slew > $clock_slew_target} { lappend split_nets [list $net $driver $slew] }
 }
 foreach entry $split_nets {
