@@ -46,7 +46,7 @@ endef
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
         bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-check-routed bodrum-cts bodrum-global-route \
         bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views bodrum-routed-report \
-        bodrum-clock-report
+        bodrum-clock-report bodrum-detour-report
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -230,6 +230,12 @@ bodrum-routed-report: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/report
 # Clock arrivals at the port registers and slow clock nets, routed top
 bodrum-clock-report: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/clock_report.tcl)
 	$(call bodrum_stage,clock_report,STAGE=final)
+
+# Nets whose routing guides reach far beyond their pins, on the database of
+# DETOUR_STAGE (global_route unless given)
+DETOUR_STAGE ?= global_route
+bodrum-detour-report: $(BODRUM_BUILD)/$(DETOUR_STAGE).odb $(call stamps,flow/bodrum/detour_report.tcl)
+	$(call bodrum_stage,detour_report,STAGE=$(DETOUR_STAGE),_$(DETOUR_STAGE))
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -79,72 +79,30 @@ slack_summary "routed again"
 
 # The macro LEF copies state a gate area on every input, so nets into the
 # SRAMs and sectors are judged here as in the GDS. Jumpers to a higher layer
-# load no net: diodes alone came to over 1,600 and cost the slow corner
-# 0.76 ns on the nets that they guarded.
+# go first, because they load no net: diodes alone came to over 1,600 and
+# cost the slow corner 0.76 ns on the nets that they guarded.
 repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin -jumper_only
 
 # ----------------------------------------------------------------------------
 # Diodes
 # ----------------------------------------------------------------------------
 
-# No diodes are placed here: the antenna stage after detailed routing
-# (route_antenna.tcl) places them on the routed wires. The diode pass that
-# stood here rerouted the nets that it changed round the rest, and in the
-# full map strip by the west edge it sent net1624 from pins within x = 59
-# to 68 um out to x = 718 um (4.4 kOhm, 662 fF extracted), which left 35
-# pins over the slew limit at ss in sign-off of the clean-checkout build of
-# 12f6181 (route record, section 18).
-estimate_parasitics -global_routing
-slack_summary "jumpers placed"
-
-# ----------------------------------------------------------------------------
-# Detours
-# ----------------------------------------------------------------------------
-
-# Nets whose guides reach further than detour_report_reach beyond the box
-# of their pins, longest first: a route sent round a full region shows here
-# before detailed routing follows it.
-proc report_detours {file reach} {
-    set unit [[ord::get_db] getDbuPerMicron]
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set guide_x {}
-        set guide_y {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guide_x [$box xMin] [$box xMax]
-            lappend guide_y [$box yMin] [$box yMax]
-        }
-        set pin_x {}
-        set pin_y {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] placed x y
-            if {$placed} { lappend pin_x $x; lappend pin_y $y }
-        }
-        foreach bterm [$net getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                set box [$bpin getBBox]
-                lappend pin_x [$box xMin]
-                lappend pin_y [$box yMin]
-            }
-        }
-        if {![llength $guide_x] || [llength $pin_x] < 2} continue
-        set beyond [expr {double([tcl::mathfunc::max {*}$guide_x] - [tcl::mathfunc::min {*}$guide_x]
-                               - [tcl::mathfunc::max {*}$pin_x] + [tcl::mathfunc::min {*}$pin_x]
-                               + [tcl::mathfunc::max {*}$guide_y] - [tcl::mathfunc::min {*}$guide_y]
-                               - [tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / $unit}]
-        if {$beyond > $reach} { lappend found [list $beyond [$net getName]] }
-    }
-    set channel [open $file w]
-    foreach entry [lsort -real -decreasing -index 0 $found] {
-        puts $channel [format "%-24s %7.0f um beyond its pins" [lindex $entry 1] [lindex $entry 0]]
-    }
-    puts $channel [format "%d nets over %.0f um beyond the box of their pins" [llength $found] $reach]
-    close $channel
-    puts [format "global route: %d nets over %.0f um beyond the box of their pins (%s)" [llength $found] $reach $file]
-}
-report_detours $reports/global_route_detours.rpt $detour_report_reach
+# Diodes load the nets that they guard, and on a weak driver a few of them
+# took the slew past 8 ns, so the diodes are followed by electrical repair.
+# Routed estimates are not available once diodes are in (EST-0104,
+# inconsistent parasitics state), so that repair and the summary below use
+# placement estimates, which carry the diodes' pin loads. Rounds of diodes
+# and repair in turn kept adding buffers with new violations until the
+# incremental route gave up on congestion (GRT-0232), so there is one of
+# each, and the router's own passes take what remains.
+repair_antennas $diode_master -iterations $antenna_passes -ratio_margin $antenna_margin
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
+estimate_parasitics -placement
+slack_summary "diodes placed (placement estimates)"
 
 check_placement -verbose
 check_antennas -report_file $reports/antenna_global.rpt

@@ -73,10 +73,10 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Worst slew at some pins, at one corner
-proc pins_slew {iterms corner} {
+# Worst slew at those pins, at one corner
+proc sink_slew {net corner} {
     set worst 0.0
-    foreach iterm $iterms {
+    foreach iterm [clock_sinks $net] {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         sta::redirect_string_begin
         report_slews -scenes $corner -digits 4 $pin
@@ -87,64 +87,6 @@ proc pins_slew {iterms corner} {
     }
     return $worst
 }
-
-# Branch nets of a tree, whose loads are the next level's buffers, are not
-# split by the pass below, which counts register, gate and macro pins only.
-# On the top of 12f6181 the tree builder's clknet_1_0_0_clk_core ran from
-# its driver at the die's middle to the leaf buffers of the four sectors'
-# clock pins by the north and south edges, and sign-off read 1.052 ns of
-# slew at ss on 8 leaf buffer inputs and 4 diodes, over the 1 ns limit.
-# Such a net gets a copy of its driver beside it, fed from the driver's
-# input, and the copy takes the loads on the far side of the median along
-# the loads' longer extent. The level count stays the same, and the
-# driver's input net gains a pin but no wire.
-set cloned {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {clkbuf} [[[$driver getInst] getMaster] getName]]} continue
-    set loads {}
-    set buffers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend loads $iterm
-        if {[regexp {clkbuf} [[[$iterm getInst] getMaster] getName]]} { lappend buffers $iterm }
-    }
-    if {[llength $buffers] < 2} continue
-    set slew [pins_slew $loads $branch_slew_corner]
-    if {$slew > $branch_slew_target} { lappend cloned [list $net $driver $slew $buffers] }
-}
-foreach entry $cloned {
-    lassign $entry net driver slew buffers
-    set x_values [lmap iterm $buffers {lindex [$iterm getAvgXY] 1}]
-    set y_values [lmap iterm $buffers {lindex [$iterm getAvgXY] 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] >=
-                    [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values] ? 1 : 2}]
-    set sorted [lsort -command [list apply {{axis a b} {
-        expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
-    }} $axis] $buffers]
-    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    set original [$driver getInst]
-    set name "[$original getName]_copy"
-    for {set count 2} {[$block findInst $name] ne "NULL"} {incr count} {
-        set name "[$original getName]_copy_$count"
-    }
-    set copy [odb::dbInst_create $block [$original getMaster] $name]
-    set copy_net [odb::dbNet_create $block clknet_[string range $name 7 end]]
-    $copy_net setSigType CLOCK
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $copy_net
-    }
-    set box [$original getBBox]
-    $copy setLocation [$box xMax] [$box yMin]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$original findITerm A] getNet]
-    [$copy findITerm X] connect $copy_net
-    puts [format "route repair: %s at %.3f ns at %s, %d of %d buffers on %s" [$net getName] $slew \
-        $branch_slew_corner [llength $far] [llength $buffers] $name]
-}
-global_connect
 
 # Routed clock wires came out longer than the tree builder's estimates, and
 # 10 clock_core pins and the fabric leaves reached 178 to 204 ps at the
@@ -162,7 +104,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set slew [pins_slew [clock_sinks $net] $clock_slew_corner]
+    set slew [sink_slew $net $clock_slew_corner]
     if {$slew > $clock_slew_target} { lappend split_nets [list $net $driver $slew] }
 }
 foreach entry $split_nets {
@@ -172,18 +114,6 @@ foreach entry $split_nets {
     set sinks [lsort -command {apply {{a b} {
         expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
     }}} [clock_sinks $net]]
-    # A net of one sink cannot be divided. Beside the driver a new buffer
-    # takes the same wire and leaves the old one driving nothing; midway, its
-    # input wire hangs on the branch net above. On the top of 12f6181 the
-    # second round did both for the four sector clock pins and left four
-    # clkbuf_16 without a load; clknet_1_0_0_clk_core above them read
-    # 0.68 ns of slew at ss before the first round and 1.05 ns at sign-off,
-    # over the 1 ns limit. Macro clock pins are outside the clock slew
-    # limit of the register pins.
-    if {[llength $sinks] == 1} {
-        puts [format "route repair: %s at %.0f ps, one sink, left as built" [$net getName] [expr {1000 * $slew}]]
-        continue
-    }
     set east [lrange $sinks [expr {[llength $sinks] / 2}] end]
     # A net split in the first round may be split again in the second, so
     # the name takes a count once the plain one is taken.

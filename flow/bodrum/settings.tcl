@@ -210,10 +210,6 @@ set fabric_clock_port hclk
 # Clock nets after routing: the limit is judged at the typical corner
 set clock_slew_corner tt_025C_1v80
 set clock_slew_target 0.140
-# Branch nets after routing: the data limit of 1 ns at the slow corner,
-# with a fifth in reserve for the wires that the repair adds
-set branch_slew_corner ss_100C_1v60
-set branch_slew_target 0.8
 set fabric_leaves    2
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
@@ -237,9 +233,7 @@ set route_adjustment {met1 0.05 met2 0.05 met3 0.0 met4 0.0 met5 0.0}
 set route_threads    8
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
-# Global routing guides further than this beyond the box of a net's pins
-# are listed in reports/global_route_detours.rpt (um)
-set detour_report_reach 300.0
+set antenna_passes   5
 
 # Extraction rules by corner; their cuts carry no resistance, so each via
 # gets the PDK's figure in ohms.
