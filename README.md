@@ -172,9 +172,11 @@ edit seen by `make -n` and then undone still reruns its stages once.
   around the rest and can send a net round a long detour where the map
   strip by the west edge is full: `net1624` in the clean run, 35 pins over
   the slew limit (runs/bodrum_route.rst, section 18). Routing the whole top
-  again after it was tried and moved the detours elsewhere. Nothing in the
-  flow reports a detoured net; the scan used for section 18 was a replay
-  of the stage outside `make`.
+  again after it was tried and moved the detours elsewhere. Leaving every
+  diode to the antenna stage after routing was built through sign-off and
+  was worse: 151 nets to mend, 26 diodes on one scan net, 30 slew pins,
+  hold misses at every corner (section 19). `make bodrum-detour-report`
+  lists the detoured nets of any stage's database; nothing acts on it.
 - The sector's stages read the constraints before their parasitics, so
   the reference register of the port budgets is picked on latencies
   without wires; the top's stages read them again on their parasitics
@@ -198,7 +200,14 @@ edit seen by `make -n` and then undone still reruns its stages once.
   (runs/bodrum_route.rst, section 10).
 - The sectors' clock branch `clknet_1_0_0_clk_core` ends with 8 leaf buffer
   inputs over the 1 ns slew limit at ss (1.052 ns at most). Clock nets are
-  split after routing only by their sinks' slew at tt.
+  split after routing only by their sinks' slew at tt, and a net of one
+  sink is split too: the second round moved each of the four sector clock
+  pins to a new buffer midway, left four clkbuf_16 without a load and hung
+  the new buffers' input wires on that branch (0.68 ns at ss before the
+  first round). Leaving such nets as built, with a copy of the driver for
+  a branch over 0.8 ns, was tried together with the change above; the copy's
+  new pin made the reroute send its parent branch 900 um round (port skew
+  0.667 ns), so it was taken back with it (section 19).
 - Hold at tt is met by 0.019 ns at sign-off, the least margin of any
   corner; the repair rounds' own extraction read +0.146 ns at tt.
 - The kept build of 2a74a26 and the clean runs route the top differently on
