@@ -307,3 +307,28 @@ A release run admits no open item, so each level fails on the items that
 its ordinary run leaves open: the die area goal at both levels, the top's
 slew pins, and the top's ``levels`` check, which is open while the sector
 is.
+
+9 Rebuild by content, shown on a kept build
+===========================================
+
+A fresh clone of ``40f6c98`` was given a copy of the build folder of the
+clean run of ``12f6181`` (section 7). Between the two commits no stage's
+source changed, only make files, a report script and records.
+
+==============================================  ==================================================
+Step                                            What make did
+==============================================  ==================================================
+``make -n sector-gds bodrum-gds sector-views``  nothing to be done for any of them, although
+on the fresh clone                              every source file was newer than the databases
+One comment line added to                       reran only the sector's detailed routing
+``flow/sector/route.tcl``, then ``make          (2,370 s), finish, GDS and the three views;
+sector-gds sector-views``                       ``route.odb``, ``final.odb``, the Liberty views
+                                                and the LEF came out byte-identical to the
+                                                clean run's, the SPEF and GDS differ only in
+                                                their dates
+``make -n bodrum-gds`` after that               every top stage from synthesis, since the top
+                                                compares the sector's views and GDS by date
+==============================================  ==================================================
+
+The last line is a weakness: a sector stage that reruns without changing
+its views still rebuilds the whole top.

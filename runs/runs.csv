@@ -124,3 +124,4 @@ bodrum-gr-detour-2,2026-12-24T11:03,12f6181,bodrum,global_route,-0.262,-0.525,,0
 bodrum-views-fix-1,2026-12-24T07:31,12f6181,bodrum,make bodrum-gds,0.049,0.000,0.080,0,0,,"top from synthesis in a work folder on the sector views of 0ebc5a6 (written from the final database of 6f85a05), beside the clean run: every database byte-identical to the clean run's; a sign-off preview there gave setup +0.046 ns and the same slew pins (route record section 18)"
 bodrum-no-diode-pass-1,2026-12-24T14:51,7d7f25f,bodrum,make bodrum-gds + signoff,0.017,0.000,-0.178,0,,,"work folder from the tree stage of 12f6181: global routing without the diode pass (14 detours at most 748 um; net1624 compact), route repair leaving one-sink clock nets as built and copying branch drivers over 0.8 ns; antenna stage 151 nets (3,664 s); sign-off FAIL: 30 slew pins (1.760 ns), hold -0.178 ss / -0.176 tt / -0.125 ff, port skew 0.667 ns, one clock pin 199 ps at tt; taken back in 7e11da0 (route record section 19)"
 release-clean-5,2026-12-24T15:10,7d7f25f,both,make signoff,,,,,,,"fourth clean checkout, stopped at the top's antenna stage once the work-folder build of the same flow had signed off worse; the sector signed off as in release-clean-4 (SIGNOFF OPEN, 28 passed, setup +0.145 ns, hold +0.098 ns)"
+rebuild-by-content-1,2026-12-24T18:13,40f6c98,sector,make sector-gds sector-views,,,,,,,"kept build of the clean run of 12f6181 under a fresh clone: nothing to rerun; one comment line in flow/sector/route.tcl reran routing (2,370 s), finish, GDS and views, with route.odb, final.odb, Liberty and LEF byte-identical; the top would then rerun from synthesis (views compared by date); runs/clean_signoff.rst section 9"

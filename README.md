@@ -154,6 +154,11 @@ Databases and netlists passed between stages are still compared by date, so
 a stage that reruns also reruns the stages after it. A missing source stops
 make with its name. `make -n` refreshes the stamps as well, which means an
 edit seen by `make -n` and then undone still reruns its stages once.
+Shown once on a kept build (runs/clean_signoff.rst, section 9): a fresh
+checkout reran nothing, and one comment line in the sector's routing script
+reran only routing, finish, GDS and views. The top reads the sector's views
+and GDS by date, so it then reruns from synthesis even when they came out
+the same.
 
 ## Known weaknesses
 
