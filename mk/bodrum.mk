@@ -188,7 +188,7 @@ $(BODRUM_BUILD)/route_ports.odb: $(call stamps,flow/bodrum/route_ports.tcl flow/
 # Second round of repair, on parasitics extracted from the first round's
 # routed result with its diodes and port buffers
 ROUTE_ROUND_2  := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2
-ROUTE_REPAIR_2 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SPLIT_AT=midway ROUTE_LOAD_SPLIT=1
+ROUTE_REPAIR_2 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SPLIT_AT=midway ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
 
 $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
                                                       $(BODRUM_ROUTED) \

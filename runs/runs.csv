@@ -125,3 +125,5 @@ bodrum-views-fix-1,2026-12-24T07:31,12f6181,bodrum,make bodrum-gds,0.049,0.000,0
 bodrum-no-diode-pass-1,2026-12-24T14:51,7d7f25f,bodrum,make bodrum-gds + signoff,0.017,0.000,-0.178,0,,,"work folder from the tree stage of 12f6181: global routing without the diode pass (14 detours at most 748 um; net1624 compact), route repair leaving one-sink clock nets as built and copying branch drivers over 0.8 ns; antenna stage 151 nets (3,664 s); sign-off FAIL: 30 slew pins (1.760 ns), hold -0.178 ss / -0.176 tt / -0.125 ff, port skew 0.667 ns, one clock pin 199 ps at tt; taken back in 7e11da0 (route record section 19)"
 release-clean-5,2026-12-24T15:10,7d7f25f,both,make signoff,,,,,,,"fourth clean checkout, stopped at the top's antenna stage once the work-folder build of the same flow had signed off worse; the sector signed off as in release-clean-4 (SIGNOFF OPEN, 28 passed, setup +0.145 ns, hold +0.098 ns)"
 rebuild-by-content-1,2026-12-24T18:13,40f6c98,sector,make sector-gds sector-views,,,,,,,"kept build of the clean run of 12f6181 under a fresh clone: nothing to rerun; one comment line in flow/sector/route.tcl reran routing (2,370 s), finish, GDS and views, with route.odb, final.odb, Liberty and LEF byte-identical; the top would then rerun from synthesis (views compared by date); runs/clean_signoff.rst section 9"
+bodrum-detour-probe-1,2026-12-24T18:07,40f6c98+,bodrum,route_repair_2 to signoff,0.040,0.000,0.081,0,0,,"second round only, on the clean run of 12f6181: 17 detoured nets lose diodes and wires, sector and register one-sink leaves left as built; first try crashed in repair_antennas (diode name taken); sign-off: 2 slew pins (1.305 ns), one register clock pin 200 ps at tt (route record section 20)"
+bodrum-detour-probe-2,2026-12-24T19:02,40f6c98+,bodrum,route_repair_2 to signoff,0.054,0.000,0.074,0,0,,"second round only: the 3 detoured nets over 0.9 ns at ss routed again, macro one-sink leaves left as built; sign-off 27 passed, open electrical (wire4628/A 1.313 ns, net4623 not rerouted), levels, goals; record failed on excepted endpoints 1,038 vs 1,040; the flow of the next commit, not yet through a clean run (route record section 20)"

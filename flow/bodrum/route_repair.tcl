@@ -37,6 +37,12 @@ set hold_margin [stage_setting ROUTE_HOLD_MARGIN $hold_margin]
 set split_at    [stage_setting ROUTE_SPLIT_AT driver]
 set load_split  [stage_setting ROUTE_LOAD_SPLIT 0]
 
+# The second round also routes again the nets whose guides reach further
+# than ROUTE_DETOUR_REACH (um) beyond their pins and whose loads are over
+# ROUTE_DETOUR_SLEW (ns) at ss; 0 leaves every net as routed.
+set detour_reach [stage_setting ROUTE_DETOUR_REACH 0]
+set detour_slew  [stage_setting ROUTE_DETOUR_SLEW 0.9]
+
 # Every corner that sign-off times, so that hold is repaired at tt as well
 set corners $view_corners
 set ::clock_tree_built 1
@@ -73,10 +79,10 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Worst slew at those pins, at one corner
-proc sink_slew {net corner} {
+# Worst slew at some pins, at one corner
+proc pins_slew {iterms corner} {
     set worst 0.0
-    foreach iterm [clock_sinks $net] {
+    foreach iterm $iterms {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         sta::redirect_string_begin
         report_slews -scenes $corner -digits 4 $pin
@@ -86,6 +92,97 @@ proc sink_slew {net corner} {
         }
     }
     return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Detoured nets
+# ----------------------------------------------------------------------------
+
+# The global routing stage's diode pass sent net1624 from pins within
+# x = 59 to 68 um round the full map strip to x = 718 um, and the antenna
+# stage then hung 34 diodes along that route: 2.54 ns of slew at ss on the
+# clean-checkout build of 12f6181, with two repeater chains at 1.34 ns
+# (route record, sections 18 and 20). Such a net loses its diodes and its
+# wires, and a new connection of its driver marks it for the incremental
+# route; the antenna stage that follows guards its new route. Only nets
+# whose loads are over the slew bound are taken, since a net routed again
+# in a full region may come back longer. The antenna repair names its
+# diodes ANTENNA_<count + 1> on, so the highest-numbered diodes then take
+# the numbers freed (with a gap, its next name was taken and it crashed).
+if {$detour_reach > 0} {
+    set unit [[ord::get_db] getDbuPerMicron]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set guide_x {}
+        set guide_y {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guide_x [$box xMin] [$box xMax]
+            lappend guide_y [$box yMin] [$box yMax]
+        }
+        set pin_x {}
+        set pin_y {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend diodes [$iterm getInst]
+                continue
+            }
+            lassign [$iterm getAvgXY] placed x y
+            if {$placed} {
+                lappend pin_x $x
+                lappend pin_y $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend pin_x [$box xMin]
+                lappend pin_y [$box yMin]
+            }
+        }
+        if {![llength $guide_x] || [llength $pin_x] < 2} continue
+        set beyond [expr {double([tcl::mathfunc::max {*}$guide_x] - [tcl::mathfunc::min {*}$guide_x]
+                               - [tcl::mathfunc::max {*}$pin_x] + [tcl::mathfunc::min {*}$pin_x]
+                               + [tcl::mathfunc::max {*}$guide_y] - [tcl::mathfunc::min {*}$guide_y]
+                               - [tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / $unit}]
+        if {$beyond <= $detour_reach} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set worst [pins_slew $loads ss_100C_1v60]
+        if {$worst <= $detour_slew} {
+            puts [format "route repair: %s %.0f um beyond its pins, %.3f ns at ss, left" [$net getName] $beyond $worst]
+            continue
+        }
+        foreach inst $diodes { odb::dbInst_destroy $inst }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            $driver disconnect
+            $driver connect $net
+        }
+        puts [format "route repair: %s %.0f um beyond its pins, %.3f ns at ss, %d diodes taken off, routed again" \
+            [$net getName] $beyond $worst [llength $diodes]]
+    }
+    set numbers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { dict set numbers $number $inst }
+    }
+    set count [dict size $numbers]
+    set high {}
+    foreach number [lsort -integer -decreasing [dict keys $numbers]] {
+        if {$number > $count} { lappend high $number }
+    }
+    set free {}
+    for {set number 1} {$number <= $count} {incr number} {
+        if {![dict exists $numbers $number]} { lappend free $number }
+    }
+    foreach number $free old $high {
+        [dict get $numbers $old] rename ANTENNA_$number
+    }
+    puts "route repair: [llength $free] diodes renamed into ANTENNA_1 to ANTENNA_$count"
 }
 
 # Routed clock wires came out longer than the tree builder's estimates, and
@@ -104,7 +201,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set slew [sink_slew $net $clock_slew_corner]
+    set slew [pins_slew [clock_sinks $net] $clock_slew_corner]
     if {$slew > $clock_slew_target} { lappend split_nets [list $net $driver $slew] }
 }
 foreach entry $split_nets {
@@ -114,6 +211,18 @@ foreach entry $split_nets {
     set sinks [lsort -command {apply {{a b} {
         expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
     }}} [clock_sinks $net]]
+    # A sector's clock pin, alone on its leaf net, is left as built in the
+    # second round: macro clock pins are outside the clock slew limit of the
+    # register pins, and the midway buffer's input wire hangs on the branch
+    # above. On 12f6181 the second round moved each of the four sector pins
+    # to a new buffer midway, left four clkbuf_16 without a load, and
+    # clknet_1_0_0_clk_core above them went from 0.68 ns of slew at ss
+    # before the first round to 1.05 ns at sign-off.
+    if {$split_at eq "midway" && [llength $sinks] == 1 &&
+        [[[[lindex $sinks 0] getInst] getMaster] getType] eq "BLOCK"} {
+        puts [format "route repair: %s at %.0f ps, one macro sink, left as built" [$net getName] [expr {1000 * $slew}]]
+        continue
+    }
     set east [lrange $sinks [expr {[llength $sinks] / 2}] end]
     # A net split in the first round may be split again in the second, so
     # the name takes a count once the plain one is taken.

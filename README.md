@@ -181,7 +181,14 @@ the same.
   diode to the antenna stage after routing was built through sign-off and
   was worse: 151 nets to mend, 26 diodes on one scan net, 30 slew pins,
   hold misses at every corner (section 19). `make bodrum-detour-report`
-  lists the detoured nets of any stage's database; nothing acts on it.
+  lists the detoured nets of any stage's database. Since the commit after
+  6ce994b the second repair round routes again the detoured nets whose
+  loads are over 0.9 ns at ss and leaves a sector clock pin alone on its
+  leaf as built; a probe of that round on the clean run of 12f6181 signed
+  off with one slew pin left (`wire4628/A`, 1.313 ns, on a net without
+  diodes that the incremental route did not take up) and every other
+  electrical, timing and clock check passing (section 20). This flow has
+  not been built by a clean `make signoff`; the figures above are 12f6181's.
 - The sector's stages read the constraints before their parasitics, so
   the reference register of the port budgets is picked on latencies
   without wires; the top's stages read them again on their parasitics
