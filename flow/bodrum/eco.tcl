@@ -117,3 +117,49 @@ proc legalize {{locked {}}} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 }
+
+# ----------------------------------------------------------------------------
+# Detours
+# ----------------------------------------------------------------------------
+
+# How far a net's routing guides reach beyond the box of its pins (um), and
+# its antenna diodes, which are left out of the box since the antenna stage
+# places them along the route that it found. Returns an empty list for a
+# net without guides or with fewer than two other pins.
+proc guide_detour {net} {
+    set unit [[ord::get_db] getDbuPerMicron]
+    set guide_x {}
+    set guide_y {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guide_x [$box xMin] [$box xMax]
+        lappend guide_y [$box yMin] [$box yMax]
+    }
+    set pin_x {}
+    set pin_y {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            lappend diodes [$iterm getInst]
+            continue
+        }
+        lassign [$iterm getAvgXY] placed x y
+        if {$placed} {
+            lappend pin_x $x
+            lappend pin_y $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            lappend pin_x [$box xMin]
+            lappend pin_y [$box yMin]
+        }
+    }
+    if {![llength $guide_x] || [llength $pin_x] < 2} { return {} }
+    set beyond [expr {double([tcl::mathfunc::max {*}$guide_x] - [tcl::mathfunc::min {*}$guide_x]
+                           - [tcl::mathfunc::max {*}$pin_x] + [tcl::mathfunc::min {*}$pin_x]
+                           + [tcl::mathfunc::max {*}$guide_y] - [tcl::mathfunc::min {*}$guide_y]
+                           - [tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / $unit}]
+    return [list $beyond $diodes]
+}

@@ -110,42 +110,11 @@ proc pins_slew {iterms corner} {
 # diodes ANTENNA_<count + 1> on, so the highest-numbered diodes then take
 # the numbers freed (with a gap, its next name was taken and it crashed).
 if {$detour_reach > 0} {
-    set unit [[ord::get_db] getDbuPerMicron]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
-        set guide_x {}
-        set guide_y {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guide_x [$box xMin] [$box xMax]
-            lappend guide_y [$box yMin] [$box yMax]
-        }
-        set pin_x {}
-        set pin_y {}
-        set diodes {}
-        foreach iterm [$net getITerms] {
-            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-                lappend diodes [$iterm getInst]
-                continue
-            }
-            lassign [$iterm getAvgXY] placed x y
-            if {$placed} {
-                lappend pin_x $x
-                lappend pin_y $y
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                set box [$bpin getBBox]
-                lappend pin_x [$box xMin]
-                lappend pin_y [$box yMin]
-            }
-        }
-        if {![llength $guide_x] || [llength $pin_x] < 2} continue
-        set beyond [expr {double([tcl::mathfunc::max {*}$guide_x] - [tcl::mathfunc::min {*}$guide_x]
-                               - [tcl::mathfunc::max {*}$pin_x] + [tcl::mathfunc::min {*}$pin_x]
-                               + [tcl::mathfunc::max {*}$guide_y] - [tcl::mathfunc::min {*}$guide_y]
-                               - [tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / $unit}]
+        set detour [guide_detour $net]
+        if {![llength $detour]} continue
+        lassign $detour beyond diodes
         if {$beyond <= $detour_reach} continue
         set loads {}
         foreach iterm [$net getITerms] {
