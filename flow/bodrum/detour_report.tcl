@@ -10,7 +10,6 @@
 # pins. Antenna diodes are left out of the box, since the antenna stage
 # places them along the route that it found.
 
-source flow/bodrum/settings.tcl
 source flow/bodrum/eco.tcl
 
 # Reach beyond the box of a net's pins that the report lists (um)

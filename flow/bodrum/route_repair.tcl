@@ -103,8 +103,11 @@ proc pins_slew {iterms corner} {
 # stage then hung 34 diodes along that route: 2.54 ns of slew at ss on the
 # clean-checkout build of 12f6181, with two repeater chains at 1.34 ns
 # (route record, sections 18 and 20). Such a net loses its diodes and its
-# wires, and a new connection of its driver marks it for the incremental
-# route; the antenna stage that follows guards its new route. Only nets
+# wires, its driver is connected again, and the incremental route takes up
+# the net whose pins changed; the antenna stage that follows guards its new
+# route. A net without diodes keeps its pins, and in the probe of section
+# 20 the new connection did not bring the incremental route to it:
+# net4623 kept its guides, 736 um beyond its pins, and 1.313 ns. Only nets
 # whose loads are over the slew bound are taken, since a net routed again
 # in a full region may come back longer. The antenna repair names its
 # diodes ANTENNA_<count + 1> on, so the highest-numbered diodes then take
