@@ -163,3 +163,59 @@ proc guide_detour {net} {
                            - [tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / $unit}]
     return [list $beyond $diodes]
 }
+
+# Point halfway along the guides of a two-pin net from its driver, and the
+# length of the guides between its pins, in database units. The router
+# writes a two-pin net's guides in order along its path; where one guide
+# does not hold the point that the one before it led to, or the last does
+# not hold the load, the guides are not one path and the list is empty.
+proc guide_middle {net driver} {
+    lassign [$driver getAvgXY] placed x y
+    set points [list [list $x $y]]
+    set length 0
+    set cell 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set left [$box xMin]
+        set right [$box xMax]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} { return {} }
+        set width [expr {$right - $left}]
+        set height [expr {$top - $bottom}]
+        set cell [expr {min($width, $height)}]
+        if {$width > $height} {
+            set next [expr {$x - $left < $right - $x ? $right - $cell / 2 : $left + $cell / 2}]
+            incr length [expr {abs($next - $x)}]
+            set x $next
+        } elseif {$height > $width} {
+            set next [expr {$y - $bottom < $top - $y ? $top - $cell / 2 : $bottom + $cell / 2}]
+            incr length [expr {abs($next - $y)}]
+            set y $next
+        }
+        lappend points [list $x $y]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lassign [$iterm getAvgXY] placed load_x load_y }
+    }
+    if {abs($load_x - $x) > $cell || abs($load_y - $y) > $cell} { return {} }
+
+    # Walk to half the length
+    set remaining [expr {$length / 2}]
+    lassign [lindex $points 0] x y
+    foreach point [lrange $points 1 end] {
+        lassign $point next_x next_y
+        set step [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        if {$step >= $remaining} {
+            if {$step > 0} {
+                set x [expr {$x + ($next_x - $x) * $remaining / $step}]
+                set y [expr {$y + ($next_y - $y) * $remaining / $step}]
+            }
+            return [list $x $y $length]
+        }
+        set remaining [expr {$remaining - $step}]
+        set x $next_x
+        set y $next_y
+    }
+    return [list $x $y $length]
+}

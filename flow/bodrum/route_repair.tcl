@@ -105,14 +105,20 @@ proc pins_slew {iterms corner} {
 # (route record, sections 18 and 20). Such a net loses its diodes and its
 # wires, its driver is connected again, and the incremental route takes up
 # the net whose pins changed; the antenna stage that follows guards its new
-# route. A net without diodes keeps its pins, and in the probe of section
-# 20 the new connection did not bring the incremental route to it:
-# net4623 kept its guides, 736 um beyond its pins, and 1.313 ns. Only nets
+# route. A net without diodes keeps its pins, so the incremental route
+# leaves it: net4623, a repeater link from the channel between SRAMs 0
+# and 1 to the one below SRAM 1, kept its guides round SRAM 1 (1.8 mm for
+# 370 um between its pins) and 1.313 ns in the probe of section 20. A
+# two-pin net without diodes gets a repeater halfway along its guides
+# instead, where each half can follow the route that was found. Only nets
 # whose loads are over the slew bound are taken, since a net routed again
 # in a full region may come back longer. The antenna repair names its
 # diodes ANTENNA_<count + 1> on, so the highest-numbered diodes then take
 # the numbers freed (with a gap, its next name was taken and it crashed).
 if {$detour_reach > 0} {
+    set detour_master [[ord::get_db] findMaster $detour_buffer]
+    set unit [[ord::get_db] getDbuPerMicron]
+    set detours 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
         set detour [guide_detour $net]
@@ -128,9 +134,31 @@ if {$detour_reach > 0} {
             puts [format "route repair: %s %.0f um beyond its pins, %.3f ns at ss, left" [$net getName] $beyond $worst]
             continue
         }
+        set driver [$net getFirstOutput]
+        if {![llength $diodes] && [llength $loads] == 1 && $driver ne "NULL"} {
+            set middle [guide_middle $net $driver]
+            if {![llength $middle]} {
+                puts [format "route repair: %s %.0f um beyond its pins, %.3f ns at ss, guides not one path, left" \
+                    [$net getName] $beyond $worst]
+                continue
+            }
+            lassign $middle x y length
+            set name "detour_$detours"
+            set buffer [odb::dbInst_create $block $detour_master $name]
+            set far_net [odb::dbNet_create $block "${name}_net"]
+            [lindex $loads 0] disconnect
+            [lindex $loads 0] connect $far_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $far_net
+            incr detours
+            puts [format "route repair: %s %.0f um beyond its pins, %.3f ns at ss, %.0f um of guides, %s at (%.1f, %.1f)" \
+                [$net getName] $beyond $worst [expr {$length / $unit}] $name [expr {$x / $unit}] [expr {$y / $unit}]]
+            continue
+        }
         foreach inst $diodes { odb::dbInst_destroy $inst }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        set driver [$net getFirstOutput]
         if {$driver ne "NULL"} {
             $driver disconnect
             $driver connect $net

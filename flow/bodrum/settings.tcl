@@ -189,6 +189,7 @@ set routed_cap_margin  10
 set setup_margin     0.0
 set wire_layers      {met2 met3 met4}
 set port_buffer      sky130_fd_sc_hd__buf_4
+set detour_buffer    sky130_fd_sc_hd__buf_8
 
 # Macro inputs on nets that reach further than this get a buffer at the
 # pin, a few microns outside the macro (um).
