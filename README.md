@@ -226,11 +226,18 @@ the same.
   the same scripts, and why was not found. The top built in a work folder
   beside the clean run of 12f6181 came out byte-identical to it.
 - Mutant survivors without a test: the image_loaded reset
-  (sector #93, visible only with a one-edge reset, which the contract
-  excludes), `slice_valid` stuck at 1 in sector 3 and the reset of the map
-  flag copies (top #27, #91, no port-visible effect found). Two region fill bits
-  of sector 1 (top #18, #19) are caught by three directed bunches; other
-  fill bits that a redraw may pick have no such bunch.
+  (sector #93), `slice_valid` stuck at 1 in sector 3 (top #27) and the
+  reset of the map flag copies (top #91). By reasoning on the RTL, not by
+  a proof or a run, none of them can show at a port under the interface
+  specification. With #27 the sector reloads its half-0 rows in cycles
+  without a slice, but its image loads only on a half 1, and pairing
+  (interface specification, section 2.2) makes the cycle before every
+  half 1 a valid half 0, which loads those rows again. With #91 and #93
+  the unreset flags load from the pairing logic and from the sector's input
+  flags, which are 0 from the second reset edge on, and the core reset
+  lasts at least 8 cycles (section 8.1). Two region
+  fill bits of sector 1 (top #18, #19) are caught by three directed
+  bunches; other fill bits that a redraw may pick have no such bunch.
 - Flat timing writes an escaped copy of the sector SPEF per session (about
   100 MB each).
 - The 50% die figure of the specification came from the floorplan script
