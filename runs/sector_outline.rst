@@ -116,3 +116,40 @@ ff, on the flow's own extraction.
 The outline stays a listed miss (``sector_outline`` and
 ``sector:goals:die_area_um2`` in signoff/pending). The sector is built at
 30% of the netlist after the single evaluation.
+
+5 Sector at 35% with repair margins of 50%
+==========================================
+
+The six electrical pins of the 35% trial (section 3) were 5% over their
+limits after routing, with repair at margins of 40%. The sector was built
+again at 35% from commit ``a850234`` in a work folder (a trial copy of the
+settings: ``utilization`` 0.35, ``place_density`` 0.42, ``slew_margin`` and
+``cap_margin`` 50), by ``make sector-gds`` at 8 threads beside the release
+run, and signed off with its own output folder.
+
+The main detailed route reached 0 markers in its 33rd pass (18,135 after
+pass 0), and the antenna passes again reached 0; detailed routing took
+6,878 s in all. In the global routing stage the slack summary after the
+antenna repair read -1.310 ns at ss on one endpoint, while a fresh session
+on the same database read +0.142 ns; sign-off found setup met.
+
+===============================  ===========================  ===========================
+Sign-off of the sector           30% (release run)            35%, margins 50%
+===============================  ===========================  ===========================
+Die                              624.68 x 527.84 um,          579.14 x 489.76 um,
+                                 329,731 um2                  283,640 um2
+Placed cells, cell area          16,798, 121,032 um2          16,994, 123,850 um2
+Setup at ss, hold                +0.145 ns, +0.098 ns         +0.146 ns, +0.097 ns
+Electrical                       pass                         pass
+DRC, LVS, routing, antennas      pass                         pass
+Power, IR drop                   6.56 mW, 0.007%              6.61 mW, 0.008%
+Verdict                          OPEN, 28 passed; open:       FAIL, 27 passed; open:
+                                 goals                        goals; ``record`` failed on
+                                                              the new areas
+===============================  ===========================  ===========================
+
+So 35% routes clean and signs off apart from the die area goal, 16% under
+the 30% build and 23% over the frozen outline. The top has not been
+rebuilt on it: the top's die and floorplan follow the sector outline, and
+its closure and a clean run did not fit beside the release run. The flow
+still builds the sector at 30%.
