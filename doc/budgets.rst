@@ -116,10 +116,10 @@ latest departure, and reports each group against its budget
 an unannotated net fails the run.
 
 The figures below are from ``make flat-timing`` in ``make signoff`` on the
-clean-checkout build of commit ``12f6181`` (runs/clean_signoff.rst section
-7), with the netlist and SPEF that each level's sign-off run wrote. That
-top is the first built on sector views that carry the sector's own wires
-(runs/bodrum_route.rst, section 17). Each cell gives the latest arrival or
+clean-checkout build of commit ``93218d7`` (runs/clean_signoff.rst section
+10), with the netlist and SPEF that each level's sign-off run wrote. Its
+top, like that of ``12f6181``, is built on sector views that carry the
+sector's own wires (runs/bodrum_route.rst, section 17). Each cell gives the latest arrival or
 departure at ss_100C_1v60 (``max``) or the earliest at ff_n40C_1v95
 (``min``), in ns after that sector's mean clock arrival, and in brackets
 the margin against the bound. A dash marks a feedthrough that the sector's
@@ -128,28 +128,29 @@ place leaves tied.
 ===========  ========  =================  =================  =================  =================
 Group        Bound     Sector 0           Sector 1           Sector 2           Sector 3
 ===========  ========  =================  =================  =================  =================
-map_in       max 4.5   2.696 (+1.804)     4.086 (+0.414)     4.103 (+0.397)     2.398 (+2.102)
-map_in       min 0.1   0.232 (+0.132)     0.777 (+0.677)     0.728 (+0.628)     0.240 (+0.140)
+map_in       max 4.5   2.803 (+1.697)     4.298 (+0.202)     4.276 (+0.224)     2.554 (+1.946)
+map_in       min 0.1   0.284 (+0.184)     0.862 (+0.762)     0.802 (+0.702)     0.309 (+0.209)
 map_thru     max 2.5   1.914 (+0.586)     --                 --                 1.912 (+0.588)
-desc_thru    max 2.5   --                 1.787 (+0.713)     1.796 (+0.704)     --
-desc_out     max 2.0   1.523 (+0.477)     1.559 (+0.441)     1.563 (+0.437)     1.519 (+0.481)
-desc_out     min 0.0   0.181 (+0.181)     0.175 (+0.175)     0.174 (+0.174)     0.181 (+0.181)
-halo_out     max 1.5   1.233 (+0.267)     1.212 (+0.288)     1.230 (+0.270)     1.214 (+0.286)
-halo_out     min 0.0   0.160 (+0.160)     0.160 (+0.160)     0.160 (+0.160)     0.160 (+0.160)
-halo_in      max 4.5   2.168 (+2.332)     2.247 (+2.253)     2.187 (+2.313)     2.164 (+2.336)
-halo_in      min 0.1   0.147 (+0.047)     0.151 (+0.051)     0.170 (+0.070)     0.174 (+0.074)
+desc_thru    max 2.5   --                 1.789 (+0.711)     1.790 (+0.710)     --
+desc_out     max 2.0   1.518 (+0.482)     1.550 (+0.450)     1.558 (+0.442)     1.511 (+0.489)
+desc_out     min 0.0   0.183 (+0.183)     0.183 (+0.183)     0.180 (+0.180)     0.184 (+0.184)
+halo_out     max 1.5   1.229 (+0.271)     1.202 (+0.298)     1.221 (+0.279)     1.206 (+0.294)
+halo_out     min 0.0   0.162 (+0.162)     0.165 (+0.165)     0.164 (+0.164)     0.164 (+0.164)
+halo_in      max 4.5   2.051 (+2.449)     2.349 (+2.151)     2.195 (+2.305)     2.138 (+2.362)
+halo_in      min 0.1   0.128 (+0.028)     0.164 (+0.064)     0.166 (+0.066)     0.199 (+0.099)
 ===========  ========  =================  =================  =================  =================
 
 Every budget, setup and hold, holds in all four contexts with the one set
 of budgets of section 2. The least margins are the halo inputs' hold
-(0.047 ns, sector 0) and the halo outputs' setup (0.267 ns, sector 0). The
-map input hold budget of 0.1 ns, which the top of ``6f85a05`` missed in
-sectors 0 and 3 (0.035 and 0.082 ns after the edge), now holds by
-0.132 ns and 0.140 ns. With the sector's wires in its views, the top's
+(0.028 ns, sector 0), the far sectors' map inputs at ss (0.202 ns, sector
+1) and the halo outputs' setup (0.271 ns, sector 0). The map input hold
+budget of 0.1 ns, which the top of ``6f85a05`` missed in sectors 0 and 3
+(0.035 and 0.082 ns after the edge), holds by 0.184 ns and 0.209 ns. With the sector's wires in its views, the top's
 hold repair sees the sector's real hold requirement at its map pins
 (0.518 ns at ff, against 0.355 ns in the views without wires) and delays
-those paths. The far sectors' map inputs arrive 4.086 and 4.103 ns after
-the edge at ss, 0.4 ns inside the budget.
+those paths. The far sectors' map inputs arrive 4.298 and 4.276 ns after
+the edge at ss, 0.2 ns inside the budget; on the top of ``12f6181`` they
+arrived 4.086 and 4.103 ns after it.
 
 The verdict of flat timing by mode and corner on the same run is given
 below; "inside" counts every endpoint of the design, "ports" those timed
@@ -158,16 +159,16 @@ from the top's own input ports.
 ======  ============  ===================  ===================  ===========================
 Mode    Corner        Setup, inside/ports  Hold, inside/ports   Verdict
 ======  ============  ===================  ===================  ===========================
-func    ss_100C_1v60  +0.276 / +0.090 ns   +0.133 / +0.416 ns   PASS
-func    tt_025C_1v80  +3.518 / +0.760 ns   +0.019 / +0.154 ns   PASS
-func    ff_n40C_1v95  +4.172 / +1.016 ns   +0.024 / +0.087 ns   PASS
-shift   ss_100C_1v60  +8.971 / +0.090 ns   +0.133 / +0.416 ns   PASS
-shift   tt_025C_1v80  +10.735 / +0.760 ns  +0.019 / +0.154 ns   PASS
-shift   ff_n40C_1v95  +11.390 / +1.016 ns  +0.024 / +0.087 ns   PASS
+func    ss_100C_1v60  +0.276 / +0.090 ns   +0.331 / +0.403 ns   PASS
+func    tt_025C_1v80  +3.517 / +0.760 ns   +0.134 / +0.148 ns   PASS
+func    ff_n40C_1v95  +4.171 / +1.016 ns   +0.070 / +0.081 ns   PASS
+shift   ss_100C_1v60  +8.971 / +0.090 ns   +0.331 / +0.403 ns   PASS
+shift   tt_025C_1v80  +10.735 / +0.760 ns  +0.134 / +0.148 ns   PASS
+shift   ff_n40C_1v95  +11.390 / +1.016 ns  +0.070 / +0.081 ns   PASS
 ======  ============  ===================  ===================  ===========================
 
 The top's own ``map_bcid`` input into the far sectors' half flag
 (``u_map_input.slice_half[2]``), which missed setup by 0.371 ns in flat
 timing of the clean run of ``6f85a05``, meets it here (ports' setup WNS
-+0.090 ns at ss). The worst hold inside the design, +0.019 ns at tt, is a
-top-level path; no path fails.
++0.090 ns at ss). The worst hold inside the design is +0.070 ns at ff;
+no path fails.

@@ -203,9 +203,9 @@ tt_025C_1v80), each sector counted with the figure of its own run.
 ==========  =====================  =================================  ==========================================
 Level       Power                  Static IR drop (share)             Run
 ==========  =====================  =================================  ==========================================
-Sector      6.56 mW                0.007% (1.0%)                      ``signoff run signoff/sector.toml``,
-                                                                      sector built at ``cfbcfef``
-Top         64.04 mW in all, of    VDD 0.207%, VSS 0.181% (2.0%),     ``signoff run signoff/bodrum.toml``, top
-            which 50.29 mW in the  fed at the 60 met5 strap ends of   built at ``4d6c53c``
+Sector      6.56 mW                0.007% (1.0%)                      ``signoff run signoff/sector.toml`` in
+                                                                      the clean run of ``93218d7``
+Top         63.89 mW in all, of    VDD 0.203%, VSS 0.179% (2.0%),     ``signoff run signoff/bodrum.toml`` in
+            which 50.29 mW in the  fed at the 60 met5 strap ends of   the clean run of ``93218d7``
             sectors and SRAMs      each rail
 ==========  =====================  =================================  ==========================================

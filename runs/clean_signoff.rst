@@ -332,3 +332,100 @@ sector-gds sector-views``                       ``route.odb``, ``final.odb``, th
 
 The last line is a weakness: a sector stage that reruns without changing
 its views still rebuilds the whole top.
+
+10 The fourth clean run, release 1.0
+====================================
+
+``make signoff`` was run on a fresh clone of commit ``93218d7`` with an
+empty build folder and an empty home, on the same machine, from 22:02 UTC
+on 2026-12-24 to 02:49 UTC on 2026-12-25 (17,225 s). Beside it ran a sector trial at 35%
+(runs/sector_outline.rst, section 5), at 8 threads until 00:17, so the
+routing stages took longer than in section 7. The commit adds the detour
+repeater of the second repair round (``75c6478``, runs/bodrum_route.rst
+section 21) to the flow of section 7 and removes the slew row from
+signoff/pending.
+
+The build repeats the clean run of ``12f6181`` wherever its inputs are the
+same. The sector's ``final.odb`` and the top's ``route.odb``,
+``route_markers.odb``, ``route_edit.odb`` and ``route_repair.odb`` came out
+byte-identical to section 7's, and so did ``route_antenna.odb`` and
+``route_ports.odb``. From the second repair round on, ``route_edit_2.odb``,
+``route_repair_2.odb``, ``route_antenna_2.odb`` and ``final.odb`` came out
+byte-identical to probe 3's (runs/bodrum_route.rst section 21), which was
+run by hand on the clean run of ``12f6181``. The layout picture and the bus
+plan measured on the probe's final database therefore stand for this build;
+``make bus-plan`` was also run on it and gave the same table.
+
+==========================  ========  ==========================================
+Stage                       Time      Result
+==========================  ========  ==========================================
+Sector, synthesis to        316 s     14,282 cells synthesized
+global routing
+Sector, detailed routing    3,073 s   0 markers
+Sector, finish, GDS, views  38 s      one session a corner
+Sector, ``signoff run``     1,303 s   SIGNOFF OPEN, 28 passed, open: goals;
+                            (longest  ``record`` passed
+                            check)
+Top, synthesis to CTS       197 s
+Top, global routing         241 s
+Top, detailed routing       4,480 s   one met1 short
+Marker mending              294 s     0 markers
+First repair round          43 s      with its extraction
+First reroute               1,440 s
+Antenna diodes              3,528 s   0 router markers
+Port buffers                132 s
+Second repair round         62 s      with its extraction; ``net4623`` split
+                                      by ``detour_0``
+Second reroute              591 s     0 markers
+Antenna diodes, second      649 s
+Finish and GDS              37 s
+Top, ``signoff run``        1,797 s   SIGNOFF OPEN, 29 passed; open: levels,
+                            (longest  goals; ``record`` passed
+                            check)
+Four-state                  58 s      pass
+Scan shift                  about     24 chains, 0 mismatches
+                            60 s
+Flat timing                 about     PASS in func and shift at ss, tt and ff
+                            80 s
+==========================  ========  ==========================================
+
+Both verdicts of the make are the ones that the pending list states: the
+sector is open on its die area goal alone, and the top on its die area goal
+and its ``levels`` check, which is open while the sector is. The make ran
+its own checks after the verdicts and ended without an error.
+
+===================================  ==========================  ==========================
+Figure                               Clean run of ``12f6181``    Clean run of ``93218d7``
+===================================  ==========================  ==========================
+Top verdict in the make              SIGNOFF FAIL (stale         SIGNOFF OPEN, 29 passed
+                                     pending rows and record)
+Top, setup WNS at ss                 +0.046 ns                   +0.053 ns
+Top, hold WNS, worst corner          +0.019 ns (tt)              +0.070 ns (ff)
+Port skew at ss, clk_core            0.342 ns                    0.330 ns
+Pins over 1 ns of slew at ss         50 (worst 2.538 ns)         0
+Power, workload at tt                63.99 mW                    63.89 mW
+IR drop, VDD                         0.203%                      0.203%
+Antenna nets                         0                           0
+Top cell area                        152,299 um2                 151,888 um2
+Flat timing                          PASS, hold +0.019 ns worst  PASS, hold +0.070 ns worst
+===================================  ==========================  ==========================
+
+11 Release bars and hand-off views on the fourth clean run
+==========================================================
+
+On the build of section 10:
+
+======================================  ==================================================
+Run                                     Verdict
+======================================  ==================================================
+``signoff run --release``, sector       SIGNOFF FAIL: 28 passed; failed: goals (die area);
+                                        1,199 s for the longest check
+``signoff run --release``, top          SIGNOFF FAIL: 29 passed; failed: levels, goals;
+                                        1,739 s for the longest check
+``make handoff``                        both levels' views written in 61 s: GDS, LEF,
+                                        netlist, SDC by mode, Liberty and SPEF at ss, tt
+                                        and ff, each corner in a session of its own
+======================================  ==================================================
+
+A release run admits no open item, so the sector fails on its die area
+goal, and the top on its die area goal and its ``levels`` check.

@@ -11,7 +11,7 @@ per bunch at a constant latency of 14 core cycles. The design is one hardened
 map input, the classifier SRAMs, the topology unit and an AHB-Lite slave on
 its own fabric clock.
 
-![Top level routed, clean-checkout build of commit 12f6181](runs/bodrum_routed_12f6181.png)
+![Top level routed, clean-checkout build of commit 93218d7](runs/bodrum_routed_93218d7.png)
 
 The documents are in [doc/](doc/index.rst): the
 [interface specification](doc/interface.rst), the
@@ -24,32 +24,31 @@ the [partition budgets](doc/budgets.rst) and the
 ## Targets and results
 
 Each measured figure names the run and the commit that made it. "Clean run"
-is `make signoff` on a fresh clone of commit 12f6181 with an empty build
-folder and an empty home (runs/clean_signoff.rst, section 7), the build of
-release 1.0; the top's verdict and record are from `signoff run --record`
-on that build with the pending list of 7156264. Routed timing is
+is `make signoff` on a fresh clone of commit 93218d7 with an empty build
+folder and an empty home (runs/clean_signoff.rst, section 10), the build of
+release 1.0. Routed timing is
 sign-off's, with extracted parasitics, 5% OCV derates and the specified
 uncertainty. Figures that rest on the SRAM's typical-only view are
 estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | top sign-off, clean run of 12f6181 |
+| Throughput | one bunch every 2 core cycles | 2.000 cycles per bunch | top sign-off, clean run of 93218d7 |
 | Latency, second half-map to word 1 | constant, at most 16 cycles | 14, spread 0 over every sector and bunch | same run |
 | Footprint | 3 x 3 planned, 2 x 3 to 3 x 4 accepted | 3 x 3 (nearest to 18,000 cells before the single evaluation) | `make sector-footprints`, 3dd0213 |
-| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284 | sector sign-off, clean run of 12f6181 |
-| Top cells | about 10,000 | 8,089 synthesized; 13,670 placed with buffers, tree, repair and diodes, 14,915 taps | top sign-off and `make bodrum-routed-report` on the same final database |
-| Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35% routed) | `make sector-route`, cfbcfef; runs/sector_outline.rst |
-| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3,365,603 um2 (miss, follows the sector outline) | top sign-off, clean run of 12f6181 |
-| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | top sign-off, clean run of 12f6181 |
-| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | sector sign-off, clean run of 12f6181 |
-| Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | sign-off of both levels, clean run of 12f6181 |
-| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | sector sign-off, clean run of 12f6181 (the same final database as the sector of 6f85a05) |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | setup met at every corner (+0.046 ns at ss), hold met at every corner (+0.019 ns at tt, +0.024 ns at ff); 0 antenna nets; port skew 0.342 ns at ss (within 0.5); 50 pins over the 1 ns slew limit at ss (worst 2.538 ns); 63.99 mW; IR drop 0.203% (VDD), 0.179% (VSS) | top sign-off, clean run of 12f6181 |
-| Flat timing, both levels extracted | every mode and corner met, sector budgets held | PASS in func and shift at ss, tt and ff (setup +0.276 ns inside, +0.090 ns from the ports; hold +0.019 ns worst); every budget held in all four contexts, map_in hold by 0.132 ns at least | `make flat-check` in the clean run of 12f6181; doc/budgets.rst |
-| Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` in the clean run of 12f6181 |
-| Four-state | no X or Z on control outputs after reset | pass | `make four-state` in the clean run of 12f6181 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (28 passed; only the die area goal open); top SIGNOFF OPEN (27 passed; open: electrical slew, levels, goals); in the make itself the top's verdict was FAIL on the stale setup row and the old record | clean run of 12f6181; runs/clean_signoff.rst section 7 |
+| Sector cells, synthesized | about 18,000 | 14,282 (3 x 3) after the single evaluation, was 17,284 | sector sign-off, clean run of 93218d7 |
+| Top cells | about 10,000 | 8,089 synthesized; 13,644 placed with buffers, tree, repair and diodes, 14,915 taps | top sign-off and `make bodrum-routed-report` on the same final database |
+| Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 624.68 x 527.84 um from 30% (miss: the frozen outline does not route on met1 to met4; a trial at 35% with repair margins of 50% routed and signed off apart from its die area, 579.14 x 489.76 um) | `make sector-route`, cfbcfef; the 35% trial on a850234 with a copy of the settings; runs/sector_outline.rst |
+| Die | about twice as wide as tall, at most 2,952,000 um2 | 2675.36 x 1258.00 um (2.13 : 1), 3,365,603 um2 (miss, follows the sector outline) | top sign-off, clean run of 93218d7 |
+| Mutants, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | top sign-off, clean run of 93218d7 |
+| Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | sector sign-off, clean run of 93218d7 |
+| Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | sign-off of both levels, clean run of 93218d7 |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | sector sign-off, clean run of 93218d7 (the same final database as the sectors of 6f85a05 and 12f6181) |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup met at every corner (+0.053 ns at ss), hold met at every corner (+0.070 ns at ff, +0.134 ns at tt); 0 antenna nets; port skew 0.330 ns at ss (within 0.5); no pin over the 1 ns slew limit; 63.89 mW; IR drop 0.203% | top sign-off, clean run of 93218d7 |
+| Flat timing, both levels extracted | every mode and corner met, sector budgets held | PASS in func and shift at ss, tt and ff (setup +0.276 ns inside, +0.090 ns from the ports; hold +0.070 ns worst, at ff); every budget held in all four contexts, the halo inputs' hold by 0.028 ns at least | `make flat-check` in the clean run of 93218d7; doc/budgets.rst |
+| Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` in the clean run of 93218d7 |
+| Four-state | no X or Z on control outputs after reset | pass | `make four-state` in the clean run of 93218d7 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (28 passed; only the die area goal open); top SIGNOFF OPEN (29 passed; open: levels, goals), the verdict of the make itself | clean run of 93218d7; runs/clean_signoff.rst section 10 |
 
 ## Status
 
@@ -66,7 +65,10 @@ four-state run.
 The sector is built from the new netlist at 30% utilization and signs off
 apart from its die area goal (SIGNOFF OPEN, only `goals` open). The outline
 fixed at RTL freeze was tried five times and does not route on met1 to met4
-(runs/sector_outline.rst). Since 0ebc5a6 its timing views are written with
+(runs/sector_outline.rst). Built at 35% with repair margins of 50% in a
+trial, the sector routed clean and signed off apart from its die area
+(283,640 um2, section 5 of that record); the top has not been rebuilt on
+it, so the flow still builds 30%. Since 0ebc5a6 its timing views are written with
 its extracted parasitics; before that they left out the sector's wires
 (runs/bodrum_route.rst, section 17).
 
@@ -76,41 +78,41 @@ corner's extracted parasitics, antenna diodes with every other cell locked,
 a buffer at each input port that reached logic directly, a second round of
 repair on parasitics extracted from the first round's result, and antenna
 diodes again. Each was added for a failure that the top's sign-off showed
-(runs/bodrum_route.rst, section 11). Setup, hold at ss, tt and ff, port
-skew, antennas, DRC, LVS and flat timing pass. What the top still misses,
-each listed in `signoff/pending` with its figure: slew on 50 pins, 35 of
-them on one net that the global routing stage's diode pass sent round a
-detour, and the die area, which follows the sector outline.
+(runs/bodrum_route.rst, section 11). The second round also takes up the
+nets that global routing sent round long detours (sections 20 and 21).
+Setup, hold at ss, tt and ff, port skew, slew, capacitance, antennas, DRC,
+LVS and flat timing pass. What the top still misses is the die area, which
+follows the sector outline and stands in `signoff/pending`, and its
+`levels` check, which is open while the sector is.
 
 ## Release 1.0
 
 Release 1.0 is the design that `make signoff` built from a clean checkout
-of commit 12f6181 (runs/clean_signoff.rst, section 7). It is not signed
+of commit 93218d7 (runs/clean_signoff.rst, section 10). It is not signed
 off. The sector's verdict is SIGNOFF OPEN, with only its die area goal
-open. The top's verdict in the make was SIGNOFF FAIL: its setup row stood
-over nothing once setup passed, and its record held the earlier top's
-figures. With the pending list corrected (5548298, 7156264), `signoff run
---record` on the same build gives SIGNOFF OPEN (27 passed; open:
-electrical, levels, goals). The verdicts of `signoff run --release` at both
-levels on that build are in runs/clean_signoff.rst, section 8. Four-state,
+open, and the top's is SIGNOFF OPEN, with its die area goal open and its
+`levels` check, which reads the sector's verdict. `signoff run --release`
+on the same build fails at both levels on those items
+(runs/clean_signoff.rst, section 11). Four-state,
 scan shift and flat timing pass.
 
-An earlier clean run, of 6f85a05 (runs/clean_signoff.rst, sections 1 to
-5), had been named release 1.0. Its top was timed at the sector pins by
-sector views without the sector's wires, and it missed setup by 0.268 ns
-and the map input hold budget in flat timing; it is kept as a record.
+Two earlier clean runs had been named release 1.0 and are kept as
+records. The top of 12f6181 (runs/clean_signoff.rst, sections 7 and 8)
+left 50 pins over the slew limit, 35 of them on one net that the global
+routing stage's diode pass had sent round a detour. The top of 6f85a05
+(sections 1 to 5) was timed at the sector pins by sector views without the
+sector's wires, and it missed setup by 0.268 ns and the map input hold
+budget in flat timing.
 
 Every item still open, with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Slew at ss, top | 50 pins over 1 ns, worst 2.538 ns; 35 of them on `net1624` (34 antenna diodes and a repeater input), 3 on two repeater chains of the topology strip (up to 1.344 ns), 12 on the sectors' clock branch `clknet_1_0_0_clk_core` (up to 1.052 ns) | the global routing stage's diode pass routes the nets it changes again around the rest, and in the full map strip by the west edge it sent `net1624` 1.6 mm beyond its pins; routing the whole top again afterwards undid the jumpers and moved the detours to 20 other nets (-1.433 ns on estimates), so it was not taken (runs/bodrum_route.rst, section 18) |
-| Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4 (runs/sector_outline.rst) |
+| Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4; the sector at 35% (283,640 um2) routed and signed off in a trial, and the top has not been rebuilt on it (runs/sector_outline.rst) |
+| Levels, top | open | the top's `levels` check reads the sector's verdict, which is open on its die area |
 
-The commits after 12f6181 change the pending list, the records and the
-documents, and the `bus-plan` and `flat-estimate` targets (which now pass
-the sector's views to their sessions); none changes a stage of either
-level's build.
+The commits after 93218d7 change the records and the documents; none
+changes a stage of either level's build.
 
 ## Build and test
 
@@ -139,8 +141,8 @@ SPEF in a session of its own corner: `build/bodrum/handoff/` holds
 `bodrum.gds`, `bodrum.lef`, `bodrum.v`, `bodrum_func.sdc`,
 `bodrum_shift.sdc` and `bodrum_CORNER.lib` and `.spef` for ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95; `build/sector/handoff/` holds the same for
-`sector`. On the clean-checkout build of 12f6181 it wrote the views of both
-levels in 52 s; from an empty build folder it first builds both levels. The integration notes
+`sector`. On the clean-checkout build of 93218d7 it wrote the views of both
+levels in 61 s; from an empty build folder it first builds both levels. The integration notes
 list what each view is for.
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
@@ -181,14 +183,16 @@ the same.
   diode to the antenna stage after routing was built through sign-off and
   was worse: 151 nets to mend, 26 diodes on one scan net, 30 slew pins,
   hold misses at every corner (section 19). `make bodrum-detour-report`
-  lists the detoured nets of any stage's database. Since the commit after
-  6ce994b the second repair round routes again the detoured nets whose
-  loads are over 0.9 ns at ss and leaves a sector clock pin alone on its
-  leaf as built; a probe of that round on the clean run of 12f6181 signed
-  off with one slew pin left (`wire4628/A`, 1.313 ns, on a net without
-  diodes that the incremental route did not take up) and every other
-  electrical, timing and clock check passing (section 20). This flow has
-  not been built by a clean `make signoff`; the figures above are 12f6181's.
+  lists the detoured nets of any stage's database. The second repair round
+  now routes again the detoured nets whose loads are over 0.9 ns at ss,
+  after taking off their diodes, and gives a two-pin detoured net without
+  diodes a repeater halfway along its guides (sections 20 and 21). The
+  detour itself stays: `net1624` and `net4158` came back within reach, but
+  the repeater link `net4623` still runs round SRAM 1, now in two halves,
+  and 14 detoured nets under 0.9 ns are left as routed. The midpoint walk
+  assumes that the router writes a two-pin net's guides in path order; it
+  checks that each guide holds the point that the one before led to and
+  leaves the net otherwise.
 - The sector's stages read the constraints before their parasitics, so
   the reference register of the port budgets is picked on latencies
   without wires; the top's stages read them again on their parasitics
@@ -204,24 +208,18 @@ the same.
   176 s and left one on the top of 799599c (runs/bodrum_route.rst, section
   14). The first reroute has no mending of its own: its one marker in the
   clean run was cleared by the antenna stage's routing.
-- The frozen sector outline does not route; 35% routed in a trial with six
-  electrical pins over their limits, and the top was not rebuilt on it.
+- The frozen sector outline does not route. The sector at 35% with repair
+  margins of 50% routed and signed off apart from its die area in a trial
+  (runs/sector_outline.rst, section 5), but the flow still builds 30% and
+  the top has not been rebuilt on the smaller sector.
 - The `map_bcid` input into the far sectors' half flag meets setup in the
   clean run of 12f6181 after both repair rounds, with the port paths at
   +0.090 ns in flat timing; it missed by 0.268 ns on the earlier views
   (runs/bodrum_route.rst, section 10).
-- The sectors' clock branch `clknet_1_0_0_clk_core` ends with 8 leaf buffer
-  inputs over the 1 ns slew limit at ss (1.052 ns at most). Clock nets are
-  split after routing only by their sinks' slew at tt, and a net of one
-  sink is split too: the second round moved each of the four sector clock
-  pins to a new buffer midway, left four clkbuf_16 without a load and hung
-  the new buffers' input wires on that branch (0.68 ns at ss before the
-  first round). Leaving such nets as built, with a copy of the driver for
-  a branch over 0.8 ns, was tried together with the change above; the copy's
-  new pin made the reroute send its parent branch 900 um round (port skew
-  0.667 ns), so it was taken back with it (section 19).
-- Hold at tt is met by 0.019 ns at sign-off, the least margin of any
-  corner; the repair rounds' own extraction read +0.146 ns at tt.
+- Clock nets are split after routing only by their sinks' slew at tt. A
+  sector clock pin alone on its leaf is left as built in the second round,
+  since splitting it hung new wires on the branch above (1.052 ns of slew
+  at ss on the top of 12f6181); the first round still splits such nets.
 - The kept build of 2a74a26 and the clean runs route the top differently on
   the same scripts, and why was not found. The top built in a work folder
   beside the clean run of 12f6181 came out byte-identical to it.
