@@ -130,5 +130,7 @@ bodrum-detour-probe-2,2026-12-24T19:02,40f6c98+,bodrum,route_repair_2 to signoff
 bodrum-detour-probe-3,2026-12-24T21:07,75c6478,bodrum,route_repair_2 to signoff,0.053,0.000,0.070,0,0,,"second round only, on the clean run of 12f6181: net4623 (two pins, no diodes, 1,809 um of guides) gets detour_0, a buf_8 halfway along its guides; sign-off 28 passed, no slew pin over 1 ns, electrical failing only on the stale slew row, open levels and goals, record passes (route record section 21)"
 sector-u35-margin50,2026-12-24T22:02,a850234+,sector,make sector-gds + signoff,0.146,0.000,0.097,0,0,283640,"35% utilization (579.14 x 489.76 um), place density 0.42, slew and cap margins 50: main route 0 markers after 33 passes, 6,878 s at 8 threads; sign-off 27 passed, open goals (die area), record failed on the new areas; electrical passes (six pins over at margins of 40%); top not rebuilt on it (runs/sector_outline.rst section 5)"
 release-clean-6,2026-12-24T22:02,93218d7,both,make signoff,0.053,0.000,0.070,0,0,3365603,"fourth clean checkout, release 1.0: 17,225 s beside a sector trial; sector SIGNOFF OPEN (28 passed, open goals; setup +0.145 ns, hold +0.098 ns); top SIGNOFF OPEN (29 passed, open levels and goals; no slew pin over 1 ns, port skew 0.330 ns, 63.89 mW); top byte-identical to 12f6181's up to route_ports and to probe 3's from the second round on; flat timing PASS (hold +0.070 ns worst), four-state and scan shift pass (runs/clean_signoff.rst section 10)"
-release-bars-6-sector,2026-12-25T00:00,93218d7,sector,signoff run --release,0.145,0.000,0.098,,0,329731,"SIGNOFF FAIL: 28 passed; failed goals (die area); 1,199 s for the longest check (runs/clean_signoff.rst section 11)"
+release-bars-6-sector,2026-12-24T23:47,93218d7,sector,signoff run --release,0.145,0.000,0.098,,0,329731,"SIGNOFF FAIL: 28 passed; failed goals (die area); 1,199 s for the longest check (runs/clean_signoff.rst section 11)"
 release-bars-6-top,2026-12-25T02:15,93218d7,bodrum,signoff run --release,0.053,0.000,0.070,,0,3365603,"SIGNOFF FAIL: 29 passed; failed levels, goals; 1,739 s for the longest check, beside the make's own top sign-off (runs/clean_signoff.rst section 11)"
+release-clean-7,2026-12-24T20:56,68c16f9,both,make signoff (stopped),,,,,,,"clean checkout, stopped at about 22:00 in the sector's sign-off once probe 3 had shown the detour repeater and the stale slew row; no figures taken"
+release-clean-8,2026-12-24T21:08,75c6478,both,make signoff (stopped),,,,,,,"clean checkout of the detour repeater, stopped at about 22:00 in the sector's detailed route, since its pending list still held the slew row that probe 3 showed stale; restarted as release-clean-6 on 93218d7"

@@ -130,8 +130,11 @@ run, and signed off with its own output folder.
 The main detailed route reached 0 markers in its 33rd pass (18,135 after
 pass 0), and the antenna passes again reached 0; detailed routing took
 6,878 s in all. In the global routing stage the slack summary after the
-antenna repair read -1.310 ns at ss on one endpoint, while a fresh session
-on the same database read +0.142 ns; sign-off found setup met.
+antenna repair read -1.310 ns at ss (TNS the same, so one endpoint), while
+a fresh session on the same database, also on global-routing estimates,
+read +0.142 ns; sign-off found setup met. The trial's settings are not
+committed and no make target builds it: it is repeated by setting the four
+values above in flow/sector/settings.tcl.
 
 ===============================  ===========================  ===========================
 Sign-off of the sector           30% (release run)            35%, margins 50%
@@ -153,3 +156,8 @@ the 30% build and 23% over the frozen outline. The top has not been
 rebuilt on it: the top's die and floorplan follow the sector outline, and
 its closure and a clean run did not fit beside the release run. The flow
 still builds the sector at 30%.
+
+.. image:: sector_final_u35.png
+
+The sector at 35% with repair margins of 50% (``make sector-final-report``
+in the trial's work folder), without the supply nets.

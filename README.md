@@ -111,8 +111,8 @@ Every item still open, with its figure and cause:
 | Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4; the sector at 35% (283,640 um2) routed and signed off in a trial, and the top has not been rebuilt on it (runs/sector_outline.rst) |
 | Levels, top | open | the top's `levels` check reads the sector's verdict, which is open on its die area |
 
-The commits after 93218d7 change the records and the documents; none
-changes a stage of either level's build.
+The commits after 93218d7 change the records, the documents and the text
+of one pending row; none changes a stage of either level's build.
 
 ## Build and test
 
