@@ -9,10 +9,12 @@
 # Plan
 # ----------------------------------------------------------------------------
 
-# The outline comes from 30% utilization, since 50% does not route on met1
+# The outline comes from 35% utilization, the highest that routes on met1
 # to met4. The specification's 50% stands as a listed miss (sector_outline).
-set plan_utilization  0.30
-set plan_util_window  {0.27 0.38}
+# The placed cells without taps may lie 3 points under it and, with the
+# repair's buffers and the tree, 8 points over it (40.6% placed at 35%).
+set plan_utilization  0.35
+set plan_util_window  {0.32 0.43}
 set plan_outline      {520.72 440.80}
 set plan_outline_miss 1
 set plan_max_layer    met4

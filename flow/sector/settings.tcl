@@ -34,9 +34,11 @@ set dont_use {*probe* *lpflow*}
 # The outline follows the cell area after scan insertion. At 50% the
 # netlist does not route on met1 to met4 (51,206 router markers after two
 # passes), because its cells average 5.8 um2 against the planned 11 um2 and
-# so carry twice the pins and wires per um2. 30% gives the plan's outline
-# of about 690 x 580 um.
-set utilization  0.30
+# so carry twice the pins and wires per um2. 35% is the highest
+# utilization that routed (579.14 x 489.76 um, 18,135 markers after the
+# first pass, 0 after the 33rd; sector outline record, sections 3 and 5).
+# Nothing between 35% and 50% was tried.
+set utilization  0.35
 set aspect_ratio [expr {580.0 / 690.0}]
 set site         unithd
 set core_margin  5.52
@@ -89,7 +91,7 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # ----------------------------------------------------------------------------
 
 # Just above the utilization with taps, so that cells spread evenly
-set place_density    0.38
+set place_density    0.42
 set place_overflow   0.05
 set pin_registers    {halo_lo_out* halo_hi_out* desc_valid* desc_data* desc_overflow*}
 set pin_inset        2.0
@@ -99,9 +101,10 @@ set tie_master       sky130_fd_sc_hd__conb_1
 # Routed nets came out longer than their estimates: at margins of 20% the
 # routed sector at 30% utilization kept 16 slew and 3 capacitance pins over
 # their limits (one Q pin at 115.7 fF against 102.5 fF, 41% over its
-# estimate), so repair keeps 40% in hand.
-set slew_margin      40
-set cap_margin       40
+# estimate). At 35% and margins of 40% six pins stayed over by up to 5%
+# (1.578 ns, 108 fF); at 50% none did (sector outline record, section 5).
+set slew_margin      50
+set cap_margin       50
 # Wires across the sector, such as each feedthrough (about 560 um), broke
 # the antenna rule on met3 and took up to 17 diodes each at global routing,
 # which cost 0.385 ns of setup there. A repeater every 250 um keeps them
