@@ -46,16 +46,18 @@ set die_width [snap [expr {$strip_x + $topology_width + $east_margin}] $macro_gr
 # above the partitions and the AHB band above the SRAMs, whichever is higher.
 # The SRAM column is counted with one step of its top-edge grid.
 set block_height  [expr {2 * $sector_height + $channel}]
-set column_height [expr {2 * $sram_height + $sram_gap + $sram_top_step}]
+set column_height [expr {2 * $sram_height + $sram_row_gap + $sram_top_step}]
 set middle        [expr {$south_margin + max($block_height, $column_height) / 2}]
 
 # The mirrored row keeps its pins on the met3 tracks.
 set sector_y0 [expr {[snap [expr {$middle - $channel / 2}] $macro_grid_y up] - $sector_height}]
 set sector_y1 [snap [expr {$sector_y0 + $sector_height + $channel}] $macro_grid_y down]
 
-set sram_top [snap [expr {$middle - $sram_gap / 2}] $sram_top_step down $sram_top_offset]
+# The upper row counts from the lower one, so that the channel between them
+# is at least the row gap whatever the middle line.
+set sram_top [snap [expr {$middle - $sram_row_gap / 2}] $sram_top_step down $sram_top_offset]
 set sram_y0  [expr {$sram_top - $sram_height}]
-set sram_top [snap [expr {$middle + $sram_gap / 2 + $sram_height}] $sram_top_step up $sram_top_offset]
+set sram_top [snap [expr {$sram_top + $sram_row_gap + $sram_height}] $sram_top_step up $sram_top_offset]
 set sram_y1  [expr {$sram_top - $sram_height}]
 
 set die_height [snap [expr {max($sector_y1 + $sector_height + $north_margin, $sram_top + $ahb_band)}] $macro_grid_y up]

@@ -42,7 +42,11 @@ puts [format "topology strip: %d cells from x %.2f um" $members [expr {double($s
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven -routability_driven
+# Routability mode is left out. Its estimate put 61% of the tiles over
+# capacity, where global routing used 15 to 17% of the tracks without
+# overflow. On the 35% partitions its 16 rounds of inflation left setup at
+# -1.216 ns after placement, against +0.518 ns without it.
+global_placement -density $place_density -timing_driven
 
 # ----------------------------------------------------------------------------
 # Registers at their pins

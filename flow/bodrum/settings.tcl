@@ -76,6 +76,11 @@ set east_margin      10.0
 set south_margin     60.0
 set north_margin     60.0
 set ahb_band         173.5
+# Between the two SRAM rows. The channel holds the SRAM input buffers and
+# the port 0 pins of all four SRAMs; at 64.14 um (a row gap of 60 on the
+# 35% partitions) global routing overflowed along the edge of SRAM 3
+# (5 gcells, 71 in all), and at 71.04 um (30% partitions) it routed.
+set sram_row_gap     70.0
 
 # Macro grids: partitions on the met2 and met4 tracks, and on the met3
 # tracks in both orientations
