@@ -134,3 +134,7 @@ release-bars-6-sector,2026-12-24T23:47,93218d7,sector,signoff run --release,0.14
 release-bars-6-top,2026-12-25T02:15,93218d7,bodrum,signoff run --release,0.053,0.000,0.070,,0,3365603,"SIGNOFF FAIL: 29 passed; failed levels, goals; 1,739 s for the longest check, beside the make's own top sign-off (runs/clean_signoff.rst section 11)"
 release-clean-7,2026-12-24T20:56,68c16f9,both,make signoff (stopped),,,,,,,"clean checkout, stopped at about 22:00 in the sector's sign-off once probe 3 had shown the detour repeater and the stale slew row; no figures taken"
 release-clean-8,2026-12-24T21:08,75c6478,both,make signoff (stopped),,,,,,,"clean checkout of the detour repeater, stopped at about 22:00 in the sector's detailed route, since its pending list still held the slew row that probe 3 showed stale; restarted as release-clean-6 on 93218d7"
+sector-u35-record,2026-12-25T03:40,c70c7c9,sector,signoff run --record,0.146,0.000,0.097,0,0,283640,"sign-off of the 35% trial build again with --record for the flow's new values (files differ from c70c7c9 only in comment text): SIGNOFF OPEN, 27 passed, open goals (runs/sector_outline.rst section 6)"
+bodrum-u35-grt-1,2026-12-25T03:38,c70c7c9,bodrum,global_route,,,,71,,3144948,"top on the 35% partitions, die 2585.20 x 1216.52 um: overflow 71 (met3 54) in 5 gcells along the north edge of SRAM 3, SRAM channel 64.14 um (runs/bodrum_route.rst section 22)"
+bodrum-u35-grt-2,2026-12-25T03:57,c70c7c9+,bodrum,global_route,-0.489,-3.700,-0.143,0,,3144948,"SRAM rows at least 70 um apart (channel 71.04 um): no overflow, 17.40% usage; setup -1.216 ns after placement with 16 routability rounds, -0.467 to -0.489 ns after repair; detailed routing stopped after 10 minutes"
+bodrum-u35-grt-3,2026-12-25T04:06,f9eeeac,bodrum,global_route,0.006,0.000,-0.014,0,,3144948,"global placement without routability mode: +0.518 ns after placement, no overflow at 14.73% usage, +0.006 ns at ss after repair, hold -0.014 ns at ff on global-route estimates"

@@ -13,8 +13,9 @@ that outline on met1 to met4 with the die set directly in the floorplan
 went through global routing, and the one without overflow through two
 detailed-routing passes. They ran in a separate build folder, so that the
 sector at 30% could be built beside them. None of them routes, and the
-sector is built at 30% of the netlist after the single evaluation (624.68 x
-527.84 um), which routes clean and signs off. A trial at 35% also routed.
+sector was first built at 30% of the netlist after the single evaluation
+(624.68 x 527.84 um), which routes clean and signs off. A trial at 35%
+also routed, and the flow builds 35% since commit c70c7c9 (section 6).
 
 1 Attempts
 ==========
@@ -161,3 +162,24 @@ still builds the sector at 30%.
 
 The sector at 35% with repair margins of 50% (``make sector-final-report``
 in the trial's work folder), without the supply nets.
+
+6 Sector at 35% in the flow
+===========================
+
+Since commit ``c70c7c9`` the flow builds the sector at 35% utilization,
+with placement density 0.42 and repair margins of 50%, the values of the
+trial in section 5. The floorplan check's utilization window follows the
+new value (32 to 43%; 40.6% placed, 36.5% in CI's placement). The trial's
+build stands for that commit, since its files differ from it only in the
+text of two comments. Its sign-off was run again with ``--record``, so
+that ``runs/signoff.csv`` holds the 35% figures:
+
+::
+
+    SIGNOFF OPEN sector (not signed off): 27 passed; open: goals; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The figures equal those of section 5 (setup +0.146 ns, hold +0.097 ns,
+283,640 um2, 6.61 mW). The die area goal stays open at 283,640 um2, 23%
+over the frozen outline. The top rebuilt on these partitions is recorded
+in runs/bodrum_route.rst, section 22.
+

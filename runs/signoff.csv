@@ -19,15 +19,15 @@ bodrum,wire_length_um,1.28032e+06
 sector,bench_cycles_per_bunch,2
 sector,bench_latency_cycles,14
 sector,bench_latency_spread_cycles,0
-sector,cell_area_um2,121032
-sector,core_area_um2,315460
-sector,die_area_um2,329731
+sector,cell_area_um2,123850
+sector,core_area_um2,270416
+sector,die_area_um2,283640
 sector,excepted_endpoints,0
 sector,exceptions,4
-sector,hold_slack_ns,0.097622
+sector,hold_slack_ns,0.096503
 sector,period_ns,12.5
-sector,power_mw,6.55887
-sector,setup_slack_ns,0.145306
+sector,power_mw,6.61498
+sector,setup_slack_ns,0.146126
 sector,synth_cells,14282
 sector,timed_endpoints,5098
-sector,wire_length_um,876968
+sector,wire_length_um,866917
