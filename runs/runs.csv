@@ -138,3 +138,4 @@ sector-u35-record,2026-12-25T03:40,c70c7c9,sector,signoff run --record,0.146,0.0
 bodrum-u35-grt-1,2026-12-25T03:38,c70c7c9,bodrum,global_route,,,,71,,3144948,"top on the 35% partitions, die 2585.20 x 1216.52 um: overflow 71 (met3 54) in 5 gcells along the north edge of SRAM 3, SRAM channel 64.14 um (runs/bodrum_route.rst section 22)"
 bodrum-u35-grt-2,2026-12-25T03:57,c70c7c9+,bodrum,global_route,-0.489,-3.700,-0.143,0,,3144948,"SRAM rows at least 70 um apart (channel 71.04 um): no overflow, 17.40% usage; setup -1.216 ns after placement with 16 routability rounds, -0.467 to -0.489 ns after repair; detailed routing stopped after 10 minutes"
 bodrum-u35-grt-3,2026-12-25T04:06,f9eeeac,bodrum,global_route,0.006,0.000,-0.014,0,,3144948,"global placement without routability mode: +0.518 ns after placement, no overflow at 14.73% usage, +0.006 ns at ss after repair, hold -0.014 ns at ff on global-route estimates"
+bodrum-u35-route-3,2026-12-25T04:17,f9eeeac,bodrum,route + route_repair,0.045,0.000,0.052,,0,3144948,"detailed route 0 markers in 1,856 s; first repair round stopped with GRT-0232, caused by one clock split (clknet_leaf_85_clk_core_regs) at SRAM 2's corner, found by probes (runs/bodrum_route.rst section 22)"

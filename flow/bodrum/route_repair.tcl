@@ -342,8 +342,13 @@ legalize
 # ----------------------------------------------------------------------------
 
 # Every net whose pins changed or moved loses its wires and is routed again.
+# The route may end with congestion, since the detailed router settles it
+# and its markers are judged after it. On the top of f9eeeac one clock
+# split at the north-east corner of SRAM 2 (clknet_leaf_85_clk_core_regs)
+# stopped the stage with GRT-0232, while the empty incremental route and the
+# repair without that split passed.
 set changed [destroy_changed_wires $pins_before [net_pins]]
-global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_route_repair.rpt
 puts "route repair: $changed nets routed again"
 
 close_stage $build_dir/$result
