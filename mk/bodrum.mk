@@ -142,7 +142,7 @@ bodrum-check-routed: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/check_f
 bodrum-cts:          $(BODRUM_BUILD)/cts.odb
 bodrum-global-route: $(BODRUM_BUILD)/global_route.odb
 bodrum-route:        $(BODRUM_BUILD)/route.odb
-bodrum-route-repair: $(BODRUM_BUILD)/route_repair_2.odb
+bodrum-route-repair: $(BODRUM_BUILD)/route_repair_3.odb
 bodrum-final:        $(BODRUM_BUILD)/final.odb
 bodrum-gds:          $(BODRUM_BUILD)/final.gds
 
@@ -188,7 +188,10 @@ $(BODRUM_BUILD)/route_ports.odb: $(call stamps,flow/bodrum/route_ports.tcl flow/
 # Second round of repair, on parasitics extracted from the first round's
 # routed result with its diodes and port buffers
 ROUTE_ROUND_2  := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2
-ROUTE_REPAIR_2 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SPLIT_AT=midway ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
+# The later rounds keep 0.1 ns of setup in hand: the flow read 30 ps more
+# slack than sign-off on the map_bcid path into the topology counters' clock
+# gate, and each round's reroute and diodes moved it by up to 40 ps.
+ROUTE_REPAIR_2 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SETUP_MARGIN=0.1 ROUTE_SPLIT_AT=midway ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
 
 $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
                                                       $(BODRUM_ROUTED) \
@@ -209,9 +212,39 @@ $(BODRUM_BUILD)/route_antenna_2.odb: $(call stamps,flow/bodrum/route_antenna.tcl
                                      $(BODRUM_BUILD)/route_repair_2.odb
 	$(call bodrum_stage,route_antenna,ROUTE_INPUT=route_repair_2.odb ROUTE_OUTPUT=route_antenna_2.odb,_2)
 
+# Third round, the second's repair again on parasitics extracted from its
+# routed result with its diodes: on the top of c172626 the second round read
+# +0.080 ns of hold at ff, and its reroute and diodes left 13 hold misses
+# at ff (-0.033 ns) and one setup miss at ss (-0.028 ns), on the flow's
+# extraction and sign-off's alike.
+# It leaves the clock nets as they are: on that top it split the leaf net at
+# the north-east corner of SRAM 2 a third time, where the incremental route
+# ends congested, and a data net rerouted there ran 827 um round (1.272 ns of
+# slew at ss on wire3725/A).
+ROUTE_ROUND_3  := ROUTE_INPUT=route_antenna_2.odb ROUTE_PARASITICS=route_parasitics_3
+ROUTE_REPAIR_3 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SETUP_MARGIN=0.1 ROUTE_SPLIT_AT=none ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
+
+$(BODRUM_BUILD)/route_parasitics_3/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
+                                                      $(BODRUM_ROUTED) \
+                                                      $(BODRUM_BUILD)/route_antenna_2.odb
+	$(call bodrum_stage,route_extract,$(ROUTE_ROUND_3),_3)
+
+$(BODRUM_BUILD)/route_edit_3.odb: $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
+                                  $(BODRUM_ROUTED) \
+                                  $(BODRUM_BUILD)/route_antenna_2.odb $(BODRUM_BUILD)/route_parasitics_3/ss_100C_1v60.spef
+	$(call bodrum_stage,route_repair,$(ROUTE_ROUND_3) $(ROUTE_REPAIR_3) ROUTE_OUTPUT=route_edit_3.odb,_3)
+
+$(BODRUM_BUILD)/route_repair_3.odb: $(call stamps,flow/bodrum/route_eco.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
+                                    $(BODRUM_BUILD)/route_edit_3.odb
+	$(call bodrum_stage,route_eco,ROUTE_INPUT=route_edit_3.odb ROUTE_OUTPUT=route_repair_3.odb,_3)
+
+$(BODRUM_BUILD)/route_antenna_3.odb: $(call stamps,flow/bodrum/route_antenna.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
+                                     $(BODRUM_BUILD)/route_repair_3.odb
+	$(call bodrum_stage,route_antenna,ROUTE_INPUT=route_repair_3.odb ROUTE_OUTPUT=route_antenna_3.odb,_3)
+
 $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(call stamps,flow/bodrum/finish.tcl) \
                                                                                $(BODRUM_ROUTED) \
-                                                                               $(BODRUM_BUILD)/route_antenna_2.odb
+                                                                               $(BODRUM_BUILD)/route_antenna_3.odb
 	$(call bodrum_stage,finish)
 
 $(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh flow/bodrum/gds.py) \

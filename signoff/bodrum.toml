@@ -172,46 +172,46 @@ reason = "reserved in every register of the map, so writes ignore them"
 # routed database into build/bodrum/reports/power_sources.toml)
 [power]
 sources.VDD = [
-    ["met5", 1.00, 1234.88], ["met5", 2674.36, 1234.88], ["met5", 1.00, 1194.08],
-    ["met5", 2674.36, 1194.08], ["met5", 1.00, 1153.28], ["met5", 2674.36, 1153.28],
-    ["met5", 1.00, 1112.48], ["met5", 2674.36, 1112.48], ["met5", 1.00, 1071.68],
-    ["met5", 2674.36, 1071.68], ["met5", 1.00, 1030.88], ["met5", 2674.36, 1030.88],
-    ["met5", 1.00, 990.08], ["met5", 2674.36, 990.08], ["met5", 1.00, 949.28],
-    ["met5", 2674.36, 949.28], ["met5", 1.00, 908.48], ["met5", 2674.36, 908.48],
-    ["met5", 1.00, 867.68], ["met5", 2674.36, 867.68], ["met5", 1.00, 826.88],
-    ["met5", 2674.36, 826.88], ["met5", 1.00, 786.08], ["met5", 2674.36, 786.08],
-    ["met5", 1.00, 745.28], ["met5", 2674.36, 745.28], ["met5", 1.00, 704.48],
-    ["met5", 2674.36, 704.48], ["met5", 1.00, 663.68], ["met5", 2674.36, 663.68],
-    ["met5", 1.00, 622.88], ["met5", 2674.36, 622.88], ["met5", 1.00, 582.08],
-    ["met5", 2674.36, 582.08], ["met5", 1.00, 541.28], ["met5", 2674.36, 541.28],
-    ["met5", 1.00, 500.48], ["met5", 2674.36, 500.48], ["met5", 1.00, 459.68],
-    ["met5", 2674.36, 459.68], ["met5", 1.00, 418.88], ["met5", 2674.36, 418.88],
-    ["met5", 1.00, 378.08], ["met5", 2674.36, 378.08], ["met5", 1.00, 337.28],
-    ["met5", 2674.36, 337.28], ["met5", 1.00, 296.48], ["met5", 2674.36, 296.48],
-    ["met5", 1.00, 255.68], ["met5", 2674.36, 255.68], ["met5", 1.00, 214.88],
-    ["met5", 2674.36, 214.88], ["met5", 1.00, 174.08], ["met5", 2674.36, 174.08],
-    ["met5", 1.00, 133.28], ["met5", 2674.36, 133.28], ["met5", 1.00, 92.48],
-    ["met5", 2674.36, 92.48], ["met5", 1.00, 51.68], ["met5", 2674.36, 51.68]
+    ["met5", 1.00, 1194.08], ["met5", 2584.20, 1194.08], ["met5", 1.00, 1153.28],
+    ["met5", 2584.20, 1153.28], ["met5", 1.00, 1112.48], ["met5", 2584.20, 1112.48],
+    ["met5", 1.00, 1071.68], ["met5", 2584.20, 1071.68], ["met5", 1.00, 1030.88],
+    ["met5", 2584.20, 1030.88], ["met5", 1.00, 990.08], ["met5", 2584.20, 990.08],
+    ["met5", 1.00, 949.28], ["met5", 2584.20, 949.28], ["met5", 1.00, 908.48],
+    ["met5", 2584.20, 908.48], ["met5", 1.00, 867.68], ["met5", 2584.20, 867.68],
+    ["met5", 1.00, 826.88], ["met5", 2584.20, 826.88], ["met5", 1.00, 786.08],
+    ["met5", 2584.20, 786.08], ["met5", 1.00, 745.28], ["met5", 2584.20, 745.28],
+    ["met5", 1.00, 704.48], ["met5", 2584.20, 704.48], ["met5", 1.00, 663.68],
+    ["met5", 2584.20, 663.68], ["met5", 1.00, 622.88], ["met5", 2584.20, 622.88],
+    ["met5", 1.00, 582.08], ["met5", 2584.20, 582.08], ["met5", 1.00, 541.28],
+    ["met5", 2584.20, 541.28], ["met5", 1.00, 500.48], ["met5", 2584.20, 500.48],
+    ["met5", 1.00, 459.68], ["met5", 2584.20, 459.68], ["met5", 1.00, 418.88],
+    ["met5", 2584.20, 418.88], ["met5", 1.00, 378.08], ["met5", 2584.20, 378.08],
+    ["met5", 1.00, 337.28], ["met5", 2584.20, 337.28], ["met5", 1.00, 296.48],
+    ["met5", 2584.20, 296.48], ["met5", 1.00, 255.68], ["met5", 2584.20, 255.68],
+    ["met5", 1.00, 214.88], ["met5", 2584.20, 214.88], ["met5", 1.00, 174.08],
+    ["met5", 2584.20, 174.08], ["met5", 1.00, 133.28], ["met5", 2584.20, 133.28],
+    ["met5", 1.00, 92.48], ["met5", 2584.20, 92.48], ["met5", 1.00, 51.68],
+    ["met5", 2584.20, 51.68]
 ]
 sources.VSS = [
-    ["met5", 1.00, 1214.48], ["met5", 2674.36, 1214.48], ["met5", 1.00, 1173.68],
-    ["met5", 2674.36, 1173.68], ["met5", 1.00, 1132.88], ["met5", 2674.36, 1132.88],
-    ["met5", 1.00, 1092.08], ["met5", 2674.36, 1092.08], ["met5", 1.00, 1051.28],
-    ["met5", 2674.36, 1051.28], ["met5", 1.00, 1010.48], ["met5", 2674.36, 1010.48],
-    ["met5", 1.00, 969.68], ["met5", 2674.36, 969.68], ["met5", 1.00, 928.88],
-    ["met5", 2674.36, 928.88], ["met5", 1.00, 888.08], ["met5", 2674.36, 888.08],
-    ["met5", 1.00, 847.28], ["met5", 2674.36, 847.28], ["met5", 1.00, 806.48],
-    ["met5", 2674.36, 806.48], ["met5", 1.00, 765.68], ["met5", 2674.36, 765.68],
-    ["met5", 1.00, 724.88], ["met5", 2674.36, 724.88], ["met5", 1.00, 684.08],
-    ["met5", 2674.36, 684.08], ["met5", 1.00, 643.28], ["met5", 2674.36, 643.28],
-    ["met5", 1.00, 602.48], ["met5", 2674.36, 602.48], ["met5", 1.00, 561.68],
-    ["met5", 2674.36, 561.68], ["met5", 1.00, 520.88], ["met5", 2674.36, 520.88],
-    ["met5", 1.00, 480.08], ["met5", 2674.36, 480.08], ["met5", 1.00, 439.28],
-    ["met5", 2674.36, 439.28], ["met5", 1.00, 398.48], ["met5", 2674.36, 398.48],
-    ["met5", 1.00, 357.68], ["met5", 2674.36, 357.68], ["met5", 1.00, 316.88],
-    ["met5", 2674.36, 316.88], ["met5", 1.00, 276.08], ["met5", 2674.36, 276.08],
-    ["met5", 1.00, 235.28], ["met5", 2674.36, 235.28], ["met5", 1.00, 194.48],
-    ["met5", 2674.36, 194.48], ["met5", 1.00, 153.68], ["met5", 2674.36, 153.68],
-    ["met5", 1.00, 112.88], ["met5", 2674.36, 112.88], ["met5", 1.00, 72.08],
-    ["met5", 2674.36, 72.08], ["met5", 1.00, 31.28], ["met5", 2674.36, 31.28]
+    ["met5", 1.00, 1173.68], ["met5", 2584.20, 1173.68], ["met5", 1.00, 1132.88],
+    ["met5", 2584.20, 1132.88], ["met5", 1.00, 1092.08], ["met5", 2584.20, 1092.08],
+    ["met5", 1.00, 1051.28], ["met5", 2584.20, 1051.28], ["met5", 1.00, 1010.48],
+    ["met5", 2584.20, 1010.48], ["met5", 1.00, 969.68], ["met5", 2584.20, 969.68],
+    ["met5", 1.00, 928.88], ["met5", 2584.20, 928.88], ["met5", 1.00, 888.08],
+    ["met5", 2584.20, 888.08], ["met5", 1.00, 847.28], ["met5", 2584.20, 847.28],
+    ["met5", 1.00, 806.48], ["met5", 2584.20, 806.48], ["met5", 1.00, 765.68],
+    ["met5", 2584.20, 765.68], ["met5", 1.00, 724.88], ["met5", 2584.20, 724.88],
+    ["met5", 1.00, 684.08], ["met5", 2584.20, 684.08], ["met5", 1.00, 643.28],
+    ["met5", 2584.20, 643.28], ["met5", 1.00, 602.48], ["met5", 2584.20, 602.48],
+    ["met5", 1.00, 561.68], ["met5", 2584.20, 561.68], ["met5", 1.00, 520.88],
+    ["met5", 2584.20, 520.88], ["met5", 1.00, 480.08], ["met5", 2584.20, 480.08],
+    ["met5", 1.00, 439.28], ["met5", 2584.20, 439.28], ["met5", 1.00, 398.48],
+    ["met5", 2584.20, 398.48], ["met5", 1.00, 357.68], ["met5", 2584.20, 357.68],
+    ["met5", 1.00, 316.88], ["met5", 2584.20, 316.88], ["met5", 1.00, 276.08],
+    ["met5", 2584.20, 276.08], ["met5", 1.00, 235.28], ["met5", 2584.20, 235.28],
+    ["met5", 1.00, 194.48], ["met5", 2584.20, 194.48], ["met5", 1.00, 153.68],
+    ["met5", 2584.20, 153.68], ["met5", 1.00, 112.88], ["met5", 2584.20, 112.88],
+    ["met5", 1.00, 72.08], ["met5", 2584.20, 72.08], ["met5", 1.00, 31.28],
+    ["met5", 2584.20, 31.28]
 ]

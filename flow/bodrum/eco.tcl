@@ -6,6 +6,17 @@
 # Nets changed by an edit
 # ----------------------------------------------------------------------------
 
+# A later round may find the name that an earlier round gave, so a count
+# follows it then.
+proc unused_name {name} {
+    set block [ord::get_db_block]
+    set result $name
+    for {set count 2} {[$block findInst $result] ne "NULL" || [$block findNet $result] ne "NULL"} {incr count} {
+        set result ${name}_$count
+    }
+    return $result
+}
+
 # Pins of every signal net, with their positions
 proc net_pins {} {
     set found {}

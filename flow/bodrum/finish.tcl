@@ -8,7 +8,7 @@ source flow/bodrum/views.tcl
 set start [clock milliseconds]
 
 set ::clock_tree_built 1
-open_top_stage $build_dir/route_antenna_2.odb
+open_top_stage $build_dir/route_antenna_3.odb
 
 # ----------------------------------------------------------------------------
 # Fill

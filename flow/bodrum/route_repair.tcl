@@ -34,6 +34,7 @@ set result [stage_setting ROUTE_OUTPUT route_edit.odb]
 # nets stood at 1,449 markers after 57 minutes; 0.08 ns covers the 0.1 ns
 # gap seen at ff with fewer buffers. mk/bodrum.mk sets these by round.
 set hold_margin [stage_setting ROUTE_HOLD_MARGIN $hold_margin]
+set setup_margin [stage_setting ROUTE_SETUP_MARGIN $setup_margin]
 set split_at    [stage_setting ROUTE_SPLIT_AT driver]
 set load_split  [stage_setting ROUTE_LOAD_SPLIT 0]
 
@@ -143,7 +144,7 @@ if {$detour_reach > 0} {
                 continue
             }
             lassign $middle x y length
-            set name "detour_$detours"
+            set name [unused_name detour_$detours]
             set buffer [odb::dbInst_create $block $detour_master $name]
             set far_net [odb::dbNet_create $block "${name}_net"]
             [lindex $loads 0] disconnect
@@ -204,6 +205,7 @@ foreach net [$block getNets] {
     set slew [pins_slew [clock_sinks $net] $clock_slew_corner]
     if {$slew > $clock_slew_target} { lappend split_nets [list $net $driver $slew] }
 }
+if {$split_at eq "none"} { set split_nets {} }
 foreach entry $split_nets {
     lassign $entry net driver slew
     set leaf_buffer [$driver getInst]
@@ -302,8 +304,9 @@ if {$load_split} {
         }
         if {[llength $loads] < 2} continue
         set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-        set buffer [odb::dbInst_create $block $load_master "load_split_$count"]
-        set far_net [odb::dbNet_create $block "load_split_${count}_net"]
+        set split_name [unused_name load_split_$count]
+        set buffer [odb::dbInst_create $block $load_master $split_name]
+        set far_net [odb::dbNet_create $block "${split_name}_net"]
         set sum_x 0
         set sum_y 0
         foreach entry $far {
@@ -317,7 +320,7 @@ if {$load_split} {
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $far_net
-        puts "route repair: $name over its limits, [llength $far] of [llength $loads] loads on load_split_$count"
+        puts "route repair: $name over its limits, [llength $far] of [llength $loads] loads on $split_name"
         incr count
     }
     global_connect
