@@ -115,42 +115,36 @@ latest departure, and reports each group against its budget
 (``scripts/flat_budgets.tcl``). A missing register, an unlinked netlist or
 an unannotated net fails the run.
 
-The figures below are from ``make flat-timing`` in ``make signoff`` on the
-clean-checkout build of commit ``93218d7`` (runs/clean_signoff.rst section
-10), with the netlist and SPEF that each level's sign-off run wrote. Its
-top, like that of ``12f6181``, is built on sector views that carry the
-sector's own wires (runs/bodrum_route.rst, section 17). Each cell gives the latest arrival or
-departure at ss_100C_1v60 (``max``) or the earliest at ff_n40C_1v95
-(``min``), in ns after that sector's mean clock arrival, and in brackets
-the margin against the bound. A dash marks a feedthrough that the sector's
-place leaves tied.
+The figures below are from ``make flat-check`` on the build of commit
+``c562a4f`` in a work folder (runs/bodrum_route.rst, section 22), with the
+netlist and SPEF that each level's sign-off run wrote. The sector there is
+built at 35% utilization and the top on those partitions. Each cell gives
+the latest arrival or departure at ss_100C_1v60 (``max``) or the earliest
+at ff_n40C_1v95 (``min``), in ns after that sector's mean clock arrival,
+and in brackets the margin against the bound. A dash marks a feedthrough
+that the sector's place leaves tied.
 
 ===========  ========  =================  =================  =================  =================
 Group        Bound     Sector 0           Sector 1           Sector 2           Sector 3
 ===========  ========  =================  =================  =================  =================
-map_in       max 4.5   2.803 (+1.697)     4.298 (+0.202)     4.276 (+0.224)     2.554 (+1.946)
-map_in       min 0.1   0.284 (+0.184)     0.862 (+0.762)     0.802 (+0.702)     0.309 (+0.209)
-map_thru     max 2.5   1.914 (+0.586)     --                 --                 1.912 (+0.588)
-desc_thru    max 2.5   --                 1.789 (+0.711)     1.790 (+0.710)     --
-desc_out     max 2.0   1.518 (+0.482)     1.550 (+0.450)     1.558 (+0.442)     1.511 (+0.489)
-desc_out     min 0.0   0.183 (+0.183)     0.183 (+0.183)     0.180 (+0.180)     0.184 (+0.184)
-halo_out     max 1.5   1.229 (+0.271)     1.202 (+0.298)     1.221 (+0.279)     1.206 (+0.294)
-halo_out     min 0.0   0.162 (+0.162)     0.165 (+0.165)     0.164 (+0.164)     0.164 (+0.164)
-halo_in      max 4.5   2.051 (+2.449)     2.349 (+2.151)     2.195 (+2.305)     2.138 (+2.362)
-halo_in      min 0.1   0.128 (+0.028)     0.164 (+0.064)     0.166 (+0.066)     0.199 (+0.099)
+map_in       max 4.5   2.860 (+1.640)     4.258 (+0.242)     4.342 (+0.158)     2.936 (+1.564)
+map_in       min 0.1   0.286 (+0.186)     0.771 (+0.671)     0.862 (+0.762)     0.330 (+0.230)
+map_thru     max 2.5   1.879 (+0.621)     --                 --                 1.876 (+0.624)
+desc_thru    max 2.5   --                 2.011 (+0.489)     1.956 (+0.544)     --
+desc_out     max 2.0   1.383 (+0.617)     1.367 (+0.633)     1.355 (+0.645)     1.381 (+0.619)
+desc_out     min 0.0   0.184 (+0.184)     0.175 (+0.175)     0.175 (+0.175)     0.183 (+0.183)
+halo_out     max 1.5   1.171 (+0.329)     1.165 (+0.335)     1.170 (+0.330)     1.157 (+0.343)
+halo_out     min 0.0   0.156 (+0.156)     0.155 (+0.155)     0.156 (+0.156)     0.156 (+0.156)
+halo_in      max 4.5   2.119 (+2.381)     2.031 (+2.469)     2.077 (+2.423)     2.078 (+2.422)
+halo_in      min 0.1   0.153 (+0.053)     0.135 (+0.035)     0.177 (+0.077)     0.161 (+0.061)
 ===========  ========  =================  =================  =================  =================
 
 Every budget, setup and hold, holds in all four contexts with the one set
 of budgets of section 2. The least margins are the halo inputs' hold
-(0.028 ns, sector 0), the far sectors' map inputs at ss (0.202 ns, sector
-1) and the halo outputs' setup (0.271 ns, sector 0). The map input hold
-budget of 0.1 ns, which the top of ``6f85a05`` missed in sectors 0 and 3
-(0.035 and 0.082 ns after the edge), holds by 0.184 ns and 0.209 ns. With the sector's wires in its views, the top's
-hold repair sees the sector's real hold requirement at its map pins
-(0.518 ns at ff, against 0.355 ns in the views without wires) and delays
-those paths. The far sectors' map inputs arrive 4.298 and 4.276 ns after
-the edge at ss, 0.2 ns inside the budget; on the top of ``12f6181`` they
-arrived 4.086 and 4.103 ns after it.
+(0.035 ns, sector 1), the far sectors' map inputs at ss (0.158 ns, sector
+2) and the halo outputs' setup (0.329 ns, sector 0). The far sectors' map
+inputs arrive 4.258 and 4.342 ns after the edge at ss; on the release 1.0
+build, with 30% partitions, they arrived 4.298 and 4.276 ns after it.
 
 The verdict of flat timing by mode and corner on the same run is given
 below; "inside" counts every endpoint of the design, "ports" those timed
@@ -159,16 +153,20 @@ from the top's own input ports.
 ======  ============  ===================  ===================  ===========================
 Mode    Corner        Setup, inside/ports  Hold, inside/ports   Verdict
 ======  ============  ===================  ===================  ===========================
-func    ss_100C_1v60  +0.276 / +0.090 ns   +0.331 / +0.403 ns   PASS
-func    tt_025C_1v80  +3.517 / +0.760 ns   +0.134 / +0.148 ns   PASS
-func    ff_n40C_1v95  +4.171 / +1.016 ns   +0.070 / +0.081 ns   PASS
-shift   ss_100C_1v60  +8.971 / +0.090 ns   +0.331 / +0.403 ns   PASS
-shift   tt_025C_1v80  +10.735 / +0.760 ns  +0.134 / +0.148 ns   PASS
-shift   ff_n40C_1v95  +11.390 / +1.016 ns  +0.070 / +0.081 ns   PASS
+func    ss_100C_1v60  +0.249 / +0.119 ns   +0.391 / +0.178 ns   PASS
+func    tt_025C_1v80  +4.177 / +0.775 ns   +0.153 / -0.001 ns   PASS
+func    ff_n40C_1v95  +4.598 / +1.028 ns   +0.083 / -0.017 ns   PASS
+shift   ss_100C_1v60  +8.584 / +0.119 ns   +0.391 / +0.178 ns   PASS
+shift   tt_025C_1v80  +10.468 / +0.775 ns  +0.153 / -0.001 ns   PASS
+shift   ff_n40C_1v95  +11.214 / +1.028 ns  +0.083 / -0.017 ns   PASS
 ======  ============  ===================  ===================  ===========================
 
-The top's own ``map_bcid`` input into the far sectors' half flag
-(``u_map_input.slice_half[2]``), which missed setup by 0.371 ns in flat
-timing of the clean run of ``6f85a05``, meets it here (ports' setup WNS
-+0.090 ns at ss). The worst hold inside the design is +0.070 ns at ff;
-no path fails.
+No path inside the design fails; the worst hold is +0.083 ns at ff. Flat
+timing leaves the paths from the top's own ports to the top's sign-off,
+which refers their input delays to the top's registers. Flat timing refers
+them to one sector register instead (``u_sector0/aligner.image[38]``, clocked
+at 1.576 ns at ff against a mean of 1.826 ns over the top's registers), and
+with that reference 60 map inputs into the slice registers read up to
+0.017 ns short of hold at ff (one at tt, 0.001 ns).
+The top's sign-off meets the same paths (hold +0.083 ns at ff). On the
+release 1.0 build these paths read +0.081 ns in flat timing.

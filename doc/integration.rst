@@ -7,9 +7,9 @@ Bodrum-CST integration notes
 ================================
 
 Bodrum-CST is delivered as one hard block, ``bodrum``, with four instances of
-the hardened ``sector`` partition inside it. The die is 2675.36 by 1258.00 um,
-wider than the 2467.44 by 1196.12 um of the specification because the sector
-is built at 624.68 by 527.84 um (specification, section 7.2). The block has
+the hardened ``sector`` partition inside it. The die is 2585.20 by 1216.52 um,
+larger than the 2467.44 by 1196.12 um of the specification because the
+sector is built at 579.14 by 489.76 um (specification, section 7.2). The block has
 two asynchronous clock inputs, a core reset and a fabric reset, a 384-bit
 map input on the west edge, a result output on the east edge, an AHB-Lite
 slave and 20 scan chains on the north edge, and one core supply with its
@@ -203,9 +203,10 @@ tt_025C_1v80), each sector counted with the figure of its own run.
 ==========  =====================  =================================  ==========================================
 Level       Power                  Static IR drop (share)             Run
 ==========  =====================  =================================  ==========================================
-Sector      6.56 mW                0.007% (1.0%)                      ``signoff run signoff/sector.toml`` in
-                                                                      the clean run of ``93218d7``
-Top         63.89 mW in all, of    VDD 0.203%, VSS 0.179% (2.0%),     ``signoff run signoff/bodrum.toml`` in
-            which 50.29 mW in the  fed at the 60 met5 strap ends of   the clean run of ``93218d7``
-            sectors and SRAMs      each rail
+Sector      6.61 mW                0.008% (1.0%)                      ``signoff run signoff/sector.toml`` on the
+                                                                      35% sector (runs/sector_outline.rst,
+                                                                      section 6)
+Top         63.88 mW in all, of    VDD 0.183%, VSS 0.186% (2.0%),     ``signoff run signoff/bodrum.toml`` on the
+            which 50.52 mW in the  fed at the 58 met5 strap ends of   top of ``c562a4f`` in a work folder
+            sectors and SRAMs      each rail                          (runs/bodrum_route.rst, section 22)
 ==========  =====================  =================================  ==========================================

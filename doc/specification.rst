@@ -363,22 +363,23 @@ cells of 6.1 um2 on average, and the same floorplan script gives it the
 outlines below.
 
 ==============================  ======================  ======================
-Quantity                        Specified, 50%          Built, 30%
+Quantity                        Specified, 50%          Built, 35%
 ==============================  ======================  ======================
-Outline (um)                    520.72 x 440.80         624.68 x 527.84
-Outline area                    0.230 mm2               0.330 mm2
+Outline (um)                    520.72 x 440.80         579.14 x 489.76
+Outline area                    0.230 mm2               0.284 mm2
 Routes on met1 to met4          No (five attempts)      Yes, 0 router markers
 ==============================  ======================  ======================
 
 In the frozen outline global routing overflowed in four attempts, and the
 attempt without overflow left 24,515 router markers after two passes,
-mostly met1 shorts. A trial at 35% (579.14 x 489.76 um) routed with six
-electrical pins over their limits, and 30% routes and signs off. The sector
-is built at 30%, and the frozen outline stands as a miss in the sign-off
-pending list. The sector's outline record gives the runs.
+mostly met1 shorts. At 35% the sector routed with six electrical pins over
+their limits at repair margins of 40%, and clean at 50%, so it is built at
+35% with those margins. It was first built at 30% (624.68 x 527.84 um).
+The frozen outline stands as a miss in the sign-off pending list. The
+sector's outline record gives the runs.
 
 The pin load of each partition edge in R0 is given below. At the met3 pitch
-of 0.68 um the built 527.84 um edge offers about 770 tracks, so even the
+of 0.68 um the built 489.76 um edge offers about 720 tracks, so even the
 west edge uses fewer than a third of them.
 
 =======  =====  ================================================================
@@ -407,40 +408,42 @@ as follows.
 Object                      Place (lower left, um)                  Orientation
 ==========================  ======================================  ===========
 Map input strip             x 10 to 60, full partition height
-Sector 3, sector 0          (70.84, 60.36), (70.84, 618.12)         MX, R0
-Sector 2, sector 1          (724.96, 60.36), (724.96, 618.12)       MX, R0
-SRAM 3, SRAM 2              (1449.92, 120.14), (1966.04, 120.14)    MX
-SRAM 0, SRAM 1              (1449.92, 637.64), (1966.04, 637.64)    R0
+Sector 3, sector 0          (70.84, 60.36), (70.84, 580.04)         MX, R0
+Sector 2, sector 1          (679.88, 60.36), (679.88, 580.04)       MX, R0
+SRAM 3, SRAM 2              (1359.76, 78.74), (1875.88, 78.74)      MX
+SRAM 0, SRAM 1              (1359.76, 596.24), (1875.88, 596.24)    R0
 AHB slave and registers     North of the SRAMs, below the AHB pins
-Topology and result strip   x 2481.34 to 2665.34
-Die                         2675.36 x 1258.00
+Topology and result strip   x 2391.18 to 2575.18
+Die                         2585.20 x 1216.52
 ==========================  ======================================  ===========
 
 The die size follows from the objects across and up the die. Partition
 origins snap to 0.92 um in x and 0.68 um in y, and each SRAM top edge lies
-0.8 um above a multiple of 6.9 um. The sums for the built 30% outline are
+0.8 um above a multiple of 6.9 um. The upper SRAM row counts from the
+lower one, at least 70 um above it. The sums for the built 35% outline are
 given below.
 
 =========================================  =================  =========================================
 Item                                       Across (um)        Up (um)
 =========================================  =================  =========================================
-Edge margin                                10                 60.36 (partitions), 120.14 (SRAMs)
+Edge margin                                10                 60.36 (partitions), 78.74 (SRAMs)
 Map input strip and its gap                50 + 10.84
-Sector, channel, sector                    624.68 + 29.44     527.84 + 29.92 + 527.84
-                                           + 624.68
-Gap to the SRAMs                           100.28
+Sector, channel, sector                    579.14 + 29.90     489.76 + 29.92 + 489.76
+                                           + 579.14
+Gap to the SRAMs                           100.74
 SRAM, gap, SRAM, gap                       455.30 + 60.82     446.46 + 71.04 + 446.46
                                            + 455.30 + 60.00
 Topology and result strip                  184
-AHB band above the SRAMs                                      173.5 (to 1257.6, rounded up)
+AHB band above the SRAMs                                      173.5 (to 1216.2, rounded up)
 Edge margin                                10.02
-Total                                      2675.36            1258.00
+Total                                      2585.20            1216.52
 =========================================  =================  =========================================
 
-The die is 2.13 times as wide as tall and covers 3.366 mm2. The partitions
+The die is 2.13 times as wide as tall and covers 3.145 mm2. The partitions
 and the SRAM column share one middle line, and the AHB band above the SRAMs
-sets the height. The SRAMs keep at least 60 um from each other and from the
-topology strip and 100 um from the partitions, where every descriptor bus
+sets the height. The SRAMs keep at least 60 um from each other across the die,
+70 um between their rows, 60 um from the topology strip and 100 um from the
+partitions, where every descriptor bus
 turns; soft blockages keep logic out of the SRAM channels.
 
 At the specified 50% outline (520.72 x 440.80 um) the same floorplan

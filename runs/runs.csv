@@ -139,3 +139,6 @@ bodrum-u35-grt-1,2026-12-25T03:38,c70c7c9,bodrum,global_route,,,,71,,3144948,"to
 bodrum-u35-grt-2,2026-12-25T03:57,c70c7c9+,bodrum,global_route,-0.489,-3.700,-0.143,0,,3144948,"SRAM rows at least 70 um apart (channel 71.04 um): no overflow, 17.40% usage; setup -1.216 ns after placement with 16 routability rounds, -0.467 to -0.489 ns after repair; detailed routing stopped after 10 minutes"
 bodrum-u35-grt-3,2026-12-25T04:06,f9eeeac,bodrum,global_route,0.006,0.000,-0.014,0,,3144948,"global placement without routability mode: +0.518 ns after placement, no overflow at 14.73% usage, +0.006 ns at ss after repair, hold -0.014 ns at ff on global-route estimates"
 bodrum-u35-route-3,2026-12-25T04:17,f9eeeac,bodrum,route + route_repair,0.045,0.000,0.052,,0,3144948,"detailed route 0 markers in 1,856 s; first repair round stopped with GRT-0232, caused by one clock split (clknet_leaf_85_clk_core_regs) at SRAM 2's corner, found by probes (runs/bodrum_route.rst section 22)"
+bodrum-u35-signoff-1,2026-12-25T05:44,c172626,bodrum,signoff (stopped),-0.028,-0.028,-0.033,0,0,3144948,"two repair rounds: slack failed on 13 hold endpoints at ff (-0.033 ns), 1 at tt (-0.010 ns) and one setup endpoint at ss (-0.028 ns, map_bcid into a topology clock gate); stopped after the timing and routing checks (runs/bodrum_route.rst section 22)"
+bodrum-u35-signoff-2,2026-12-25T06:37,c562a4f-,bodrum,signoff,0.030,0.000,0.080,0,0,3144948,"third round with setup margin 0.1 and its clock split: SIGNOFF FAIL, 26 passed; failed electrical (net3720 rerouted 827 um round, wire3725/A 1.272 ns) and ir (feed points of the 30% die off the new straps)"
+bodrum-u35-signoff-3,2026-12-25T07:33,c562a4f,bodrum,signoff --record,0.031,0.000,0.083,0,0,3144948,"third round without clock split: SIGNOFF FAIL, 27 passed; failed clocks (lookup_wide[5]/CLK 258.59 ps at tt, limit 150); open levels, goals; port skew 0.320 ns, 63.88 mW, IR 0.186%, 13,802 placed cells (runs/bodrum_route.rst section 22)"

@@ -50,6 +50,37 @@ estimates.
 | Four-state | no X or Z on control outputs after reset | pass | `make four-state` in the clean run of 93218d7 |
 | Sign-off | SIGNOFF PASS at both levels | not signed off: sector SIGNOFF OPEN (28 passed; only the die area goal open); top SIGNOFF OPEN (29 passed; open: levels, goals), the verdict of the make itself | clean run of 93218d7; runs/clean_signoff.rst section 10 |
 
+## Main after release 1.0
+
+Main builds the sector at 35% utilization and the top on the smaller
+partitions, and the top's flow has changed with it (commits c70c7c9 to
+c562a4f): the SRAM rows stand at least 70 um apart, global placement runs
+without routability mode, the incremental route after each repair may end
+with congestion, and a third repair round follows the second
+(runs/bodrum_route.rst, section 22). No clean-checkout `make signoff` has
+run on these commits yet. The figures below come from a build by make in a
+work folder that holds commit 93218d7 with the flow files of c562a4f,
+which differ from them only in the text of two comments; its sector is
+the 35% build of runs/sector_outline.rst, sections 5 and 6.
+
+![Top level routed on the 35% partitions, work-folder build of c562a4f](runs/bodrum_routed_c562a4f.png)
+
+| Target | Specification | Measured, work-folder build of c562a4f |
+|---|---|---|
+| Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 579.14 x 489.76 um, 283,640 um2, from 35% (miss: the frozen outline does not route on met1 to met4) |
+| Die | about twice as wide as tall, at most 2,952,000 um2 | 2585.20 x 1216.52 um (2.13 : 1), 3,144,948 um2 (miss, follows the sector outline) |
+| Top cells | about 10,000 | 8,089 synthesized; 13,802 placed |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.146 ns at ss, hold +0.097 ns; 6.61 mW; IR drop 0.008%; SIGNOFF OPEN, 28 passed, only the die area goal open |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup +0.031 ns at ss, hold +0.083 ns at ff and +0.153 ns at tt; port skew 0.320 ns; no pin over the 1 ns slew limit; one register clock pin at 258.59 ps at tt (limit 150); 63.88 mW; IR drop 0.186%; SIGNOFF FAIL, 27 passed, failed `clocks` (listed), open `levels` and `goals` |
+| Flat timing | every mode and corner met, sector budgets held | PASS in func and shift at ss, tt and ff (hold +0.083 ns worst inside); every budget held in all four contexts, the halo inputs' hold by 0.035 ns at least; port paths, which flat timing leaves to the top's sign-off, down to -0.017 ns of hold at ff on the flat run's reference |
+| Scan shift, four-state | every chain shifts; no X or Z after reset | 24 chains, 0 mismatches; pass |
+| Hand-off | views of both levels | `make handoff` wrote them in 60 s |
+
+The verdict of the top is FAIL and not OPEN because its sign-off ran with
+`--record`, before the clock slew row was added to `signoff/pending`. That
+row, the die area rows and the top's `levels` check are what stands open
+on main.
+
 ## Status
 
 RTL freeze stands at e8183bd, and four changes were made after it, each
@@ -62,28 +93,27 @@ was reviewed (findings E1 to E3 in the design review), and the bench,
 mutants and coverage pass at both levels on the new RTL, as does the
 four-state run.
 
-The sector is built from the new netlist at 30% utilization and signs off
-apart from its die area goal (SIGNOFF OPEN, only `goals` open). The outline
-fixed at RTL freeze was tried five times and does not route on met1 to met4
-(runs/sector_outline.rst). Built at 35% with repair margins of 50% in a
-trial, the sector routed clean and signed off apart from its die area
-(283,640 um2, section 5 of that record); the top has not been rebuilt on
-it, so the flow still builds 30%. Since 0ebc5a6 its timing views are written with
-its extracted parasitics; before that they left out the sector's wires
-(runs/bodrum_route.rst, section 17).
+The sector is built from the new netlist at 35% utilization with repair
+margins of 50%, the highest utilization that routed, and signs off apart
+from its die area goal (SIGNOFF OPEN, only `goals` open). Release 1.0 built
+it at 30%. The outline fixed at RTL freeze was tried five times and does
+not route on met1 to met4 (runs/sector_outline.rst). Since 0ebc5a6 its
+timing views are written with its extracted parasitics; before that they
+left out the sector's wires (runs/bodrum_route.rst, section 17).
 
 The top's stages after detailed routing are scripted ECOs on the routed
 database: mending of the router's markers, a first round of repair on each
 corner's extracted parasitics, antenna diodes with every other cell locked,
 a buffer at each input port that reached logic directly, a second round of
-repair on parasitics extracted from the first round's result, and antenna
-diodes again. Each was added for a failure that the top's sign-off showed
+repair on parasitics extracted from the first round's result, antenna
+diodes again, and on main a third round with its diodes. Each was added for a failure that the top's sign-off showed
 (runs/bodrum_route.rst, section 11). The second round also takes up the
 nets that global routing sent round long detours (sections 20 and 21).
-Setup, hold at ss, tt and ff, port skew, slew, capacitance, antennas, DRC,
-LVS and flat timing pass. What the top still misses is the die area, which
-follows the sector outline and stands in `signoff/pending`, and its
-`levels` check, which is open while the sector is.
+In release 1.0 setup, hold at ss, tt and ff, port skew, slew,
+capacitance, antennas, DRC, LVS and flat timing pass, and the top misses
+only its die area, which follows the sector outline, and its `levels`
+check, which is open while the sector is. On main the top also misses the
+clock slew limit on one register pin (section 22 of the route record).
 
 ## Release 1.0
 
@@ -111,8 +141,8 @@ Every item still open, with its figure and cause:
 | Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4; the sector at 35% (283,640 um2) routed and signed off in a trial, and the top has not been rebuilt on it (runs/sector_outline.rst) |
 | Levels, top | open | the top's `levels` check reads the sector's verdict, which is open on its die area |
 
-The commits after 93218d7 change the records, the documents and the text
-of one pending row; none changes a stage of either level's build.
+The commits after 93218d7 change the build of both levels (Main after
+release 1.0, above).
 
 ## Build and test
 
@@ -187,9 +217,10 @@ the same.
   now routes again the detoured nets whose loads are over 0.9 ns at ss,
   after taking off their diodes, and gives a two-pin detoured net without
   diodes a repeater halfway along its guides (sections 20 and 21). The
-  detour itself stays: `net1624` and `net4158` came back within reach, but
+  detour itself stays. In the release 1.0 build `net1624` and `net4158` came back within reach, but
   the repeater link `net4623` still runs round SRAM 1, now in two halves,
-  and 14 detoured nets under 0.9 ns are left as routed. The midpoint walk
+  and 14 detoured nets under 0.9 ns are left as routed; on main's build
+  the final database has 14 nets over 300 um beyond their pins. The midpoint walk
   assumes that the router writes a two-pin net's guides in path order; it
   checks that each guide holds the point that the one before led to and
   leaves the net otherwise.
@@ -201,17 +232,37 @@ the same.
   section 13).
 - The incremental route after the repair at global routing can stop on
   congestion (GRT-0232), as it did on a top placed on other sector views
-  (runs/sector_route.rst, section 10).
+  (runs/sector_route.rst, section 10). The repair rounds after routing
+  allow their incremental route to end congested since one clock split at
+  the north-east corner of SRAM 2 stopped it there, and the detailed route
+  that follows settles it; in that corner it can still send a rerouted net
+  round a detour (runs/bodrum_route.rst, section 22).
+- On the 35% partitions each repair round splits the leaf clock net at the
+  north-east corner of SRAM 2 again, because its one register in the gap
+  between SRAMs 2 and 3 (`lookup_wide[5]`) hangs 400 um from its leaf
+  buffer. The third round leaves clocks as they are, so that pin stays at
+  258.59 ps at tt against the 150 ps limit (`bodrum:clocks:slew/*` in
+  `signoff/pending`). The second round's split also left the clock net
+  above it, `clknet_4_9__leaf_clk_core_regs`, routed 524 um beyond its pins
+  with 5 diodes.
+- The top's global placement runs without routability mode since
+  f9eeeac. Its congestion estimate saw most tiles over capacity where
+  global routing used 15 to 17% of the tracks, and on the 35% partitions
+  it cost 1.7 ns of setup; nothing else guards the placement's routability
+  before global routing.
 - The router can leave a marker at a cell whose pins it reaches only
   across a rail; marker mending routes the marker's nets again without
   moving cells, which cleared the one short of the clean run of 12f6181 in
   176 s and left one on the top of 799599c (runs/bodrum_route.rst, section
   14). The first reroute has no mending of its own: its one marker in the
   clean run was cleared by the antenna stage's routing.
-- The frozen sector outline does not route. The sector at 35% with repair
-  margins of 50% routed and signed off apart from its die area in a trial
-  (runs/sector_outline.rst, section 5), but the flow still builds 30% and
-  the top has not been rebuilt on the smaller sector.
+- The frozen sector outline does not route. The flow builds the sector at
+  35%, which routed and signs off apart from its die area; nothing between
+  35% and 50% was tried (runs/sector_outline.rst).
+- Main (c70c7c9 to c562a4f) has not been built from a clean checkout. Its
+  figures come from a work-folder build, and `runs/signoff.csv` holds the
+  figures of that build's sign-off, run with `--record`, so its `record`
+  check has not yet judged a rebuild.
 - The `map_bcid` input into the far sectors' half flag meets setup in the
   clean run of 12f6181 after both repair rounds, with the port paths at
   +0.090 ns in flat timing; it missed by 0.268 ns on the earlier views
