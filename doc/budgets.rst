@@ -37,33 +37,33 @@ placed copy.
 The budgets of the functional mode (``func``, 12.5 ns) are given below.
 Times are in ns after the clock edge of section 1.
 
-=================================  ==========  ======  ======  ===========================================
-Ports                              Direction   Max     Min     Derivation
-=================================  ==========  ======  ======  ===========================================
-``map_in_data``, ``map_in_valid``,  Input      4.5     0.1     A far sector's slice leaves its register in
-``map_in_half``                                                the map input strip, runs about 700 um to
-                                                               the near sector and crosses its feedthrough;
-                                                               4.5 ns is the near sector's feedthrough
-                                                               output bound below
-``rst_n``                          Input       4.5     0.1     From the sector's own reset distribution
-                                                               register in the top, placed by the sector
-``map_thru_in``, ``desc_thru_in``  Input       2.0     0.1     The top's wire from the strip or the far
-                                                               sector to the near sector's edge
-``map_thru_out``, ``desc_thru_out`` Output     4.5     --      2.0 ns in, 2.5 ns for the buffered wire
-                                                               across the sector (about 625 um)
-``desc_valid``, ``desc_data``,      Output     2.0     --      Registers at the pins; the longest
-``desc_overflow``                                              descriptor path then spends up to 2.5 ns in
-                                                               a neighbour's feedthrough and about 2 ns in
-                                                               up to 1.7 mm of top wiring before the SRAM
-``halo_lo_out``, ``halo_hi_out``   Output      1.5     --      The halo link's top wire, at most 720 um
-                                                               along the middle channel, gets 3.0 ns
-``halo_lo_in``, ``halo_hi_in``     Input       4.5     0.1     1.5 ns out of the neighbour and 3.0 ns of
-                                                               top wire
-``scan_in``                        Input       4.5     0.1     As the map inputs, from the chain's source
-                                                               in the top or the previous sector
-``scan_out``                       Output      2.0     --      As the descriptors, to the next chain
-                                                               segment
-=================================  ==========  ======  ======  ===========================================
+====================================  ==========  ======  ======  ===========================================
+Ports                                 Direction   Max     Min     Derivation
+====================================  ==========  ======  ======  ===========================================
+``map_in_data``, ``map_in_valid``,    Input       4.5     0.1     A far sector's slice leaves its register in
+``map_in_half``                                                   the map input strip, runs about 700 um to
+                                                                  the near sector and crosses its feedthrough;
+                                                                  4.5 ns is the near sector's feedthrough
+                                                                  output bound below
+``rst_n``                             Input       4.5     0.1     From the sector's own reset distribution
+                                                                  register in the top, placed by the sector
+``map_thru_in``, ``desc_thru_in``     Input       2.0     0.1     The top's wire from the strip or the far
+                                                                  sector to the near sector's edge
+``map_thru_out``, ``desc_thru_out``   Output      4.5     --      2.0 ns in, 2.5 ns for the buffered wire
+                                                                  across the sector (about 625 um)
+``desc_valid``, ``desc_data``,        Output      2.0     --      Registers at the pins; the longest
+``desc_overflow``                                                 descriptor path then spends up to 2.5 ns in
+                                                                  a neighbour's feedthrough and about 2 ns in
+                                                                  up to 1.7 mm of top wiring before the SRAM
+``halo_lo_out``, ``halo_hi_out``      Output      1.5     --      The halo link's top wire, at most 720 um
+                                                                  along the middle channel, gets 3.0 ns
+``halo_lo_in``, ``halo_hi_in``        Input       4.5     0.1     1.5 ns out of the neighbour and 3.0 ns of
+                                                                  top wire
+``scan_in``                           Input       4.5     0.1     As the map inputs, from the chain's source
+                                                                  in the top or the previous sector
+``scan_out``                          Output      2.0     --      As the descriptors, to the next chain
+                                                                  segment
+====================================  ==========  ======  ======  ===========================================
 
 In shift mode (``shift``, 20 MHz, 50 ns, ``scan_enable`` and ``test_mode``
 held at 1) the same file applies to the functional ports, and the scan

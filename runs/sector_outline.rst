@@ -2,9 +2,9 @@
 .. sector_outline.rst : sector in the outline fixed at RTL freeze
 .. ===========================================================================
 
-=====================================
+=========================================
 Sector in the outline fixed at RTL freeze
-=====================================
+=========================================
 
 The outline fixed at RTL freeze is 520.72 x 440.80 um, 50% utilization of
 the freeze netlist after scan insertion. The runs below built the sector in
@@ -51,16 +51,16 @@ compactor stand, and none lay west of x = 150 um.
 Attempt 5 was the first without overflow, and its two detailed-routing
 passes (8 threads) gave the markers below.
 
-============================  =========  =========
-Figure                        Pass 0     Pass 1
-============================  =========  =========
-Markers                       28,457     24,515
+============================  ======================  =========
+Figure                        Pass 0                  Pass 1
+============================  ======================  =========
+Markers                       28,457                  24,515
 Shorts on met1                14,258
 Spacing on met1               2,544
 Shorts on met2, met3, met4    3,617, 3,059, 984
 Wire on met1, met2            256,288 um, 261,495 um
-Run time                      6 min 22 s  7 min
-============================  =========  =========
+Run time                      6 min 22 s              7 min
+============================  ======================  =========
 
 Pass 0 at 50% left half the markers of the freeze netlist at the same
 outline (50,740 to 57,858, section 4 of the sector route record), and the
