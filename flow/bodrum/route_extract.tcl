@@ -8,7 +8,7 @@ source flow/bodrum/views.tcl
 source flow/bodrum/corners.tcl
 set start [clock milliseconds]
 
-# The repair after routing runs in two rounds (route_repair.tcl), and each
+# The repair after routing runs in three rounds (route_repair.tcl), and each
 # reads parasitics of its own routed database: ROUTE_INPUT and
 # ROUTE_PARASITICS name them, relative to the build folder.
 set source [stage_setting ROUTE_INPUT route_markers.odb]

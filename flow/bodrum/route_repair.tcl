@@ -9,9 +9,9 @@ source flow/bodrum/corners.tcl
 source flow/bodrum/eco.tcl
 set start [clock milliseconds]
 
-# The repair runs in two rounds. The first reads the routed top with the
-# router's markers mended; the second reads the first round's routed result
-# with its antenna diodes, on parasitics extracted from it, since the nets
+# The repair runs in three rounds. The first reads the routed top with the
+# router's markers mended; each later one reads the round before's routed
+# result with its antenna diodes, on parasitics extracted from it, since the nets
 # that the first round changed were timed on estimates: on the top of commit
 # 2a74a26 sign-off then found 30 to 47 hold misses (worst -0.459 ns) and a
 # 518 fF net that the first round had not seen. ROUTE_INPUT,

@@ -60,7 +60,8 @@ with congestion, and a third repair round follows the second
 (runs/bodrum_route.rst, section 22). No clean-checkout `make signoff` has
 run on these commits yet. The figures below come from a build by make in a
 work folder that holds commit 93218d7 with the flow files of c562a4f,
-which differ from them only in the text of two comments; its sector is
+which differ from them only in the text of comments in four files (the
+sector settings, the top's placement, extraction and repair scripts); its sector is
 the 35% build of runs/sector_outline.rst, sections 5 and 6.
 
 ![Top level routed on the 35% partitions, work-folder build of c562a4f](runs/bodrum_routed_c562a4f.png)
