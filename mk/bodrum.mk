@@ -185,62 +185,43 @@ $(BODRUM_BUILD)/route_ports.odb: $(call stamps,flow/bodrum/route_ports.tcl flow/
                                  $(BODRUM_BUILD)/route_antenna.odb
 	$(call bodrum_stage,route_ports)
 
-# Second round of repair, on parasitics extracted from the first round's
-# routed result with its diodes and port buffers
-ROUTE_ROUND_2  := ROUTE_INPUT=route_ports.odb ROUTE_PARASITICS=route_parasitics_2
-# The later rounds keep 0.1 ns of setup in hand: the flow read 30 ps more
-# slack than sign-off on the map_bcid path into the topology counters' clock
-# gate, and each round's reroute and diodes moved it by up to 40 ps.
+# A later round of repair: parasitics of the round before's routed result
+# with its diodes ($(2)), repair with the round's settings ($(3)), routing of
+# the changed nets and diodes for what they left over the rule
+define repair_round
+$$(BODRUM_BUILD)/route_parasitics_$(1)/ss_100C_1v60.spef: $$(call stamps,flow/bodrum/route_extract.tcl) \
+        $$(BODRUM_ROUTED) $$(BODRUM_BUILD)/$(2)
+	$$(call bodrum_stage,route_extract,ROUTE_INPUT=$(2) ROUTE_PARASITICS=route_parasitics_$(1),_$(1))
+
+$$(BODRUM_BUILD)/route_edit_$(1).odb: $$(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
+        $$(BODRUM_ROUTED) $$(BODRUM_BUILD)/$(2) $$(BODRUM_BUILD)/route_parasitics_$(1)/ss_100C_1v60.spef
+	$$(call bodrum_stage,route_repair,ROUTE_INPUT=$(2) ROUTE_PARASITICS=route_parasitics_$(1) $(3) ROUTE_OUTPUT=route_edit_$(1).odb,_$(1))
+
+$$(BODRUM_BUILD)/route_repair_$(1).odb: $$(call stamps,flow/bodrum/route_eco.tcl flow/bodrum/eco.tcl) $$(BODRUM_ROUTED) \
+        $$(BODRUM_BUILD)/route_edit_$(1).odb
+	$$(call bodrum_stage,route_eco,ROUTE_INPUT=route_edit_$(1).odb ROUTE_OUTPUT=route_repair_$(1).odb,_$(1))
+
+$$(BODRUM_BUILD)/route_antenna_$(1).odb: $$(call stamps,flow/bodrum/route_antenna.tcl flow/bodrum/eco.tcl) $$(BODRUM_ROUTED) \
+        $$(BODRUM_BUILD)/route_repair_$(1).odb
+	$$(call bodrum_stage,route_antenna,ROUTE_INPUT=route_repair_$(1).odb ROUTE_OUTPUT=route_antenna_$(1).odb,_$(1))
+endef
+
+# Second round, on the first round's result with its port buffers. The later
+# rounds keep 0.1 ns of setup in hand: the flow read 30 ps more slack than
+# sign-off on the map_bcid path into the topology counters' clock gate, and
+# each round's reroute and diodes moved it by up to 40 ps.
 ROUTE_REPAIR_2 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SETUP_MARGIN=0.1 ROUTE_SPLIT_AT=midway ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
+$(eval $(call repair_round,2,route_ports.odb,$(ROUTE_REPAIR_2)))
 
-$(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
-                                                      $(BODRUM_ROUTED) \
-                                                      $(BODRUM_BUILD)/route_ports.odb
-	$(call bodrum_stage,route_extract,$(ROUTE_ROUND_2),_2)
-
-$(BODRUM_BUILD)/route_edit_2.odb: $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
-                                  $(BODRUM_ROUTED) \
-                                  $(BODRUM_BUILD)/route_ports.odb $(BODRUM_BUILD)/route_parasitics_2/ss_100C_1v60.spef
-	$(call bodrum_stage,route_repair,$(ROUTE_ROUND_2) $(ROUTE_REPAIR_2) ROUTE_OUTPUT=route_edit_2.odb,_2)
-
-$(BODRUM_BUILD)/route_repair_2.odb: $(call stamps,flow/bodrum/route_eco.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
-                                    $(BODRUM_BUILD)/route_edit_2.odb
-	$(call bodrum_stage,route_eco,ROUTE_INPUT=route_edit_2.odb ROUTE_OUTPUT=route_repair_2.odb,_2)
-
-# Diodes for the nets that the second round's reroute left over the rule
-$(BODRUM_BUILD)/route_antenna_2.odb: $(call stamps,flow/bodrum/route_antenna.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
-                                     $(BODRUM_BUILD)/route_repair_2.odb
-	$(call bodrum_stage,route_antenna,ROUTE_INPUT=route_repair_2.odb ROUTE_OUTPUT=route_antenna_2.odb,_2)
-
-# Third round, the second's repair again on parasitics extracted from its
-# routed result with its diodes: on the top of c172626 the second round read
-# +0.080 ns of hold at ff, and its reroute and diodes left 13 hold misses
-# at ff (-0.033 ns) and one setup miss at ss (-0.028 ns), on the flow's
-# extraction and sign-off's alike.
-# It leaves the clock nets as they are: on that top it split the leaf net at
-# the north-east corner of SRAM 2 a third time, where the incremental route
-# ends congested, and a data net rerouted there ran 827 um round (1.272 ns of
-# slew at ss on wire3725/A).
-ROUTE_ROUND_3  := ROUTE_INPUT=route_antenna_2.odb ROUTE_PARASITICS=route_parasitics_3
+# Third round, the second's repair again: on the top of c172626 the second
+# round read +0.080 ns of hold at ff, and its reroute and diodes left 13 hold
+# misses at ff (-0.033 ns) and one setup miss at ss (-0.028 ns), on the
+# flow's extraction and sign-off's alike. It leaves the clock nets as they
+# are: on that top it split the leaf net at the north-east corner of SRAM 2
+# a third time, where the incremental route ends congested, and a data net
+# rerouted there ran 827 um round (1.272 ns of slew at ss on wire3725/A).
 ROUTE_REPAIR_3 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SETUP_MARGIN=0.1 ROUTE_SPLIT_AT=none ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
-
-$(BODRUM_BUILD)/route_parasitics_3/ss_100C_1v60.spef: $(call stamps,flow/bodrum/route_extract.tcl) \
-                                                      $(BODRUM_ROUTED) \
-                                                      $(BODRUM_BUILD)/route_antenna_2.odb
-	$(call bodrum_stage,route_extract,$(ROUTE_ROUND_3),_3)
-
-$(BODRUM_BUILD)/route_edit_3.odb: $(call stamps,flow/bodrum/route_repair.tcl flow/bodrum/eco.tcl) \
-                                  $(BODRUM_ROUTED) \
-                                  $(BODRUM_BUILD)/route_antenna_2.odb $(BODRUM_BUILD)/route_parasitics_3/ss_100C_1v60.spef
-	$(call bodrum_stage,route_repair,$(ROUTE_ROUND_3) $(ROUTE_REPAIR_3) ROUTE_OUTPUT=route_edit_3.odb,_3)
-
-$(BODRUM_BUILD)/route_repair_3.odb: $(call stamps,flow/bodrum/route_eco.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
-                                    $(BODRUM_BUILD)/route_edit_3.odb
-	$(call bodrum_stage,route_eco,ROUTE_INPUT=route_edit_3.odb ROUTE_OUTPUT=route_repair_3.odb,_3)
-
-$(BODRUM_BUILD)/route_antenna_3.odb: $(call stamps,flow/bodrum/route_antenna.tcl flow/bodrum/eco.tcl) $(BODRUM_ROUTED) \
-                                     $(BODRUM_BUILD)/route_repair_3.odb
-	$(call bodrum_stage,route_antenna,ROUTE_INPUT=route_repair_3.odb ROUTE_OUTPUT=route_antenna_3.odb,_3)
+$(eval $(call repair_round,3,route_antenna_2.odb,$(ROUTE_REPAIR_3)))
 
 $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(call stamps,flow/bodrum/finish.tcl) \
                                                                                $(BODRUM_ROUTED) \
