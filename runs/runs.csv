@@ -142,3 +142,5 @@ bodrum-u35-route-3,2026-12-25T04:17,f9eeeac,bodrum,route + route_repair,0.045,0.
 bodrum-u35-signoff-1,2026-12-25T05:44,c172626,bodrum,signoff (stopped),-0.028,-0.028,-0.033,0,0,3144948,"two repair rounds: slack failed on 13 hold endpoints at ff (-0.033 ns), 1 at tt (-0.010 ns) and one setup endpoint at ss (-0.028 ns, map_bcid into a topology clock gate); stopped after the timing and routing checks (runs/bodrum_route.rst section 22)"
 bodrum-u35-signoff-2,2026-12-25T06:37,c562a4f-,bodrum,signoff,0.030,0.000,0.080,0,0,3144948,"third round with setup margin 0.1 and its clock split: SIGNOFF FAIL, 26 passed; failed electrical (net3720 rerouted 827 um round, wire3725/A 1.272 ns) and ir (feed points of the 30% die off the new straps)"
 bodrum-u35-signoff-3,2026-12-25T07:33,c562a4f,bodrum,signoff --record,0.031,0.000,0.083,0,0,3144948,"third round without clock split: SIGNOFF FAIL, 27 passed; failed clocks (lookup_wide[5]/CLK 258.59 ps at tt, limit 150); open levels, goals; port skew 0.320 ns, 63.88 mW, IR 0.186%, 13,802 placed cells (runs/bodrum_route.rst section 22)"
+bodrum-u35-round3-probe,2026-12-25T05:53,c562a4f-,bodrum,route_repair_3 to gds,-0.036,-0.036,0.062,0,,3144948,"third round without setup margin, flow's own extraction of the final database (no sign-off): 18 hold buffers, hold +0.062 ns at ff, but setup -0.036 ns on the map_bcid clock-gate path, which led to the 0.1 ns setup margin (runs/bodrum_route.rst section 22)"
+flat-u35,2026-12-25T07:58,c562a4f,both,make flat-check + scan-shift + four-state + handoff,0.249,0.000,0.083,,,3144948,"flat timing PASS in func and shift at ss, tt and ff; every budget held, least halo_in hold 0.035 ns (sector 1); port paths left to the top's sign-off down to -0.017 ns hold at ff on the flat reference; scan shift 24 chains 0 mismatches; four-state pass; handoff 60 s (doc/budgets.rst section 4)"
