@@ -153,8 +153,15 @@ for {set leaf 0} {$leaf < $fabric_leaves} {incr leaf} {
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each pin gets its own buffer beside it, fed from the leaf net that passes
-# nearest, so the SRAM is clocked one buffer after its neighbours.
+# Each pin gets its own buffer, fed from the leaf net that passes nearest,
+# so the SRAM is clocked one buffer after its neighbours. The buffer stands
+# by that leaf net's nearest pin, not by the SRAM, so that the leaf net
+# gains no wire and the buffer alone drives the run to the SRAM's pin.
+# Placed by the SRAM, the buffer of SRAM 3's clk1 hung 352 um of wire on
+# clknet_leaf_85_clk_core_regs, whose one register in the channel between
+# SRAMs 2 and 3 then read 258.59 ps of clock slew at tt, over the 150 ps
+# limit, after all three repair rounds (top sign-off of the work-folder
+# build of c562a4f).
 proc leaf_nets {sinks} {
     set nets {}
     foreach sink $sinks {
@@ -164,13 +171,14 @@ proc leaf_nets {sinks} {
     return $nets
 }
 
-proc distance {net x y} {
+# Distance from x y to the net's nearest pin, and that pin's location
+proc nearest_pin {net x y} {
     set nearest ""
     foreach pin [$net getITerms] {
         lassign [$pin getAvgXY] found px py
         if {!$found} continue
         set length [expr {abs($px - $x) + abs($py - $y)}]
-        if {$nearest eq "" || $length < $nearest} { set nearest $length }
+        if {$nearest eq "" || $length < [lindex $nearest 0]} { set nearest [list $length $px $py] }
     }
     return $nearest
 }
@@ -183,9 +191,15 @@ foreach {iterm net} $sram_clocks {
     lassign [$iterm getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
-        set length [distance $leaf $x $y]
-        if {$length eq ""} continue
-        if {$best eq "" || $length < $best_length} { set best $leaf; set best_length $length }
+        set nearest [nearest_pin $leaf $x $y]
+        if {$nearest eq ""} continue
+        lassign $nearest length px py
+        if {$best eq "" || $length < $best_length} {
+            set best $leaf
+            set best_length $length
+            set best_x $px
+            set best_y $py
+        }
     }
 
     set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
@@ -193,7 +207,7 @@ foreach {iterm net} $sram_clocks {
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
     set output [odb::dbNet_create $block clknet_sram_$name]
     $output setSigType CLOCK
-    $buffer setLocation $x $y
+    $buffer setLocation $best_x $best_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $output
