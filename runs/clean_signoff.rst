@@ -321,8 +321,8 @@ Step                                            What make did
 ``make -n sector-gds bodrum-gds sector-views``  nothing to be done for any of them, although
 on the fresh clone                              every source file was newer than the databases
 One comment line added to                       reran only the sector's detailed routing
-``flow/sector/route.tcl``, then ``make          (2,370 s), finish, GDS and the three views;
-sector-gds sector-views``                       ``route.odb``, ``final.odb``, the Liberty views
+``flow/sector/route.tcl``, then                 (2,370 s), finish, GDS and the three views;
+``make sector-gds sector-views``                ``route.odb``, ``final.odb``, the Liberty views
                                                 and the LEF came out byte-identical to the
                                                 clean run's, the SPEF and GDS differ only in
                                                 their dates
