@@ -46,7 +46,7 @@ endef
 .PHONY: bodrum-kit bodrum-synth bodrum-floorplan bodrum-power bodrum-scan bodrum-place-global \
         bodrum-repair bodrum-place bodrum-report bodrum-check-floorplan bodrum-check-routed bodrum-cts bodrum-global-route \
         bodrum-route bodrum-route-repair bodrum-final bodrum-gds bodrum-views bodrum-routed-report \
-        bodrum-clock-report bodrum-detour-report
+        bodrum-power-sources bodrum-clock-report bodrum-detour-report
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -240,6 +240,11 @@ $(BODRUM_BUILD)/final.gds: $(call stamps,flow/bodrum/gds.sh flow/bodrum/gds.py) 
 bodrum-routed-report: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/report.tcl)
 	$(call bodrum_stage,report,QT_QPA_PLATFORM=offscreen STAGE=final,_final)
 	@cat $(BODRUM_BUILD)/reports/final_summary.txt
+
+# The feed points that sign-off's IR analysis reads, against the routed
+# grid's strap ends
+bodrum-power-sources: bodrum-routed-report
+	python3 flow/bodrum/check_power_sources.py signoff/bodrum.toml $(BODRUM_BUILD)/reports/power_sources.toml
 
 # Clock arrivals at the port registers and slow clock nets, routed top
 bodrum-clock-report: $(BODRUM_BUILD)/final.odb $(call stamps,flow/bodrum/clock_report.tcl)

@@ -43,7 +43,9 @@ signoff-sector: sector-gds sector-views
 
 # The top's levels check reads the sector's run, so the sector goes first.
 # The top is built by a second make for the reason given at handoff, beside
-# the sector's run.
+# the sector's run. A die or grid change leaves the feed points in
+# signoff/bodrum.toml stale, so they are compared with the routed grid first.
 signoff-bodrum: sector-gds sector-views
 	$(MAKE) --no-print-directory -j2 signoff-sector bodrum-gds
+	$(MAKE) --no-print-directory bodrum-power-sources
 	$(SIGNOFF_VERDICT)signoff run signoff/bodrum.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/bodrum
