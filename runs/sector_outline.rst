@@ -183,3 +183,40 @@ The figures equal those of section 5 (setup +0.146 ns, hold +0.097 ns,
 over the frozen outline. The top rebuilt on these partitions is recorded
 in runs/bodrum_route.rst, section 22.
 
+
+7 Sector at 40% at global route
+===============================
+
+Between the 35% build that routes and the frozen outline (43.3% of the
+netlist after the single evaluation), the sector was built once more at
+40% utilization with placement density 0.47, the same step above the
+utilization as at 35%, and every other setting of main. It ran from the
+kept synthesis of the work-folder build of ``c562a4f`` to global route
+in a trial folder, by ``make sector-global-route``; the two values are not
+committed.
+
+::
+
+    floorplan: cells 87608 um2, scan adds 7307 um2, core 531.76 x 448.80 um, die 542.80 x 459.84 um
+    met1             35195         28561           81.15%             1 /  0 /  8
+    met2             43603         34463           79.04%             0 /  1 /  1
+    met3             48784         34389           70.49%             1 /  0 / 20
+    met4             32974         18589           56.37%             0 /  1 /  2
+    Total           160556        116002           72.25%             2 /  2 / 31
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The following table sets it beside the two neighbouring builds.
+
+===========================  ================  ================  ====================
+Figure                       35% (flow)        40% (trial)       43.3% (attempt 5)
+===========================  ================  ================  ====================
+Die                          283,640 um2       249,601 um2       229,533 um2
+Global route, overflow       0                 31 (met3 20)      0, reserve lowered
+Detailed route               0 in 33 passes    not run           24,515 after 2
+===========================  ================  ================  ====================
+
+At 40% the global route overflows after its 50 extra iterations, most of it
+on met3, which keeps all its tracks, so no reserve setting gains there. The
+detailed route was not started, by the rule that a build goes to detailed
+routing only without overflow. The flow stays at 35%, and 36 to 39% were
+not tried.
