@@ -154,7 +154,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests and the vector check, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the sector flow through
 global placement with its gates, `signoff run --early` on the sector's and
-the top's placed databases, and the floorplan checks of both levels.
+the top's placed databases, the floorplan checks of both levels and the
+Yosys proofs of the mutant survivors (`make formal`).
 
 Other targets:
 
@@ -166,6 +167,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, the four-state run, flat timing and the scan shift simulation |
 | `make bench`, `make model-test`, `make vectors` | bench runs, model tests, regenerated vectors |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make bus-plan` | the project's own checks |
+| `make formal` | the proofs of `tests/formal`, logs and traces in `build/formal` (runs/mutant_proofs.rst) |
 
 `make handoff` writes the views for chip integration, each Liberty view and
 SPEF in a session of its own corner: `build/bodrum/handoff/` holds
@@ -277,17 +279,17 @@ the same.
   beside the clean run of 12f6181 came out byte-identical to it.
 - Mutant survivors without a test: the image_loaded reset
   (sector #93), `slice_valid` stuck at 1 in sector 3 (top #27) and the
-  reset of the map flag copies (top #91). By reasoning on the RTL, not by
-  a proof or a run, none of them can show at a port under the interface
-  specification. With #27 the sector reloads its half-0 rows in cycles
-  without a slice, but its image loads only on a half 1, and pairing
-  (interface specification, section 2.2) makes the cycle before every
-  half 1 a valid half 0, which loads those rows again. With #91 and #93
-  the unreset flags load from the pairing logic and from the sector's input
-  flags, which are 0 from the second reset edge on, and the core reset
-  lasts at least 8 cycles (section 8.1). Two region
-  fill bits of sector 1 (top #18, #19) are caught by three directed
-  bunches; other fill bits that a redraw may pick have no such bunch.
+  reset of the map flag copies (top #91). Yosys proofs (`make formal`,
+  runs/mutant_proofs.rst) show that none of them changes the aligner's or
+  the map input's outputs as their readers take them, under the pairing
+  (interface specification, section 2.2) and the reset width and order
+  (section 8.1) that the top itself is proved to keep. They also assume
+  that `test_mode` changes only with the core out of reset, which the
+  specification does not state. The readers' conditions come from the
+  RTL of the window evaluator and the compactor and are not proved, and
+  the sign-off draw still counts the three as survivors. Two region fill
+  bits of sector 1 (top #18, #19) are caught by three directed bunches;
+  other fill bits that a redraw may pick have no such bunch.
 - Flat timing writes an escaped copy of the sector SPEF per session (about
   100 MB each).
 - The 50% die figure of the specification came from the floorplan script
