@@ -260,8 +260,9 @@ the same.
   14). The first reroute has no mending of its own: its one marker in the
   clean run was cleared by the antenna stage's routing.
 - The frozen sector outline does not route. The flow builds the sector at
-  35%, which routed and signs off apart from its die area; nothing between
-  35% and 50% was tried (runs/sector_outline.rst).
+  35%, which routed and signs off apart from its die area. At 40% global
+  routing overflowed (31, mostly on met3), and 36 to 39% were not tried
+  (runs/sector_outline.rst, section 7).
 - Main (c70c7c9 to c562a4f) has not been built from a clean checkout. Its
   figures come from a work-folder build, and `runs/signoff.csv` holds the
   figures of that build's sign-off, run with `--record`, so its `record`
