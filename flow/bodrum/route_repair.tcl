@@ -330,8 +330,14 @@ if {$load_split} {
 # Electrical, setup and hold repair
 # ----------------------------------------------------------------------------
 
+# Setup repair sizes, swaps and clones but does not rebuffer. Rebuffering
+# builds its tree from global routes, which on the routed top read back do
+# not reach every pin: in the second round every attempt failed (16 times
+# RSZ-0075, no buffer inserted), and in the third it stopped the stage
+# (RSZ-0074 on net409, the scan enable of u_reset_sync, on the top of
+# 9b38640 in a work folder).
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 slack_summary "repaired"
 
