@@ -32,14 +32,18 @@ signoff: signoff-bodrum
 	    SCAN_BODRUM=$(SIGNOFF_OUT)/bodrum/layout/final.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory flat-check FLAT_TOP_RUN=$(SIGNOFF_OUT)/bodrum \
 	    FLAT_SECTOR_RUN=$(SIGNOFF_OUT)/sector || failed="$$failed flat-timing"; \
+	grep -qx "views-check: PASS" $(VIEWS_CHECK_OUT)/report.txt 2>/dev/null || failed="$$failed views-check"; \
 	for level in sector bodrum; do \
 	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[2]))["verdict"]; print(sys.argv[1], "SIGNOFF", verdict); sys.exit(verdict in ("FAIL", "ERROR"))' \
 	        $$level $(SIGNOFF_OUT)/$$level/report.json || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
+# The views check follows the command and, like it, does not stop the make
+# under the signoff target, which names it at the end if it failed.
 signoff-sector: sector-gds sector-views
 	$(SIGNOFF_VERDICT)signoff run signoff/sector.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sector
+	$(SIGNOFF_VERDICT)$(VIEWS_CHECK_RUN)
 
 # The top's levels check reads the sector's run, so the sector goes first.
 # The top is built by a second make for the reason given at handoff, beside

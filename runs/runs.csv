@@ -145,3 +145,5 @@ bodrum-u35-signoff-3,2026-12-25T07:33,c562a4f,bodrum,signoff --record,0.031,0.00
 bodrum-u35-round3-probe,2026-12-25T05:53,c562a4f-,bodrum,route_repair_3 to gds,-0.036,-0.036,0.062,0,,3144948,"third round without setup margin, flow's own extraction of the final database (no sign-off): 18 hold buffers, hold +0.062 ns at ff, but setup -0.036 ns on the map_bcid clock-gate path, which led to the 0.1 ns setup margin (runs/bodrum_route.rst section 22)"
 flat-u35,2026-12-25T07:58,c562a4f,both,make flat-check + scan-shift + four-state + handoff,0.249,0.000,0.083,,,3144948,"flat timing PASS in func and shift at ss, tt and ff; every budget held, least halo_in hold 0.035 ns (sector 1); port paths left to the top's sign-off down to -0.017 ns hold at ff on the flat reference; scan shift 24 chains 0 mismatches; four-state pass; handoff 60 s (doc/budgets.rst section 4)"
 sector-u40-gr,2026-12-25T09:51,c562a4f-,sector,make sector-global-route,,,,31,,249601,"40% utilization and placement density 0.47 (trial values, not committed): die 542.80 x 459.84 um, global route overflow 31 (met1 8, met2 1, met3 20, met4 2) after 50 extra iterations, GRT-0116; detailed route not started (runs/sector_outline.rst section 7)"
+sector-views-check-1,2026-12-25T10:37,c562a4f,sector,make views-check,,,,,,283640,"FAIL, 1,684 items: every clock-to-output and feedthrough arc of the views later than the routed layout, by up to 42.0 ps at ss, 24.5 ps at tt and 17.5 ps at ff against 10 ps, the constraints' 10 fF output load counted twice; pins, setup, hold and clock insertion within 0.01 ps; views written with no output load pass; 30 s on two threads (runs/views_check.rst)"
+sector-views-check-2,2026-12-25T10:49,c562a4f+,sector,make sector-views + views-check,,,,,,283640,"views written with the output loads at 0 (flow/sector/views.tcl of the next commit) on the same routed sector: PASS, every arc within 0.5 ps of the layout at ss, tt and ff; ff clock-to-output at most 36% of ss (runs/views_check.rst section 4)"

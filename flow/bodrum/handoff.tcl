@@ -43,6 +43,8 @@ read_views
 foreach lib [dict get $macro_libs $corner] { read_liberty -corner $corner $lib }
 read_db $build_dir/final.odb
 read_timing
+# No output load in the view, for the reason given in flow/sector/views.tcl
+set_load 0 [all_outputs]
 
 # Extraction fills the database, not the timer: read the parasitics back
 # before the view is written (as the sector's views do).

@@ -12,6 +12,8 @@ set corners [list $corner [dict get $abstract_corners $corner]]
 set sector_abstract 1
 set sdc_file $report_sdc
 open_stage $build_dir/place.odb
+# No output load in the view, for the reason given in flow/sector/views.tcl
+set_load 0 [all_outputs]
 estimate_parasitics -placement
 
 set views $build_dir/abstract

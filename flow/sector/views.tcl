@@ -14,12 +14,16 @@ set corners  [list $corner [dict get $abstract_corners $corner]]
 set views    $build_dir/views
 file mkdir $views
 
-# Views are written without port drivers, which write_timing_model would
-# count into every arc.
+# Views are written without port drivers and output loads, which
+# write_timing_model would count into every arc. With the constraints' 10 fF
+# on each output left in, every clock-to-output and feedthrough arc read
+# +20 to +42 ps against the routed layout at ss and +9 to +17.5 ps at ff
+# once the top added its own load (make views-check, runs/views_check.rst).
 set sector_abstract 1
 set ::clock_tree_built 1
 set sdc_file $report_sdc
 open_stage $build_dir/final.odb
+set_load 0 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Parasitics

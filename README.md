@@ -164,9 +164,9 @@ Other targets:
 | `make sector-place`, `make bodrum-place` | each level through detailed placement, a database after each stage in `build/` |
 | `make sector-route`, `make bodrum-gds` | routed databases and GDS |
 | `make sector-views`, `make handoff` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, the four-state run, flat timing and the scan shift simulation |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, the sector's views check, the four-state run, flat timing and the scan shift simulation |
 | `make bench`, `make model-test`, `make vectors` | bench runs, model tests, regenerated vectors |
-| `make four-state`, `make scan-shift`, `make flat-timing`, `make bus-plan` | the project's own checks |
+| `make four-state`, `make scan-shift`, `make flat-timing`, `make bus-plan`, `make views-check` | the project's own checks |
 | `make formal` | the proofs of `tests/formal`, logs and traces in `build/formal` (runs/mutant_proofs.rst) |
 
 `make handoff` writes the views for chip integration, each Liberty view and
@@ -203,11 +203,17 @@ the same.
   of dead drivers are shared in `flow/common`, and marker mending and
   legalization of new cells among locked ones in `flow/bodrum/eco.tcl`.
 - Until 0ebc5a6 the timing views of both levels were written without
-  their wires: `extract_parasitics` fills the database and not the timer.
-  Nothing in the flow compares a level's Liberty view with its layout, and
-  sign-off does not judge it either; flat timing, which reads the SPEF of
-  both levels, is the only check of the views (runs/bodrum_route.rst,
-  section 17).
+  their wires: `extract_parasitics` fills the database and not the timer
+  (runs/bodrum_route.rst, section 17). Sign-off does not judge a level's
+  Liberty view against its layout. `make views-check`, a step of
+  `signoff-sector`, compares the sector's LEF and Liberty views with the
+  routed sector timed again on its own SPEF at each corner. On the views
+  of the work-folder build of c562a4f it failed: every clock-to-output and
+  feedthrough arc was up to 42.0 ps late at ss and 17.5 ps at ff, because
+  the views were written with the constraints' 10 fF output load in place
+  and the top adds its own. The views are now written without output
+  loads, and the check passes within 0.5 ps (runs/views_check.rst). The
+  top's hand-off views are compared with nothing but flat timing.
 - The global routing stage's diode pass routes the nets it changes again
   around the rest and can send a net round a long detour where the map
   strip by the west edge is full: `net1624` in the clean run, 35 pins over
