@@ -216,11 +216,12 @@ $(eval $(call repair_round,2,route_ports.odb,$(ROUTE_REPAIR_2)))
 # Third round, the second's repair again: on the top of c172626 the second
 # round read +0.080 ns of hold at ff, and its reroute and diodes left 13 hold
 # misses at ff (-0.033 ns) and one setup miss at ss (-0.028 ns), on the
-# flow's extraction and sign-off's alike. It leaves the clock nets as they
-# are: on that top it split the leaf net at the north-east corner of SRAM 2
-# a third time, where the incremental route ends congested, and a data net
-# rerouted there ran 827 um round (1.272 ns of slew at ss on wire3725/A).
-ROUTE_REPAIR_3 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SETUP_MARGIN=0.1 ROUTE_SPLIT_AT=none ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
+# flow's extraction and sign-off's alike. It splits no clock net: on that
+# top it split the leaf net at the north-east corner of SRAM 2 a third time,
+# where the incremental route ends congested, and a data net rerouted there
+# ran 827 um round (1.272 ns of slew at ss on wire3725/A). It moves a leaf
+# buffer to its loads instead, where they stand together far from it.
+ROUTE_REPAIR_3 := ROUTE_HOLD_MARGIN=0.08 ROUTE_SETUP_MARGIN=0.1 ROUTE_SPLIT_AT=none ROUTE_LEAF_MOVE=1 ROUTE_LOAD_SPLIT=1 ROUTE_DETOUR_REACH=300
 $(eval $(call repair_round,3,route_antenna_2.odb,$(ROUTE_REPAIR_3)))
 
 $(BODRUM_BUILD)/final.odb $(BODRUM_BUILD)/final.def $(BODRUM_BUILD)/final.v &: $(call stamps,flow/bodrum/finish.tcl) \

@@ -230,3 +230,28 @@ proc guide_middle {net driver} {
     }
     return [list $x $y $length]
 }
+
+# Diodes are renumbered to close the gaps that destroyed ones leave: the
+# antenna repair names its diodes ANTENNA_<count + 1> on, and with a gap
+# its next name was taken and it crashed. The highest numbers take the
+# free ones.
+proc renumber_diodes {} {
+    set block [ord::get_db_block]
+    set numbers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { dict set numbers $number $inst }
+    }
+    set count [dict size $numbers]
+    set high {}
+    foreach number [lsort -integer -decreasing [dict keys $numbers]] {
+        if {$number > $count} { lappend high $number }
+    }
+    set free {}
+    for {set number 1} {$number <= $count} {incr number} {
+        if {![dict exists $numbers $number]} { lappend free $number }
+    }
+    foreach number $free old $high {
+        [dict get $numbers $old] rename ANTENNA_$number
+    }
+    puts "route repair: [llength $free] diodes renamed into ANTENNA_1 to ANTENNA_$count"
+}

@@ -167,23 +167,7 @@ if {$detour_reach > 0} {
         puts [format "route repair: %s %.0f um beyond its pins, %.3f ns at ss, %d diodes taken off, routed again" \
             [$net getName] $beyond $worst [llength $diodes]]
     }
-    set numbers {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { dict set numbers $number $inst }
-    }
-    set count [dict size $numbers]
-    set high {}
-    foreach number [lsort -integer -decreasing [dict keys $numbers]] {
-        if {$number > $count} { lappend high $number }
-    }
-    set free {}
-    for {set number 1} {$number <= $count} {incr number} {
-        if {![dict exists $numbers $number]} { lappend free $number }
-    }
-    foreach number $free old $high {
-        [dict get $numbers $old] rename ANTENNA_$number
-    }
-    puts "route repair: [llength $free] diodes renamed into ANTENNA_1 to ANTENNA_$count"
+    renumber_diodes
 }
 
 # Routed clock wires came out longer than the tree builder's estimates, and
@@ -259,6 +243,81 @@ foreach entry $split_nets {
     puts [format "route repair: %s at %.0f ps, %d of %d sinks on %s" [$net getName] [expr {1000 * $slew}] \
         [llength $east] [llength $sinks] $name]
 }
+
+# A leaf buffer whose loads all stand together, far from it, moves to them.
+# On the top of 3f8be1f the tree hung u_shape_classifier.lookup_wide[5] and
+# the clock buffers of two SRAM pins, all within 6 um of each other in the
+# channel between SRAMs 2 and 3, on clknet_leaf_85_clk_core_regs, whose
+# buffer stood 440 um away at the corner of SRAM 2 once the repair rounds
+# had split off its other loads: 166.7 ps at tt at sign-off, over the
+# 150 ps limit. The buffer moves only where the wire that its input net
+# gains, to that net's nearest other pin, is shorter than the wire that its
+# own net loses; its dummy loads move with it and its diodes go.
+set leaf_move [stage_setting ROUTE_LEAF_MOVE 0]
+set leaf_nets [expr {$leaf_move ? [$block getNets] : {}}]
+set unit [[ord::get_db] getDbuPerMicron]
+set moved_diodes 0
+foreach net $leaf_nets {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set registers {}
+    set loads {}
+    set dummies {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match *diode* [$master getName]]} {
+            lappend diodes $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend dummies $inst
+        } else {
+            lappend loads $iterm
+            if {[$master getType] eq "CORE" && [$master isSequential]} { lappend registers $iterm }
+        }
+    }
+    if {![llength $registers] || [pins_slew $registers $clock_slew_corner] <= $clock_slew_target} continue
+
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set center_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set center_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loses [expr {abs($driver_x - $center_x) + abs($driver_y - $center_y) - $spread}]
+
+    set leaf_buffer [$driver getInst]
+    set input [[$leaf_buffer findITerm A] getNet]
+    set gains ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm getInst] eq $leaf_buffer} continue
+        lassign [$iterm getAvgXY] found x y
+        set length [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$gains eq "" || $length < $gains} { set gains $length }
+    }
+    if {$gains eq "" || $gains >= $loses} continue
+
+    $leaf_buffer setLocation $center_x $center_y
+    $leaf_buffer setPlacementStatus PLACED
+    foreach inst $dummies {
+        $inst setLocation $center_x $center_y
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $diodes { odb::dbInst_destroy $inst }
+    incr moved_diodes [llength $diodes]
+    puts [format "route repair: %s moved %.0f um to its %d loads, %.0f um less wire below it, %.0f um more above" \
+        [$leaf_buffer getName] [expr {double($loses + $spread) / $unit}] [llength $loads] \
+        [expr {double($loses) / $unit}] [expr {double($gains) / $unit}]]
+}
+if {$moved_diodes} { renumber_diodes }
 global_connect
 
 # ----------------------------------------------------------------------------
