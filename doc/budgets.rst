@@ -115,8 +115,8 @@ latest departure, and reports each group against its budget
 (``scripts/flat_budgets.tcl``). A missing register, an unlinked netlist or
 an unannotated net fails the run.
 
-The figures below are from ``make flat-check`` on the build of commit
-``c562a4f`` in a work folder (runs/bodrum_route.rst, section 22), with the
+The figures below are from ``make flat-check`` in the clean run of commit
+``6d0ed1c`` (runs/clean_signoff.rst, section 12), with the
 netlist and SPEF that each level's sign-off run wrote. The sector there is
 built at 35% utilization and the top on those partitions. Each cell gives
 the latest arrival or departure at ss_100C_1v60 (``max``) or the earliest
@@ -127,23 +127,23 @@ that the sector's place leaves tied.
 ===========  ========  =================  =================  =================  =================
 Group        Bound     Sector 0           Sector 1           Sector 2           Sector 3
 ===========  ========  =================  =================  =================  =================
-map_in       max 4.5   2.860 (+1.640)     4.258 (+0.242)     4.342 (+0.158)     2.936 (+1.564)
-map_in       min 0.1   0.286 (+0.186)     0.771 (+0.671)     0.862 (+0.762)     0.330 (+0.230)
-map_thru     max 2.5   1.879 (+0.621)     --                 --                 1.876 (+0.624)
-desc_thru    max 2.5   --                 2.011 (+0.489)     1.956 (+0.544)     --
-desc_out     max 2.0   1.383 (+0.617)     1.367 (+0.633)     1.355 (+0.645)     1.381 (+0.619)
-desc_out     min 0.0   0.184 (+0.184)     0.175 (+0.175)     0.175 (+0.175)     0.183 (+0.183)
-halo_out     max 1.5   1.171 (+0.329)     1.165 (+0.335)     1.170 (+0.330)     1.157 (+0.343)
-halo_out     min 0.0   0.156 (+0.156)     0.155 (+0.155)     0.156 (+0.156)     0.156 (+0.156)
-halo_in      max 4.5   2.119 (+2.381)     2.031 (+2.469)     2.077 (+2.423)     2.078 (+2.422)
-halo_in      min 0.1   0.153 (+0.053)     0.135 (+0.035)     0.177 (+0.077)     0.161 (+0.061)
+map_in       max 4.5   2.871 (+1.629)     4.292 (+0.208)     4.284 (+0.216)     2.961 (+1.539)
+map_in       min 0.1   0.292 (+0.192)     0.770 (+0.670)     0.842 (+0.742)     0.325 (+0.225)
+map_thru     max 2.5   1.881 (+0.619)     --                 --                 1.876 (+0.624)
+desc_thru    max 2.5   --                 2.029 (+0.471)     1.966 (+0.534)     --
+desc_out     max 2.0   1.385 (+0.615)     1.374 (+0.626)     1.369 (+0.631)     1.383 (+0.617)
+desc_out     min 0.0   0.183 (+0.183)     0.175 (+0.175)     0.174 (+0.174)     0.182 (+0.182)
+halo_out     max 1.5   1.170 (+0.330)     1.152 (+0.348)     1.166 (+0.334)     1.164 (+0.336)
+halo_out     min 0.0   0.156 (+0.156)     0.154 (+0.154)     0.155 (+0.155)     0.157 (+0.157)
+halo_in      max 4.5   2.149 (+2.351)     2.016 (+2.484)     2.050 (+2.450)     2.089 (+2.411)
+halo_in      min 0.1   0.162 (+0.062)     0.140 (+0.040)     0.170 (+0.070)     0.152 (+0.052)
 ===========  ========  =================  =================  =================  =================
 
 Every budget, setup and hold, holds in all four contexts with the one set
 of budgets of section 2. The least margins are the halo inputs' hold
-(0.035 ns, sector 1), the far sectors' map inputs at ss (0.158 ns, sector
-2) and the halo outputs' setup (0.329 ns, sector 0). The far sectors' map
-inputs arrive 4.258 and 4.342 ns after the edge at ss; on the release 1.0
+(0.040 ns, sector 1), the far sectors' map inputs at ss (0.208 ns, sector
+1) and the halo outputs' setup (0.330 ns, sector 0). The far sectors' map
+inputs arrive 4.292 and 4.284 ns after the edge at ss; on the release 1.0
 build, with 30% partitions, they arrived 4.298 and 4.276 ns after it.
 
 The verdict of flat timing by mode and corner on the same run is given
@@ -153,20 +153,22 @@ from the top's own input ports.
 ======  ============  ===================  ===================  ===========================
 Mode    Corner        Setup, inside/ports  Hold, inside/ports   Verdict
 ======  ============  ===================  ===================  ===========================
-func    ss_100C_1v60  +0.249 / +0.119 ns   +0.391 / +0.178 ns   PASS
-func    tt_025C_1v80  +4.177 / +0.775 ns   +0.153 / -0.001 ns   PASS
-func    ff_n40C_1v95  +4.598 / +1.028 ns   +0.083 / -0.017 ns   PASS
-shift   ss_100C_1v60  +8.584 / +0.119 ns   +0.391 / +0.178 ns   PASS
-shift   tt_025C_1v80  +10.468 / +0.775 ns  +0.153 / -0.001 ns   PASS
-shift   ff_n40C_1v95  +11.214 / +1.028 ns  +0.083 / -0.017 ns   PASS
+func    ss_100C_1v60  +0.249 / +0.101 ns   +0.390 / +0.160 ns   PASS
+func    tt_025C_1v80  +4.181 / +0.765 ns   +0.154 / -0.023 ns   PASS
+func    ff_n40C_1v95  +4.601 / +1.023 ns   +0.087 / -0.024 ns   PASS
+shift   ss_100C_1v60  +8.572 / +0.101 ns   +0.390 / +0.160 ns   PASS
+shift   tt_025C_1v80  +10.463 / +0.765 ns  +0.154 / -0.023 ns   PASS
+shift   ff_n40C_1v95  +11.212 / +1.023 ns  +0.087 / -0.024 ns   PASS
 ======  ============  ===================  ===================  ===========================
 
-No path inside the design fails; the worst hold is +0.083 ns at ff. Flat
+No path inside the design fails; the worst hold is +0.087 ns at ff. Flat
 timing leaves the paths from the top's own ports to the top's sign-off,
 which refers their input delays to the top's registers. Flat timing refers
-them to one sector register instead (``u_sector0/aligner.image[38]``, clocked
-at 1.576 ns at ff against a mean of 1.826 ns over the top's registers), and
-with that reference 60 map inputs into the slice registers read up to
-0.017 ns short of hold at ff (one at tt, 0.001 ns).
-The top's sign-off meets the same paths (hold +0.083 ns at ff). On the
-release 1.0 build these paths read +0.081 ns in flat timing.
+them to the one register whose clock arrives nearest the mean over all
+registers, a sector register (``u_sector1/aligner.image[123]`` at ff, the
+mean there being 1.675 ns against 1.849 ns over the top's registers), and
+with that reference 65 map inputs into the slice registers and
+``scan_in[17]`` into the fabric reset synchronizer read up to
+0.024 ns short of hold at ff (one at tt, 0.023 ns). The top's sign-off meets the same paths (hold +0.085 ns
+at ff). On the release 1.0 build these paths read +0.081 ns in flat
+timing.

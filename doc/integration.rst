@@ -206,7 +206,7 @@ Level       Power                  Static IR drop (share)             Run
 Sector      6.61 mW                0.008% (1.0%)                      ``signoff run signoff/sector.toml`` on the
                                                                       35% sector (runs/sector_outline.rst,
                                                                       section 6)
-Top         63.88 mW in all, of    VDD 0.183%, VSS 0.186% (2.0%),     ``signoff run signoff/bodrum.toml`` on the
-            which 50.52 mW in the  fed at the 58 met5 strap ends of   top of ``c562a4f`` in a work folder
-            sectors and SRAMs      each rail                          (runs/bodrum_route.rst, section 22)
+Top         63.85 mW in all, of    VDD 0.184%, VSS 0.186% (2.0%),     ``signoff run signoff/bodrum.toml`` in the
+            which 50.52 mW in the  fed at the 58 met5 strap ends of   clean run of ``6d0ed1c``
+            sectors and SRAMs      each rail                          (runs/clean_signoff.rst, section 12)
 ==========  =====================  =================================  ==========================================

@@ -429,3 +429,100 @@ Run                                     Verdict
 
 A release run admits no open item, so the sector fails on its die area
 goal, and the top on its die area goal and its ``levels`` check.
+
+12 The fifth clean run, moved forward by pull
+=============================================
+
+``make signoff`` was started at 09:14 UTC on 2026-12-25 on a fresh clone
+of commit ``9b38640`` (the sector at 35%, the top with the SRAM clock
+buffers by their leaf nets) with an empty build folder and an empty home.
+While it ran, a work-folder build of the same top found two faults, and
+the run was stopped by hand twice, each time before the top was routed,
+the clone moved forward by ``git pull``, and ``make signoff`` started again
+in the same folder. Its sign-off then showed one clock pin over the limit,
+so the clone was moved forward twice more, to the repair that mends it and
+to the committed figures, and make was run again. Make reran a stage only
+where the content of its inputs had changed.
+
+=========  ============  =============================================================
+Time       Commit        What make did
+=========  ============  =============================================================
+09:14      ``9b38640``   sector synthesis to views (detailed routing 4,969 s), the
+                         sector's sign-off and the top to CTS, stopped in the top's
+                         global routing
+10:45      ``38b0eaa``   the top's global routing again, stopped after 5 minutes
+10:50      ``3f8be1f``   the sector's three views (new script), its sign-off and
+                         views check, the top from synthesis to GDS, its sign-off,
+                         four-state, scan shift and flat timing; ended 12:22
+12:23      ``6d0ed1c``   ``make bodrum-gds``: the three repair rounds (new repair
+                         script), finish and GDS; ended 12:55
+13:14      ``ffb92ec``   both sign-offs, the views check, the top's feed point
+                         check, four-state, scan shift and flat timing, nothing
+                         rebuilt; 2,567 s, ended 13:56 without an error
+=========  ============  =============================================================
+
+The sector's ``route.odb`` and ``final.odb`` came out byte-identical to
+the work-folder build of ``c562a4f`` (runs/sector_outline.rst, section 6),
+and its views, and the top's ``cts.odb``, ``route.odb`` and, at
+``6d0ed1c``, ``final.odb``, to the work-folder build beside it. The
+commit ``ffb92ec`` adds the top's figures that the work folder's sign-off
+wrote with ``--record`` (runs/bodrum_route.rst, section 23).
+
+The verdicts of the make at ``3f8be1f`` were these:
+
+::
+
+    SIGNOFF OPEN sector (not signed off): 28 passed; open: goals; not applicable: frozen, macros, rebuilt, levels, faults
+    views-check: PASS
+    SIGNOFF FAIL bodrum (not signed off): 27 passed; failed: record; open: clocks, levels, goals; not applicable: frozen, rebuilt, faults
+    FOUR-STATE PASS
+    flat func ss_100C_1v60: verdict PASS  (and the five other modes and corners)
+
+The sector's ``record`` check passed all 17 figures against
+``runs/signoff.csv``, which held the work-folder build's figures, so this
+is the first clean rebuild that the check has judged. The top's failed on
+one figure, ``excepted_endpoints`` 1,018 against 1,006 recorded, since
+this top differs from the recorded one. Its ``clocks`` check was open on
+the listed pin (166.7 ps at tt on ``lookup_wide[5]``), and setup was met
+at +0.096 ns at ss and hold at +0.085 ns. The scan shift passed on 24
+chains.
+
+The make at ``ffb92ec`` ended with both levels open on the listed items
+alone:
+
+::
+
+    SIGNOFF OPEN sector (not signed off): 28 passed; open: goals; not applicable: frozen, macros, rebuilt, levels, faults
+    views-check: PASS
+    power sources: VDD matches the routed grid, 58 feed points
+    SIGNOFF OPEN bodrum (not signed off): 29 passed; open: levels, goals; not applicable: frozen, rebuilt, faults
+    FOUR-STATE PASS
+    scan shift: pass in 40 s
+    flat func ss_100C_1v60: verdict PASS  (and the five other modes and corners)
+
+Both ``record`` checks passed, the sector's on 17 figures and the top's
+on 19, so the committed figures hold for a rebuild from a clean clone.
+
+===================================  ==========================  ==========================
+Figure                               Clean run of ``93218d7``    Clean run of ``6d0ed1c``
+===================================  ==========================  ==========================
+Sector                               30%, 329,731 um2            35%, 283,640 um2
+Top die                              3,365,603 um2               3,144,948 um2
+Top verdict in the make              SIGNOFF OPEN, 29 passed     SIGNOFF OPEN, 29 passed
+Top, setup WNS at ss                 +0.053 ns                   +0.096 ns
+Top, hold WNS, worst corner          +0.070 ns (ff)              +0.085 ns (ff)
+Register clock slew at tt            pass                        100.4 ps at most
+Port skew at ss, clk_core            0.330 ns                    0.323 ns
+Pins over 1 ns of slew at ss         0                           0
+Power, workload at tt                63.89 mW                    63.85 mW
+IR drop                              0.203%                      0.186%
+Flat timing                          PASS, hold +0.070 ns worst  PASS, hold +0.087 ns worst
+===================================  ==========================  ==========================
+
+``make bus-plan`` on the same build gave the routes of the bus plan
+(doc/bus_plan.rst, section 3), and ``make flat-check`` the budgets by
+sector (doc/budgets.rst, section 4). The top-port paths that flat timing
+leaves to the top's sign-off read down to -0.024 ns of hold at ff against
+the flat run's reference register, where the top's sign-off meets them at
++0.085 ns.
+

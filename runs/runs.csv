@@ -147,3 +147,10 @@ flat-u35,2026-12-25T07:58,c562a4f,both,make flat-check + scan-shift + four-state
 sector-u40-gr,2026-12-25T09:51,c562a4f-,sector,make sector-global-route,,,,31,,249601,"40% utilization and placement density 0.47 (trial values, not committed): die 542.80 x 459.84 um, global route overflow 31 (met1 8, met2 1, met3 20, met4 2) after 50 extra iterations, GRT-0116; detailed route not started (runs/sector_outline.rst section 7)"
 sector-views-check-1,2026-12-25T10:37,c562a4f,sector,make views-check,,,,,,283640,"FAIL, 1,684 items: every clock-to-output and feedthrough arc of the views later than the routed layout, by up to 42.0 ps at ss, 24.5 ps at tt and 17.5 ps at ff against 10 ps, the constraints' 10 fF output load counted twice; pins, setup, hold and clock insertion within 0.01 ps; views written with no output load pass; 30 s on two threads (runs/views_check.rst)"
 sector-views-check-2,2026-12-25T10:49,c562a4f+,sector,make sector-views + views-check,,,,,,283640,"views written with the output loads at 0 (flow/sector/views.tcl of the next commit) on the same routed sector: PASS, every arc within 0.5 ps of the layout at ss, tt and ff; ff clock-to-output at most 36% of ss (runs/views_check.rst section 4)"
+bodrum-cts-sram-buffers,2026-12-25T09:13,9b38640,bodrum,make bodrum-gds (work folder),,,,,,3144948,"SRAM clock buffers by the nearest pin of their leaf net: tree step slack unchanged (+0.092 ns setup at ss, +0.057 ns hold at ff); leaf 85 at 190 ps at the first round (518 before); third round stopped with RSZ-0074 on net409 (runs/bodrum_route.rst section 23)"
+bodrum-skip-buffering,2026-12-25T11:03,38b0eaa,bodrum,rounds 2-3 + signoff run (work folder; stopped after timing and clocks),0.096,0.000,,0,,3144948,"setup repair without rebuffering: third round passed; sign-off slack 48 of 48, electrical 19 of 19, clocks only failing on the unused pending row (runs/bodrum_route.rst section 23)"
+clean-run5-3f8be1f,2026-12-25T12:22,3f8be1f,both,make signoff (clean clone moved forward by pull),0.096,0.000,0.085,0,0,3144948,"sector OPEN 28 passed, record 17 of 17; views-check PASS; top FAIL 27 passed, failed record (excepted_endpoints 1018 vs 1006), open clocks (lookup_wide[5] 166.7 ps at tt), levels, goals; four-state, scan shift, flat PASS (runs/clean_signoff.rst section 12)"
+bodrum-leaf-move-probe,2026-12-25T12:15,6d0ed1c-,bodrum,route_repair_3 to gds by hand + signoff --only clocks slack electrical routing antenna,0.096,0.000,0.085,0,,3144948,"leaf buffer of clknet_leaf_85_clk_core_regs moved 447 um to its 4 loads; 16 nets rerouted, 0 markers; all five checks pass, clocks 16 of 16 without pending row (runs/bodrum_route.rst section 23)"
+bodrum-record-6d0ed1c,2026-12-25T13:10,6d0ed1c,bodrum,signoff --record (work folder; final.odb identical to the clean run's),0.096,0.000,0.085,0,0,3144948,"SIGNOFF OPEN 28 passed; open levels, goals; clock slew 100.37 ps at most; port skew 0.323 ns; 63.85 mW; IR 0.186%; 13,783 placed cells"
+clean-run5-ffb92ec,2026-12-25T13:56,ffb92ec,both,make signoff (same clone; nothing rebuilt),0.096,0.000,0.085,0,0,3144948,"sector SIGNOFF OPEN 28 passed (goals), record 17 of 17; views-check PASS; feed points 58 and 58 match; top SIGNOFF OPEN 29 passed (levels, goals), record 19 of 19; four-state PASS; scan shift 24 chains pass; flat PASS all six, hold +0.087 ns inside, port paths -0.024 ns at ff on the flat reference; 2,567 s (runs/clean_signoff.rst section 12)"
+handoff-6d0ed1c,2026-12-25T14:00,ffb92ec,both,make handoff,,,,,,3144948,"views of both levels written from the clean run of 6d0ed1c: GDS, LEF, netlist, SDC by mode, Liberty and SPEF at ss, tt and ff, each corner in a session of its own; 41 s of stages"

@@ -53,34 +53,35 @@ estimates.
 ## Main after release 1.0
 
 Main builds the sector at 35% utilization and the top on the smaller
-partitions, and the top's flow has changed with it (commits c70c7c9 to
-c562a4f): the SRAM rows stand at least 70 um apart, global placement runs
-without routability mode, the incremental route after each repair may end
-with congestion, and a third repair round follows the second
-(runs/bodrum_route.rst, section 22). No clean-checkout `make signoff` has
-run on these commits yet. The figures below come from a build by make in a
-work folder that holds commit 93218d7 with the flow files of c562a4f,
-which differ from them only in the text of comments in four files (the
-sector settings, the top's placement, extraction and repair scripts); its sector is
-the 35% build of runs/sector_outline.rst, sections 5 and 6.
+partitions, and the top's flow has changed with it: the SRAM rows stand at
+least 70 um apart, global placement runs without routability mode, the
+incremental route after each repair may end with congestion, and a third
+repair round follows the second (runs/bodrum_route.rst, section 22). Since
+then each SRAM clock buffer stands by the leaf net that feeds it, setup
+repair after routing no longer rebuffers, the sector's views are written
+without output loads, and the third round moves a leaf clock buffer to its
+loads where they stand together far from it (section 23).
 
-![Top level routed on the 35% partitions, work-folder build of c562a4f](runs/bodrum_routed_c562a4f.png)
+The figures below come from `make signoff` on a clone of main with an
+empty build folder and an empty home, moved forward by `git pull` four
+times while the work went on, last to commit 6d0ed1c for the top's repair
+rounds and to ffb92ec, which adds the recorded figures, for the sign-off
+(runs/clean_signoff.rst, section 12). Make reran a stage only where the
+content of its inputs had changed.
 
-| Target | Specification | Measured, work-folder build of c562a4f |
+![Top level routed on the 35% partitions, clean run of 6d0ed1c](runs/bodrum_routed_6d0ed1c.png)
+
+| Target | Specification | Measured, clean run of 6d0ed1c |
 |---|---|---|
-| Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 579.14 x 489.76 um, 283,640 um2, from 35% (miss: the frozen outline does not route on met1 to met4) |
+| Sector outline | fixed at RTL freeze at 520.72 x 440.80 um | 579.14 x 489.76 um, 283,640 um2, from 35% (miss: the frozen outline does not route on met1 to met4, and 40% overflowed global routing) |
 | Die | about twice as wide as tall, at most 2,952,000 um2 | 2585.20 x 1216.52 um (2.13 : 1), 3,144,948 um2 (miss, follows the sector outline) |
-| Top cells | about 10,000 | 8,089 synthesized; 13,802 placed |
-| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.146 ns at ss, hold +0.097 ns; 6.61 mW; IR drop 0.008%; SIGNOFF OPEN, 28 passed, only the die area goal open |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | setup +0.031 ns at ss, hold +0.083 ns at ff and +0.153 ns at tt; port skew 0.320 ns; no pin over the 1 ns slew limit; one register clock pin at 258.59 ps at tt (limit 150); 63.88 mW; IR drop 0.186%; SIGNOFF FAIL, 27 passed, failed `clocks` (listed), open `levels` and `goals` |
-| Flat timing | every mode and corner met, sector budgets held | PASS in func and shift at ss, tt and ff (hold +0.083 ns worst inside); every budget held in all four contexts, the halo inputs' hold by 0.035 ns at least; port paths, which flat timing leaves to the top's sign-off, down to -0.017 ns of hold at ff on the flat run's reference |
+| Top cells | about 10,000 | 8,089 synthesized; 13,783 placed |
+| Sector, routed and extracted | setup and hold met at ss and ff | setup +0.146 ns at ss, hold +0.097 ns; 6.61 mW; IR drop 0.008%; SIGNOFF OPEN, 28 passed, only the die area goal open; `record` passed |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup +0.096 ns at ss, hold +0.085 ns at ff and +0.154 ns at tt; port skew 0.323 ns; register clock slew at most 100.4 ps at tt; no pin over the 1 ns slew limit; 63.85 mW; IR drop 0.186%; SIGNOFF OPEN, 29 passed, open `levels` and `goals`; `record` passed |
+| Flat timing | every mode and corner met, sector budgets held | PASS in func and shift at ss, tt and ff (setup +0.249 ns inside at ss, hold +0.087 ns worst inside, at ff); every budget held in all four contexts, the halo inputs' hold by 0.040 ns at least; port paths, which flat timing leaves to the top's sign-off, down to -0.024 ns of hold at ff on the flat run's reference |
 | Scan shift, four-state | every chain shifts; no X or Z after reset | 24 chains, 0 mismatches; pass |
-| Hand-off | views of both levels | `make handoff` wrote them in 60 s |
-
-The verdict of the top is FAIL and not OPEN because its sign-off ran with
-`--record`, before the clock slew row was added to `signoff/pending`. That
-row, the die area rows and the top's `levels` check are what stands open
-on main.
+| Hand-off | views of both levels | `make handoff` on the same build wrote GDS, LEF, netlist, SDC by mode, Liberty and SPEF at ss, tt and ff for both levels, the top's views now without output loads |
+| Sector views | not judged by sign-off | `make views-check`: pins, setup, hold, insertion, clock-to-output and feedthrough arcs within 0.5 ps of the routed sector at ss, tt and ff |
 
 ## Status
 
@@ -113,8 +114,8 @@ nets that global routing sent round long detours (sections 20 and 21).
 In release 1.0 setup, hold at ss, tt and ff, port skew, slew,
 capacitance, antennas, DRC, LVS and flat timing pass, and the top misses
 only its die area, which follows the sector outline, and its `levels`
-check, which is open while the sector is. On main the top also misses the
-clock slew limit on one register pin (section 22 of the route record).
+check, which is open while the sector is. Main, built on smaller
+partitions, stands open on the same items (Main after release 1.0, above).
 
 ## Release 1.0
 
@@ -246,14 +247,14 @@ the same.
   the north-east corner of SRAM 2 stopped it there, and the detailed route
   that follows settles it; in that corner it can still send a rerouted net
   round a detour (runs/bodrum_route.rst, section 22).
-- On the 35% partitions each repair round splits the leaf clock net at the
-  north-east corner of SRAM 2 again, because its one register in the gap
-  between SRAMs 2 and 3 (`lookup_wide[5]`) hangs 400 um from its leaf
-  buffer. The third round leaves clocks as they are, so that pin stays at
-  258.59 ps at tt against the 150 ps limit (`bodrum:clocks:slew/*` in
-  `signoff/pending`). The second round's split also left the clock net
-  above it, `clknet_4_9__leaf_clk_core_regs`, routed 524 um beyond its pins
-  with 5 diodes.
+- The clock tree builder can cluster a lone register far from its leaf
+  buffer, as it did with `lookup_wide[5]` in the channel between SRAMs 2
+  and 3 (400 um). The repair rounds mend such a leaf by splitting it and,
+  in the third round, by moving its buffer to its loads; the tree step
+  itself does not guard against it (runs/bodrum_route.rst, section 23).
+  On the top of c562a4f the second round's split also left the clock net
+  above it, `clknet_4_9__leaf_clk_core_regs`, routed 524 um beyond its
+  pins with 5 diodes; this was not measured again.
 - The top's global placement runs without routability mode since
   f9eeeac. Its congestion estimate saw most tiles over capacity where
   global routing used 15 to 17% of the tracks, and on the 35% partitions
@@ -269,10 +270,13 @@ the same.
   35%, which routed and signs off apart from its die area. At 40% global
   routing overflowed (31, mostly on met3), and 36 to 39% were not tried
   (runs/sector_outline.rst, section 7).
-- Main (c70c7c9 to c562a4f) has not been built from a clean checkout. Its
-  figures come from a work-folder build, and `runs/signoff.csv` holds the
-  figures of that build's sign-off, run with `--record`, so its `record`
-  check has not yet judged a rebuild.
+- The clean run of main was not one uninterrupted `make signoff`: it was
+  stopped twice before the top was routed and moved forward by `git pull`,
+  and make went on from what was still valid (runs/clean_signoff.rst,
+  section 12). Its sector's and top's databases are byte-identical to
+  those of the work-folder builds beside it. `runs/signoff.csv` holds the
+  top figures of the work folder's sign-off, written with `--record`, and
+  the clean run's `record` check judged them.
 - The `map_bcid` input into the far sectors' half flag meets setup in the
   clean run of 12f6181 after both repair rounds, with the port paths at
   +0.090 ns in flat timing; it missed by 0.268 ns on the earlier views
