@@ -18,7 +18,7 @@ FLAT_SRAM_LIB   ?= $(BUILD)/bodrum/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
 FLAT_INPUTS     := $(abspath $(FLAT_TOP_RUN)/layout/final.v $(FLAT_SECTOR_RUN)/layout/final.v $(FLAT_SRAM_LIB) \
                    $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_RUN)/parasitics/$(corner).spef \
                                                    $(FLAT_SECTOR_RUN)/parasitics/$(corner).spef))
-FLAT_SCRIPTS    := scripts/flat_timing.tcl scripts/flat_budgets.tcl \
+FLAT_SCRIPTS    := scripts/flat_timing.tcl scripts/flat_budgets.tcl scripts/check_session.tcl \
                    constraints/bodrum_func.sdc constraints/bodrum_shift.sdc constraints/bodrum_ports.sdc
 
 # The latest of a level's routed stages, so that a stale later stage of an

@@ -4,15 +4,8 @@
 
 # Run from the project's root in sta, one mode and one corner a session.
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { error "flat: $name is not set" }
-    return $::env($name)
-}
-
-proc require {path} {
-    if {![file exists $path]} { error "flat: $path is missing" }
-    return $path
-}
+set check_label flat
+source scripts/check_session.tcl
 
 set mode       [setting FLAT_MODE]
 set corner     [setting FLAT_CORNER]
@@ -109,25 +102,7 @@ proc spef_with_divider {file args} {
 
 # Unannotated drivers that load something and do not carry a constant
 proc check_annotation {} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set said [sta::redirect_string_end]
-    set missing {}
-    foreach line [split $said \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match "Found *" $name]} continue
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL"} { error "flat: unannotated driver $name not found" }
-        if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
-        set vertex [lindex [$pin vertices] end]
-        set loads 0
-        set edges [$vertex out_edge_iterator]
-        while {[$edges has_next]} {
-            if {[[$edges next] role] eq "wire"} { incr loads }
-        }
-        $edges finish
-        if {$loads} { lappend missing [get_full_name $pin] }
-    }
+    set missing [unannotated_drivers]
     set drivers 0
     foreach pin [get_pins -hierarchical *] {
         if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} { incr drivers }

@@ -7,15 +7,8 @@
 source flow/sector/settings.tcl
 source flow/common/session.tcl
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { error "views-check: $name is not set" }
-    return $::env($name)
-}
-
-proc require {path} {
-    if {![file exists $path]} { error "views-check: $path is missing" }
-    return $path
-}
+set check_label views-check
+source scripts/check_session.tcl
 
 set corner  [setting VIEWS_CHECK_CORNER]
 set views   [setting VIEWS_CHECK_VIEWS]
@@ -48,25 +41,7 @@ read_spef -corner $corner [require $views/${design}_$corner.spef]
 
 # A driver without parasitics counts only if it loads something and does
 # not carry a constant (the tree's dummy loads and tie cells do not).
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set said [sta::redirect_string_end]
-set unannotated {}
-foreach line [split $said \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} { error "views-check: unannotated driver $name not found" }
-    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
-    set vertex [lindex [$pin vertices] end]
-    set loads 0
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} { incr loads }
-    }
-    $edges finish
-    if {$loads} { lappend unannotated $name }
-}
+set unannotated [unannotated_drivers]
 if {[llength $unannotated]} {
     error "views-check: [llength $unannotated] loaded nets without parasitics, first [lrange $unannotated 0 4]"
 }
