@@ -72,12 +72,14 @@ ports. The bus fabric must not expect them.
 The two clocks are asynchronous to each other. Their periods in both modes
 are given below.
 
-============  ============  ============  =======================================
+============  ============  ============  ==============================================================
 Clock         ``func``      ``shift``     Use
-============  ============  ============  =======================================
-``clk_core``  12.5 ns       50 ns         Trigger pipeline, SRAMs and registers
+============  ============  ============  ==============================================================
+``clk_core``  12.5 ns       50 ns         Trigger pipeline, SRAMs and registers. It must run whenever
+                                          the block is accessed; an access made while it is stopped may
+                                          hold the bus until it runs.
 ``hclk``      20 ns         50 ns         AHB-Lite bus interface
-============  ============  ============  =======================================
+============  ============  ============  ==============================================================
 
 The block is timed with a setup uncertainty of 0.4 ns on ``clk_core`` and
 0.6 ns on ``hclk``, and a hold uncertainty of 50 ps on both.
@@ -98,10 +100,10 @@ Reset           Assertion                         Release                       
 
 Each reset can be applied alone. A core reset clears the configuration and
 counters but keeps the template table, and a fabric reset leaves the core
-running with its configuration. After a core reset the first map cycle that
-is processed and the time until the AHB-Lite slave answers again are given in
-section 8.1 of the interface specification. An access made before the core
-is ready ends with ERROR, so software waits or retries after a core reset.
+running with its configuration. Section 8.1 of the interface specification
+gives when map cycles are processed again after a core reset and when the
+AHB-Lite slave answers again. An access made before the core is ready ends
+with ERROR, so software waits or retries after a core reset.
 
 3.3 Boundary timing
 -------------------

@@ -122,8 +122,8 @@ Valid cycles are paired as follows, one decision per sampled cycle.
 
 A dropped half 0 produces no result. A third valid cycle with the same bunch
 ID after a complete bunch starts a new pending half 0. While ``CONTROL.RUN``
-is 0, every map cycle is ignored, nothing is counted, and a half 0 pending
-when RUN falls is dropped without a count.
+is 0, every map cycle is ignored and no framing error is counted, and a half 0
+pending when RUN falls is dropped without a count.
 
 2.3 Pixel count
 ---------------
@@ -369,7 +369,8 @@ Every register lives in the core domain, so each accepted access crosses to
 domains out of reset an access completes within 16 ``hclk`` cycles.
 
 An access ends with the two-cycle ERROR response (``hreadyout`` 0 then 1,
-``hresp`` 1 in both cycles) and has no effect in the following cases:
+``hresp`` 1 in both cycles) and has no effect, but for the template write of
+section 8.1, in the following cases:
 
 * ``hsize`` is not 2, or ``haddr[1:0]`` is not 0;
 * the address is not in the register map, or a read-only register is written;
@@ -388,7 +389,7 @@ The register map is listed below. Addresses are byte offsets.
 Address                     Name      Type  Fields                                                      Reset
 ==========================  ========  ====  ==========================================================  ===========
 0x0000                      CONTROL   RW    [0] RUN, [5:4] TEMPLATE_COPY                                0x00000000
-0x0004                      STATUS    RO    [0] RUN, [1] BUSY                                           0x00000000
+0x0004                      STATUS    RO    [0] RUN (a copy of ``CONTROL.RUN``), [1] BUSY               0x00000000
 0x0008                      NOISE     RW    [9:0] SEED_LIMIT, [25:16] PIXEL_LIMIT                       0x03FF03FF
 0x000C                      LOOPER    RW    [4:0] COUNT_LIMIT, [11:8] SIZE_LIMIT                        0x00000F1F
 0x0010                      ZWINDOW   RW    [3:0] Z_LOW, [11:8] Z_HIGH                                  0x00000B00
@@ -415,7 +416,7 @@ with bits 31:8 at 0. Both are refused with ERROR while the trigger runs or a
 lookup is in flight, because both ports of every SRAM serve lookups then.
 Software stops the trigger by clearing RUN and waits for ``STATUS.BUSY`` to
 read 0 before it touches the table. A bunch already past the map input when
-RUN falls is finished and its result words are sent.
+RUN falls is finished, its result words are sent and it is counted.
 
 From its execution in the core domain to its acknowledge, a register access
 takes one ``clk_core`` cycle, a template write two and a template read four.
@@ -446,9 +447,9 @@ falls. The distributed reset is asserted at edge j, and every register of
 the top takes its reset value at edge j+1, so a result word that the result
 register holds after edge j is still driven until edge j+1 and
 ``result_valid`` is 0 from edge j+1 on. Let edge k be the first rising edge that samples
-``rst_core_n`` high. The distributed reset is released at edge k+2, map cycles
-sampled up to edge k+2 are ignored, and a map cycle sampled at edge k+3 or
-later is processed.
+``rst_core_n`` high. The distributed reset is released at edge k+2. A core
+reset clears ``CONTROL.RUN``, so map cycles are ignored until software sets
+RUN again.
 
 Each sector partition takes its reset from its own distribution flop in the
 top, which follows the top's distributed reset by one ``clk_core`` cycle. The
@@ -463,19 +464,22 @@ Distributed reset released              k+2        k+3
 First edge of normal operation          k+3        k+4
 ======================================  =========  =========
 
-A map cycle sampled at edge k+3 reaches the sector input register at edge
-k+4, so the first bunch that is processed finds every sector out of reset.
-Descriptors that a sector sends in its one cycle after edge j reach the
-topology unit while it is in reset, so they count in no bunch.
+A write that sets RUN again crosses from the fabric domain only once the
+core is ready, and executes several cycles after edge k+4, so the first bunch
+that is processed finds every sector out of reset. Descriptors that a sector
+sends in its one cycle after edge j reach the topology unit while it is in
+reset, so they count in no bunch.
 
 A core reset clears every core register, the configuration and the counters
 to the values of section 7.2 and drops every bunch in flight. The template
 table keeps its contents. The fabric domain is not reset: an access pending
-when the core reset is seen in the fabric domain ends with ERROR, and accesses
-end with ERROR until the core is ready again. Readiness reaches the fabric
-domain at most 12 ``hclk`` cycles after edge k+2. An access that starts in
-that window ends with ERROR or completes normally; one that starts later
-completes normally.
+when the core reset is seen in the fabric domain ends with ERROR. A template
+write among them may already have been stored in all four copies; no other
+entry changes. Accesses end with ERROR until the core is ready again.
+Readiness reaches the fabric domain at most 12 ``hclk`` cycles after edge
+k+2. An access that starts in that window ends with ERROR or completes
+normally; one that starts later completes normally. ``clk_core`` must run whenever the block is accessed; an
+access made while it is stopped may hold the bus until it runs.
 
 8.2 Fabric reset
 ----------------
@@ -484,7 +488,10 @@ completes normally.
 least 4 ``hclk`` cycles and released synchronously to ``hclk``. It is not
 synchronized again, so the slave accepts a transfer in the first ``hclk``
 cycle after release. Such a transfer may see wait states while the crossing
-settles, and it completes normally.
+settles, and it completes normally unless the core is in reset: it then waits
+at most 16 ``hclk`` cycles, completes normally if the core has become ready,
+and ends with ERROR otherwise. It is never executed while the core is in
+reset, and the bound of section 7.1 does not apply to it.
 
 A fabric reset clears the slave's bus state and the fabric side of the
 crossing. The core keeps its configuration and counters and keeps processing
