@@ -108,10 +108,14 @@ with ERROR, so software waits or retries after a core reset.
 3.3 Boundary timing
 -------------------
 
-The port timing that the block is signed off against is listed below. Input
-delays are given after the rising edge of the named clock at the pin, and
-output delays are the time that the external receiver needs before the next
-edge. Every minimum delay is 0 ns.
+The port timing that the block is signed off against is listed below. Each
+delay counts from the mean arrival of its clock at the block's registers,
+not from the clock pin; the hand-off SDC names the register nearest that
+mean as the reference pin. Input delays are given after that arrival, and
+output delays are the time that the external receiver needs before the
+next one. Every minimum delay is 0 ns. Against the edge at the clock pin,
+add the arrival to every input delay, minimum and maximum, and take it from
+every output delay.
 
 ===================================================  ============  ==================  ===================
 Ports                                                Clock         Input delay, max    Output delay, max
