@@ -526,3 +526,42 @@ leaves to the top's sign-off read down to -0.024 ns of hold at ff against
 the flat run's reference register, where the top's sign-off meets them at
 +0.085 ns.
 
+
+13 A clean run of ``fe004f6`` on a new machine, stopped
+=======================================================
+
+``make signoff`` was started at 23:12 UTC on 2026-12-25 on a fresh clone
+of ``fe004f6``, with an empty build folder and an empty home, on a machine
+that had replaced the one of section 12 (nothing of the earlier builds was
+left). It was stopped by the end of the session, in the top's second
+repair round, so it judged the sector alone.
+
+=========================  =================================================================
+Step                       Time
+=========================  =================================================================
+Sector, synthesis to       126, 120, 37, 15, 76 and 193 s; detailed routing 10,649 s, more
+global route, then route   than twice the 4,969 s of section 12, most of it in the router's
+                           late passes
+Sector views               29, 28 and 26 s, one corner a session
+Top, synthesis to          27, 137, 48, 9, 74 and 475 s (global routing beside the sector's
+global route               sign-off); detailed routing 3,146 s
+Top, first repair round    repair 59 s, patch 188 s, antenna stage 2,289 s
+Top, second repair round   repair 70 s: setup +0.100 ns at ss, hold +0.085 ns at ff and
+                           +0.154 ns at tt, the figures of section 12; stopped in the patch
+=========================  =================================================================
+
+The sector's sign-off ended as in section 12, and its ``record`` check
+passed all 17 figures against ``runs/signoff.csv`` (setup +0.146 ns at ss,
+hold +0.097 ns at ff, 6.61 mW, 16,994 placed cells), so the committed
+sector figures hold for a rebuild on another machine:
+
+::
+
+    SIGNOFF OPEN sector (not signed off): 28 passed; open: goals; not applicable: frozen, macros, rebuilt, levels, faults
+    views-check: PASS
+
+The sector's sign-off timing records give the clock arrival at each of its
+1,168 registers. Their mean after the edge at the sector's clock pin is
+2.254 ns at ss, 1.239 ns at tt and 0.811 ns at ff (spread 2.149 to 2.467 ns
+at ss), the same in both modes. The top's figures of this kind, which the
+integration notes' port table refers to, were not reached.
