@@ -126,6 +126,18 @@ AHB-Lite inputs, ``hresetn``                         ``hclk``      11.0 ns
 ``hrdata``, ``hreadyout``, ``hresp``                 ``hclk``                          10.0 ns
 ===================================================  ============  ==================  ===================
 
+The mean arrival after the rising edge at the clock pin is given below,
+from the top's sign-off timing records in ``func`` of the clean run of
+``fe004f6`` (the mean over its 1,872 ``clk_core`` and 84 ``hclk``
+registers).
+
+============  ================  ================  ================
+Clock         ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+============  ================  ================  ================
+``clk_core``  5.00 ns           2.80 ns           1.85 ns
+``hclk``      0.68 ns           0.38 ns           0.25 ns
+============  ================  ================  ================
+
 The result latency is 14 ``clk_core`` cycles from the edge that samples a
 bunch's second half-map to the edge that loads its second result word. It is
 the same for every bunch and every sector.

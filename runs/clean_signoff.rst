@@ -533,8 +533,8 @@ the flat run's reference register, where the top's sign-off meets them at
 ``make signoff`` was started at 23:12 UTC on 2026-12-25 on a fresh clone
 of ``fe004f6``, with an empty build folder and an empty home, on a machine
 that had replaced the one of section 12 (nothing of the earlier builds was
-left). It was stopped by the end of the session, in the top's second
-repair round, so it judged the sector alone.
+left). It was stopped by the end of the session during the top's sign-off,
+so only the sector was judged.
 
 =========================  =================================================================
 Step                       Time
@@ -547,7 +547,8 @@ Top, synthesis to          27, 137, 48, 9, 74 and 475 s (global routing beside t
 global route               sign-off); detailed routing 3,146 s
 Top, first repair round    repair 59 s, patch 188 s, antenna stage 2,289 s
 Top, second repair round   repair 70 s: setup +0.100 ns at ss, hold +0.085 ns at ff and
-                           +0.154 ns at tt, the figures of section 12; stopped in the patch
+                           +0.154 ns at tt, the figures of section 12
+Top, third round to GDS    repair 54 s, finish 35 s, GDS 17 s; sign-off started at 04:38
 =========================  =================================================================
 
 The sector's sign-off ended as in section 12, and its ``record`` check
@@ -563,5 +564,21 @@ sector figures hold for a rebuild on another machine:
 The sector's sign-off timing records give the clock arrival at each of its
 1,168 registers. Their mean after the edge at the sector's clock pin is
 2.254 ns at ss, 1.239 ns at tt and 0.811 ns at ff (spread 2.149 to 2.467 ns
-at ss), the same in both modes. The top's figures of this kind, which the
-integration notes' port table refers to, were not reached.
+at ss), the same in both modes.
+
+The top's sign-off was reached at 04:38 UTC on 2026-12-26 and wrote its
+timing records before the stop; its verdict was not reached. The mean of
+the ``sink`` rows of ``timing/func/CORNER/sta.tsv`` (the clock arrival at
+each register after the edge at the clock pin) is given below; the
+integration notes, section 3.3, quote it. The reference registers of the
+port budgets in the effective SDC read 2.798 ns (``clk_core``) and 0.381 ns
+(``hclk``) at tt, at the mean. In ``shift`` the ss and tt figures are the
+same; ff was not written before the stop.
+
+============  ========  ==========================  ==========================  ==========================
+Clock         Sinks     ss_100C_1v60 mean (range)   tt_025C_1v80 mean (range)   ff_n40C_1v95 mean (range)
+============  ========  ==========================  ==========================  ==========================
+``clk_core``  1,872     4.997 (4.334 to 5.353) ns   2.798 (2.422 to 3.006) ns   1.849 (1.600 to 1.973) ns
+``hclk``      84        0.677 (0.665 to 0.685) ns   0.382 (0.372 to 0.388) ns   0.254 (0.247 to 0.259) ns
+============  ========  ==========================  ==========================  ==========================
+
