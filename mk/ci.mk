@@ -8,7 +8,7 @@ CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: test ci-function ci-function-bodrum ci-function-sector ci-flow ci-early-sector ci-early-bodrum
 
-test: ci-function ci-flow vectors-check formal
+test: ci-function ci-flow vectors-check formal antenna-gds-test
 
 ci-function: ci-function-bodrum ci-function-sector
 

@@ -1,0 +1,32 @@
+# ============================================================================
+# antenna_gds.mk : antenna ratios on each level's GDS, macros included
+# ============================================================================
+
+ANTENNA_OUT     := $(BUILD)/antenna_gds
+ANTENNA_THREADS := 4
+ANTENNA_RUN      = python3 scripts/antenna_gds.py --threads $(ANTENNA_THREADS)
+ANTENNA_CASES   := tests/cases/antenna
+
+.PHONY: antenna-gds-test sector-antenna-gds bodrum-antenna-gds
+
+# The check on two small layouts of tests/cases/antenna: it must fail the
+# bad one with exactly the two gates that make_cases.py describes, and pass
+# the good one.
+antenna-gds-test:
+	$(if $(PYTHON_EXE),,$(error PYTHON_EXE, a Python with KLayout's module, is not set))
+	@mkdir -p $(ANTENNA_OUT)/test
+	$(PYTHON_EXE) $(ANTENNA_CASES)/make_cases.py bad $(ANTENNA_OUT)/test/bad.gds
+	$(PYTHON_EXE) $(ANTENNA_CASES)/make_cases.py good $(ANTENNA_OUT)/test/good.gds
+	! $(ANTENNA_RUN) --gds $(ANTENNA_OUT)/test/bad.gds --top antenna_cases --out $(ANTENNA_OUT)/test/bad
+	grep -qx "antenna-gds: FAIL" $(ANTENNA_OUT)/test/bad/report.txt
+	diff $(ANTENNA_CASES)/expected_bad.tsv $(ANTENNA_OUT)/test/bad/report.tsv
+	$(ANTENNA_RUN) --gds $(ANTENNA_OUT)/test/good.gds --top antenna_cases --out $(ANTENNA_OUT)/test/good
+	@echo "antenna-gds-test: the check failed the bad cases as expected and passed the good ones"
+
+# The routed levels: the GDS is named, not made, so the check never
+# rebuilds a level; make sector-gds or bodrum-gds first.
+sector-antenna-gds:
+	$(ANTENNA_RUN) --gds $(BUILD)/sector/final.gds --top sector --out $(ANTENNA_OUT)/sector
+
+bodrum-antenna-gds:
+	$(ANTENNA_RUN) --gds $(BUILD)/bodrum/final.gds --top bodrum --out $(ANTENNA_OUT)/bodrum

@@ -155,8 +155,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests and the vector check, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the sector flow through
 global placement with its gates, `signoff run --early` on the sector's and
-the top's placed databases, the floorplan checks of both levels and the
-Yosys proofs of the mutant survivors (`make formal`).
+the top's placed databases, the floorplan checks of both levels, the
+Yosys proofs of the mutant survivors (`make formal`) and the GDS antenna
+check on its two small layouts of `tests/cases/antenna`, one of which it
+must fail (`make antenna-gds-test`).
 
 Other targets:
 
@@ -169,6 +171,7 @@ Other targets:
 | `make bench`, `make model-test`, `make vectors` | bench runs, model tests, regenerated vectors |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make bus-plan`, `make views-check` | the project's own checks |
 | `make formal` | the proofs of `tests/formal`, logs and traces in `build/formal` (runs/mutant_proofs.rst) |
+| `make sector-antenna-gds`, `make bodrum-antenna-gds` | antenna ratios on a routed level's GDS, the metal and gates inside its macros included, each layer judged with what is joined to it when it is etched (`scripts/antenna_gds.drc`); report in `build/antenna_gds/` |
 
 `make handoff` writes the views for chip integration, each Liberty view and
 SPEF in a session of its own corner: `build/bodrum/handoff/` holds
@@ -312,6 +315,7 @@ the same.
 The project needs the installed `signoff` command, which is its sign-off:
 only its verdict SIGNOFF PASS counts as signed off. It also uses
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Magic, Netgen, Python 3.11
-with its standard library and GNU make, with the sky130A kit in `$PDK_ROOT`
+read_slang, Verilator, Icarus Verilog, KLayout and its Python module
+(`$PYTHON_EXE`), Magic, Netgen, Python 3.11 with its standard library and
+GNU make, with the sky130A kit in `$PDK_ROOT`
 (sky130_fd_sc_hd and the SRAM macro sky130_sram_1kbyte_1rw1r_8x1024_8).
