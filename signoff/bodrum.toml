@@ -25,13 +25,15 @@ sdc  = ["constraints/bodrum_func.sdc"]
 name = "shift"
 sdc  = ["constraints/bodrum_shift.sdc"]
 
-# SRAM: the run-time LEF with ANTENNAGATEAREA on every input (make bodrum-kit)
+# SRAM: the run-time LEF with ANTENNAGATEAREA on every input and no diffusion
+# area on its outputs (make bodrum-kit)
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/bodrum/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # sector: its routed views and GDS; the LEF is the run-time copy with a gate
-# area on every input (make bodrum-kit), as the top was routed with it
+# area on every input and no diffusion area on its outputs (make bodrum-kit),
+# as the top was routed with it
 [[macro]]
 name   = "sector"
 lef    = "build/bodrum/kit/sector.lef"

@@ -77,8 +77,10 @@ slack_summary "routed again"
 # Jumpers
 # ----------------------------------------------------------------------------
 
-# The macro LEF copies state a gate area on every input, so nets into the
-# SRAMs and sectors are judged here as in the GDS. Jumpers to a higher layer
+# The macro LEF copies state a gate area on every input and no diffusion on
+# any output, so nets at the SRAMs' and sectors' pins are judged here with
+# no help from a driver inside; the metal inside a macro is not seen by
+# check_antennas. Jumpers to a higher layer
 # go first, because they load no net: diodes alone came to over 1,600 and
 # cost the slow corner 0.76 ns on the nets that they guarded.
 repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin -jumper_only

@@ -20,14 +20,18 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ----------------------------------------------------------------------------
-# Macro input buffers
+# Macro pin buffers
 # ----------------------------------------------------------------------------
 
 # A sector or SRAM input is taken as a gate of 0.06 um2 with no diode, so
 # more than a few tens of microns of met3 on it breaks the antenna rule, and
-# no diode can lift the limit far enough for the 720 um halo links. Every
-# input whose net reaches further than the limit below gets a buffer of its
-# own beside the pin, and the long wire ends on that buffer instead.
+# no diode can lift the limit far enough for the 720 um halo links. An
+# output is taken as no diffusion at all (antenna_lef.sh), since the driver
+# inside may join the pin only on a higher metal than the top's wire, and so
+# a long wire from it is judged with the gates at its far end alone. Every
+# macro pin whose net reaches further than the limit below gets a buffer of
+# its own beside the pin, and the long wire ends on that buffer (an input)
+# or starts from its diffusion (an output) instead.
 proc net_span {net} {
     set box ""
     foreach iterm [$net getITerms] {
@@ -56,14 +60,21 @@ proc driven_by_tie {net} {
 
 set block  [ord::get_db_block]
 set unit   [[ord::get_db] getDbuPerMicron]
-set master [[ord::get_db] findMaster $macro_input_buffer]
-set reach  [expr {round($macro_input_reach * $unit)}]
-set step   [expr {round($macro_input_inset * $unit)}]
-set added  0
+set master [[ord::get_db] findMaster $macro_pin_buffer]
+set reach  [expr {round($macro_pin_reach * $unit)}]
+set step   [expr {round($macro_pin_inset * $unit)}]
+set added  [dict create input 0 output 0]
 foreach macro [concat [instances_of $sector_master] [instances_of $sram_master]] {
     set outline [$macro getBBox]
     foreach iterm [$macro getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set kind input
+        } elseif {[$iterm isOutputSignal]} {
+            set kind output
+        } else {
+            continue
+        }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [driven_by_tie $net]} continue
         if {[net_span $net] <= $reach} continue
@@ -80,20 +91,27 @@ foreach macro [concat [instances_of $sector_master] [instances_of $sram_master]]
             3 { set y [expr {[$outline yMax] + $step}] }
         }
 
+        # The macro pin moves to a short net of its own, which the buffer
+        # drives (input) or takes (output); the buffer keeps the long net.
         set name   [regsub -all {[.\[\]/]} "[$macro getName]_[[$iterm getMTerm] getName]" _]
-        set buffer [odb::dbInst_create $block $master macro_input_$name]
-        set inner  [odb::dbNet_create $block macro_input_net_$name]
+        set buffer [odb::dbInst_create $block $master macro_${kind}_$name]
+        set inner  [odb::dbNet_create $block macro_${kind}_net_$name]
         $iterm disconnect
         $iterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner
+        if {$kind eq "input"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        incr added
+        dict incr added $kind
     }
 }
 global_connect
-puts "macro inputs: $added buffers beside sector and SRAM pins"
+puts "macro pins: [dict get $added input] input and [dict get $added output] output buffers beside sector and SRAM pins"
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length

@@ -196,11 +196,11 @@ set wire_layers      {met2 met3 met4}
 set port_buffer      sky130_fd_sc_hd__buf_4
 set detour_buffer    sky130_fd_sc_hd__buf_8
 
-# Macro inputs on nets that reach further than this get a buffer at the
-# pin, a few microns outside the macro (um).
-set macro_input_buffer sky130_fd_sc_hd__buf_4
-set macro_input_reach  60.0
-set macro_input_inset  4.0
+# Macro inputs and outputs on nets that reach further than this get a
+# buffer at the pin, a few microns outside the macro (um).
+set macro_pin_buffer sky130_fd_sc_hd__buf_4
+set macro_pin_reach  60.0
+set macro_pin_inset  4.0
 
 # Longest wire before a repeater (um). At 300 um of met3 a repeater's input
 # stays inside the antenna ratio with the upstream driver's diffusion.

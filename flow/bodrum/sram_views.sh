@@ -20,7 +20,7 @@ if grep -q 'max_transition *: *0\.04' "$out/$macro.lib"; then
     exit 1
 fi
 
-# LEF with a gate area on every input
+# LEF with a gate area on every input and no diffusion on its outputs
 # The kit's LEF has no antenna figures, so nets into the macro would pass
 # the router's antenna check while breaking the rule in the GDS.
 "$(dirname "$0")/antenna_lef.sh" "$kit/lef/$macro.lef" "$out/$macro.lef"
