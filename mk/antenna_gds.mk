@@ -24,9 +24,17 @@ antenna-gds-test:
 	@echo "antenna-gds-test: the check failed the bad cases as expected and passed the good ones"
 
 # The routed levels: the GDS is named, not made, so the check never
-# rebuilds a level; make sector-gds or bodrum-gds first.
+# rebuilds a level; make sector-gds or bodrum-gds first. The gates over the
+# limit are then named by the instance that holds them in the level's final
+# database (report_named.tsv), and the target fails if the check did.
+ANTENNA_NAMES = if [ -s $(ANTENNA_OUT)/$(1)/report.tsv ]; then \
+	    ANTENNA_ODB=$(BUILD)/$(1)/final.odb ANTENNA_TSV=$(ANTENNA_OUT)/$(1)/report.tsv \
+	    openroad -exit -no_splash scripts/antenna_gds_names.tcl > $(ANTENNA_OUT)/$(1)/names.log 2>&1 || status=1; fi
+
 sector-antenna-gds:
-	$(ANTENNA_RUN) --gds $(BUILD)/sector/final.gds --top sector --out $(ANTENNA_OUT)/sector
+	@status=0; $(ANTENNA_RUN) --gds $(BUILD)/sector/final.gds --top sector --out $(ANTENNA_OUT)/sector || status=1; \
+	$(call ANTENNA_NAMES,sector); exit $$status
 
 bodrum-antenna-gds:
-	$(ANTENNA_RUN) --gds $(BUILD)/bodrum/final.gds --top bodrum --out $(ANTENNA_OUT)/bodrum
+	@status=0; $(ANTENNA_RUN) --gds $(BUILD)/bodrum/final.gds --top bodrum --out $(ANTENNA_OUT)/bodrum || status=1; \
+	$(call ANTENNA_NAMES,bodrum); exit $$status
