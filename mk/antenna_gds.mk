@@ -5,21 +5,20 @@
 ANTENNA_OUT     := $(BUILD)/antenna_gds
 ANTENNA_THREADS := 4
 ANTENNA_RUN      = python3 scripts/antenna_gds.py --threads $(ANTENNA_THREADS)
-ANTENNA_CASES   := tests/cases/antenna
 
 .PHONY: antenna-gds-test sector-antenna-gds bodrum-antenna-gds
 
-# The check on two small layouts of tests/cases/antenna: it must fail the
-# bad one with exactly the two gates that make_cases.py describes, and pass
-# the good one.
+# The check on two small layouts drawn by tests/cases/antenna_cases.py: it
+# must fail the bad one with exactly the two gates that the script
+# describes (tests/cases/antenna_expected_bad.tsv), and pass the good one.
 antenna-gds-test:
 	$(if $(PYTHON_EXE),,$(error PYTHON_EXE, a Python with KLayout's module, is not set))
 	@mkdir -p $(ANTENNA_OUT)/test
-	$(PYTHON_EXE) $(ANTENNA_CASES)/make_cases.py bad $(ANTENNA_OUT)/test/bad.gds
-	$(PYTHON_EXE) $(ANTENNA_CASES)/make_cases.py good $(ANTENNA_OUT)/test/good.gds
+	$(PYTHON_EXE) tests/cases/antenna_cases.py bad $(ANTENNA_OUT)/test/bad.gds
+	$(PYTHON_EXE) tests/cases/antenna_cases.py good $(ANTENNA_OUT)/test/good.gds
 	! $(ANTENNA_RUN) --gds $(ANTENNA_OUT)/test/bad.gds --top antenna_cases --out $(ANTENNA_OUT)/test/bad
 	grep -qx "antenna-gds: FAIL" $(ANTENNA_OUT)/test/bad/report.txt
-	diff $(ANTENNA_CASES)/expected_bad.tsv $(ANTENNA_OUT)/test/bad/report.tsv
+	diff tests/cases/antenna_expected_bad.tsv $(ANTENNA_OUT)/test/bad/report.tsv
 	$(ANTENNA_RUN) --gds $(ANTENNA_OUT)/test/good.gds --top antenna_cases --out $(ANTENNA_OUT)/test/good
 	@echo "antenna-gds-test: the check failed the bad cases as expected and passed the good ones"
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_cases.py : small layouts for the GDS antenna check
+# antenna_cases.py : small layouts for the GDS antenna check
 # ============================================================================
 #
-#     make_cases.py bad|good OUTPUT.gds      (needs KLayout's Python module)
+#     antenna_cases.py bad|good OUTPUT.gds      (needs KLayout's Python module)
 #
 # Each case is one transistor, gate 0.15 x 0.42 um (0.063 um2), whose gate
 # poly is joined through licon, li1 and mcon to a met1 wire 0.3 um wide:
@@ -27,7 +27,7 @@ LAYERS = {"diff": (65, 20), "poly": (66, 20), "licon": (66, 44), "li1": (67, 20)
 
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in ("bad", "good"):
-        sys.exit("usage: make_cases.py bad|good OUTPUT.gds")
+        sys.exit("usage: antenna_cases.py bad|good OUTPUT.gds")
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("antenna_cases")

@@ -157,8 +157,8 @@ It runs the model's unit tests and the vector check, `signoff run
 global placement with its gates, `signoff run --early` on the sector's and
 the top's placed databases, the floorplan checks of both levels, the
 Yosys proofs of the mutant survivors (`make formal`) and the GDS antenna
-check on its two small layouts of `tests/cases/antenna`, one of which it
-must fail (`make antenna-gds-test`).
+check on the two small layouts of `tests/cases/antenna_cases.py`, one of
+which it must fail (`make antenna-gds-test`).
 
 Other targets:
 
