@@ -16,8 +16,9 @@ handoff: sector-views sector-handoff
 	$(MAKE) --no-print-directory bodrum-views
 
 # Both levels to GDS, the command at each level, then the project's own
-# checks. The checks run one after the other, since flat timing reads the
-# netlists and parasitics that the top's run leaves; each runs even when one
+# checks, the GDS antenna check of each level among them. The checks run one
+# after the other, since flat timing reads the netlists and parasitics that
+# the top's run leaves; each runs even when one
 # before it failed, or when a level's verdict is FAIL (the clean-checkout run
 # of 6f85a05 stopped after the top's verdict and ran none of them), and the
 # target fails at the end if any did or a verdict is FAIL, naming them.
@@ -33,6 +34,8 @@ signoff: signoff-bodrum
 	$(MAKE) --no-print-directory flat-check FLAT_TOP_RUN=$(SIGNOFF_OUT)/bodrum \
 	    FLAT_SECTOR_RUN=$(SIGNOFF_OUT)/sector || failed="$$failed flat-timing"; \
 	grep -qx "views-check: PASS" $(VIEWS_CHECK_OUT)/report.txt 2>/dev/null || failed="$$failed views-check"; \
+	$(MAKE) --no-print-directory sector-antenna-gds || failed="$$failed sector-antenna-gds"; \
+	$(MAKE) --no-print-directory bodrum-antenna-gds || failed="$$failed bodrum-antenna-gds"; \
 	for level in sector bodrum; do \
 	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[2]))["verdict"]; print(sys.argv[1], "SIGNOFF", verdict); sys.exit(verdict in ("FAIL", "ERROR"))' \
 	        $$level $(SIGNOFF_OUT)/$$level/report.json || failed="$$failed $$level"; \

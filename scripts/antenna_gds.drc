@@ -19,6 +19,11 @@
 # rest of the diffusion layer. Each stage prints one line,
 # "antenna STAGE: N gates over the limit", and writes its gates, with the
 # ratio, limit, gate area and diffusion area of their net, to the report.
+# Poly under a resistor marker (66/13, and 66/15, which the tie cell conb_1
+# uses) is a device, as in the kit's LVS, and does not join its two ends: a
+# tie cell's output is then judged without the supply's diffusion, as
+# check_antennas judges it from the cell's LEF, which gives HI and LO no
+# diffusion area.
 
 source($input, $topcell)
 report("antenna ratios by stage", $report)
@@ -39,13 +44,15 @@ via3  = input(70, 44)
 met4  = input(71, 20)
 via4  = input(71, 44)
 met5  = input(72, 20)
+resistor = input(66, 13) + input(66, 15)
 
 gate = poly & diff
 sd   = diff - poly
+wire = poly - resistor
 
 # The front end: gates, their poly and the diffusion meet li1 through licon.
-connect(gate, poly)
-connect(poly, licon)
+connect(gate, wire)
+connect(wire, licon)
 connect(sd, licon)
 
 # A piecewise linear limit over the joined diffusion area d, as written in
