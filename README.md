@@ -44,7 +44,7 @@ estimates.
 | Mutants, sector | 85% of 30, 70% of 20 in control | 100%, 95% | sector sign-off, clean run of 93218d7 |
 | Coverage, lines and branches | 90% | top 100%, 99.28%; sector 100%, 100% | sign-off of both levels, clean run of 93218d7 |
 | Sector, routed and extracted | setup and hold met at ss and ff | setup +0.145 ns at ss, hold +0.098 ns; 6.56 mW; IR drop 0.007% | sector sign-off, clean run of 93218d7 (the same final database as the sectors of 6f85a05 and 12f6181) |
-| Top, routed and extracted | setup and hold met at ss, tt and ff | setup met at every corner (+0.053 ns at ss), hold met at every corner (+0.070 ns at ff, +0.134 ns at tt); 0 antenna nets; port skew 0.330 ns at ss (within 0.5); no pin over the 1 ns slew limit; 63.89 mW; IR drop 0.203% | top sign-off, clean run of 93218d7 |
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup met at every corner (+0.053 ns at ss), hold met at every corner (+0.070 ns at ff, +0.134 ns at tt); 0 antenna nets by check_antennas on the macro LEF copies of that build (see the open items below); port skew 0.330 ns at ss (within 0.5); no pin over the 1 ns slew limit; 63.89 mW; IR drop 0.203% | top sign-off, clean run of 93218d7 |
 | Flat timing, both levels extracted | every mode and corner met, sector budgets held | PASS in func and shift at ss, tt and ff (setup +0.276 ns inside, +0.090 ns from the ports; hold +0.070 ns worst, at ff); every budget held in all four contexts, the halo inputs' hold by 0.028 ns at least | `make flat-check` in the clean run of 93218d7; doc/budgets.rst |
 | Scan shift, both routed netlists | every chain shifts | 20 chains of the top with the sector netlist, 4 of the sector: 0 mismatches | `make scan-shift` in the clean run of 93218d7 |
 | Four-state | no X or Z on control outputs after reset | pass | `make four-state` in the clean run of 93218d7 |
@@ -142,6 +142,7 @@ Every item still open, with its figure and cause:
 |---|---|---|
 | Die area, both levels | sector 329,731 um2 against 230,000; top 3,365,603 um2 against 2,952,000 | the frozen sector outline does not route on met1 to met4; the sector at 35% (283,640 um2) routed and signed off in a trial, and the top has not been rebuilt on it (runs/sector_outline.rst) |
 | Levels, top | open | the top's `levels` check reads the sector's verdict, which is open on its die area |
+| Antennas in the GDS | not measured on release 1.0's GDS | the LEF copies of the SRAM and the sector that the top was routed with gave every output the diffusion of a buf_1, which holds on every layer, while a driver inside a macro protects the top's wire only from the layer that joins it to the pin; the GDS of the clean run of 3904166, routed with the same copies, was reported over the rule on four sector outputs into top gates on met3 (up to 655 against 400) while check_antennas passed them |
 
 The commits after 93218d7 change the build of both levels (Main after
 release 1.0, above).
@@ -304,6 +305,18 @@ the same.
   the sign-off draw still counts the three as survivors. Two region fill
   bits of sector 1 (top #18, #19) are caught by three directed bunches;
   other fill bits that a redraw may pick have no such bunch.
+- Sign-off's antenna check sees each macro only through its LEF copy,
+  which states a gate area of 0.06 um2 on every SRAM and sector input and
+  no diffusion on any output; a macro pin whose net reaches beyond 60 um
+  has a buffer of its own beside it. `make bodrum-antenna-gds` and
+  `make sector-antenna-gds`, both part of `make signoff`, judge the whole
+  GDS with the macros' metal and gates, by a deck of the project's own
+  (`scripts/antenna_gds.drc`). That deck takes poly resistors as devices,
+  so a tie cell's output is judged without the supply's diffusion, and
+  measures side area as the perimeter of a layer's merged shapes times the
+  layer's thickness. On two nets of the routed sector its ratios equalled
+  check_antennas' at every layer, but no more nets were compared
+  (runs/antenna_gds.rst).
 - Flat timing writes an escaped copy of the sector SPEF per session (about
   100 MB each).
 - The 50% die figure of the specification came from the floorplan script
