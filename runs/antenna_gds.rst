@@ -113,3 +113,29 @@ Net, load pin                           met1    met2    met3    met4    Driver j
 
 Every figure agrees to the two decimals that check_antennas prints, and
 both count the driver's diffusion from the same layer.
+
+The top on the changed flow (same build; ``bodrum_routed_9982e9d.png``):
+
+- Repair before the tree put 517 input and 133 output buffers beside the
+  sector and SRAM pins.
+- Global routing found 543 nets over the rule; jumpers on 358 nets, then
+  302 diodes over four passes, left 0, with setup at -0.034 ns at ss on
+  placement estimates.
+- After detailed routing check_antennas found 388 nets over the rule (93
+  and 105 in the two earlier clean runs, runs/clean_signoff.rst); the
+  antenna stage's diodes and routes took them to 9, 3 and 0 in 815 s, and
+  the second and third repair rounds' antenna stages ended at 0. The final
+  database holds 908 diodes.
+- ``make bodrum-antenna-gds`` on ``build/bodrum/final.gds``, with the
+  sectors' and SRAMs' GDS merged in: every stage passes, 738 s. Of the
+  four nets listed at the head of this record, ``desc_data[27]``, ``[7]``
+  and ``[8]`` now start from a buffer beside the pin of
+  ``u_sector1/desc_thru_out``; ``desc_data[33]`` runs 48 um from its pin
+  to its register, inside the 60 um reach, and has no buffer. All four
+  pass.
+- Sign-off: antenna, drc and lvs pass; setup +0.093 ns at ss, hold
+  +0.080 ns at ff, port skew 0.250 ns, 63.88 mW, IR drop 0.186%. Its only
+  failure was ``record``, whose figures came from the build before the
+  change (excepted endpoints 1,028 against the recorded 1,018); see
+  runs/clean_signoff.rst section 14.
+

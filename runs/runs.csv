@@ -156,3 +156,4 @@ clean-run5-ffb92ec,2026-12-25T13:56,ffb92ec,both,make signoff (same clone; nothi
 handoff-6d0ed1c,2026-12-25T14:00,ffb92ec,both,make handoff,,,,,,3144948,"views of both levels written from the clean run of 6d0ed1c: GDS, LEF, netlist, SDC by mode, Liberty and SPEF at ss, tt and ff, each corner in a session of its own; 41 s of stages"
 sector-signoff-views-noload,2026-12-25T11:40,3f8be1f,sector,signoff run (work folder; views without output loads),0.146,0.000,0.097,0,0,283640,"SIGNOFF OPEN, 28 passed, open goals; record 17 of 17 against the figures of the c562a4f work-folder build, so the new views leave the sector figures unchanged"
 clean-run6-fe004f6,2026-12-26T05:00,fe004f6,both,make signoff (fresh clone on a new machine; stopped),,,,,,283640,"sector SIGNOFF OPEN 28 passed (goals), record 17 of 17, views-check PASS; sector detailed route 10,649 s; top detailed route 3,146 s, first round antenna stage 2,289 s; second round repaired to setup +0.100 ns at ss, hold +0.085 ns at ff; top GDS written, stopped by the session end during the top sign-off after its timing records (mean clock arrival at the top registers in func: clk_core 4.997, 2.798, 1.849 ns and hclk 0.677, 0.382, 0.254 ns at ss, tt, ff) (runs/clean_signoff.rst section 13)"
+antenna-9982e9d,2026-12-26T23:55,3904166/9982e9d,both,"make signoff (work folder from an empty build; sector on 3904166, top on 9982e9d)",0.093,0.000,0.080,0,0,3144948,"sector SIGNOFF OPEN 28 passed (goals), record 17 of 17, views-check PASS; top SIGNOFF FAIL on record alone (excepted endpoints 1028 against 1018), antenna, drc, lvs pass; GDS antenna check with the macros passes at both levels (217 s, 738 s); four-state, scan shift, flat timing pass; 908 diodes, 133 output and 517 input buffers beside macro pins"

@@ -83,6 +83,26 @@ content of its inputs had changed.
 | Hand-off | views of both levels | `make handoff` on the same build wrote GDS, LEF, netlist, SDC by mode, Liberty and SPEF at ss, tt and ff for both levels, the top's views now without output loads |
 | Sector views | not judged by sign-off | `make views-check`: pins, setup, hold, insertion, clock-to-output and feedthrough arcs within 0.5 ps of the routed sector at ss, tt and ff |
 
+Since 9982e9d the macro LEF copies that the top is routed with state no
+diffusion on any output, and every SRAM or sector output whose net reaches
+beyond 60 um has a buffer beside its pin (runs/antenna_gds.rst). A
+`make signoff` from an empty build folder in the work folder, with the
+sector on 3904166 and the top on 9982e9d (runs/clean_signoff.rst, section
+14), gave the sector's figures above again (`record` 17 of 17, views-check
+PASS) and the top below; the GDS antenna check, which counts the metal and
+gates inside the macros, passes at both levels. The top's verdict was
+SIGNOFF FAIL on `record` alone, whose figures came from the build before
+the change; run again with `--record` on the same build it was SIGNOFF
+OPEN, `levels` and `goals` open, and `runs/signoff.csv` holds its figures.
+
+![Top level routed with the antenna change, build of 9982e9d](runs/bodrum_routed_9982e9d.png)
+
+| Target | Specification | Measured, build of 9982e9d |
+|---|---|---|
+| Top, routed and extracted | setup and hold met at ss, tt and ff | setup +0.093 ns at ss, hold +0.080 ns at ff and +0.153 ns at tt; port skew 0.250 ns; register clock slew 106.6 ps; 63.88 mW; IR drop 0.186%; antenna, DRC and LVS pass; 14,094 cells placed, 908 of them diodes |
+| Antennas in the GDS, macros included | the technology LEF's ratios | every stage passes: sector 217 s, top 738 s (`make sector-antenna-gds`, `make bodrum-antenna-gds`) |
+| Flat timing, scan shift, four-state | as above | PASS in func and shift at ss, tt and ff; 24 chains, 0 mismatches; pass |
+
 ## Status
 
 RTL freeze stands at e8183bd, and four changes were made after it, each
