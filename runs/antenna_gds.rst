@@ -30,7 +30,7 @@ measured here.
 =======
 
 The top is routed against run-time copies of the SRAM's and the sector's
-LEF (``flow/bodrum/antenna_lef.sh``). Up to 1024714 they gave every input
+LEF (``flow/bodrum/antenna_lef.sh``). Before 9982e9d they gave every input
 a gate area of 0.06 um2 and every output the diffusion area of a
 sky130_fd_sc_hd__buf_1 (0.3406 um2). A LEF diffusion area holds on every
 layer, so check_antennas let each top wire from a macro output reach the
