@@ -18,10 +18,10 @@ handoff: sector-views sector-handoff
 # Both levels to GDS, the command at each level, then the project's own
 # checks, the GDS antenna check of each level among them. The checks run one
 # after the other, since flat timing reads the netlists and parasitics that
-# the top's run leaves; each runs even when one
-# before it failed, or when a level's verdict is FAIL (the clean-checkout run
-# of 6f85a05 stopped after the top's verdict and ran none of them), and the
-# target fails at the end if any did or a verdict is FAIL, naming them.
+# the top's run leaves; each runs even when one before it failed, or when a
+# level's verdict is FAIL (the clean-checkout run of 6f85a05 stopped after
+# the top's verdict and ran none of them), and the target fails at the end
+# if any did or a verdict is FAIL, naming them.
 # Under this target alone a level's FAIL verdict does not stop the make;
 # signoff-sector and signoff-bodrum on their own still fail on it.
 SIGNOFF_VERDICT ?=

@@ -86,6 +86,15 @@ li1.
 4 Figures
 =========
 
+Before the sector was routed, the top was built to global routing twice in
+scratch folders on the placed sector's abstract, once on 3904166's flow and
+once with the change. The first stopped in the incremental route after
+repair on congestion (GRT-0232); the second was stopped by hand at the
+same step. Both read -2.8 ns of setup at ss before repair, on views without
+the sector's wires, so neither was taken as a measure of the change; the
+second placed 509 input and 135 output buffers beside the macro pins
+(runs/runs.csv).
+
 All figures come from ``make signoff`` in the work folder from an empty
 build folder, started 2026-12-26 19:55 UTC on 3904166 and continued on the
 commits of this change, which do not touch the sector's flow; its top

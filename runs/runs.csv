@@ -157,3 +157,6 @@ handoff-6d0ed1c,2026-12-25T14:00,ffb92ec,both,make handoff,,,,,,3144948,"views o
 sector-signoff-views-noload,2026-12-25T11:40,3f8be1f,sector,signoff run (work folder; views without output loads),0.146,0.000,0.097,0,0,283640,"SIGNOFF OPEN, 28 passed, open goals; record 17 of 17 against the figures of the c562a4f work-folder build, so the new views leave the sector figures unchanged"
 clean-run6-fe004f6,2026-12-26T05:00,fe004f6,both,make signoff (fresh clone on a new machine; stopped),,,,,,283640,"sector SIGNOFF OPEN 28 passed (goals), record 17 of 17, views-check PASS; sector detailed route 10,649 s; top detailed route 3,146 s, first round antenna stage 2,289 s; second round repaired to setup +0.100 ns at ss, hold +0.085 ns at ff; top GDS written, stopped by the session end during the top sign-off after its timing records (mean clock arrival at the top registers in func: clk_core 4.997, 2.798, 1.849 ns and hclk 0.677, 0.382, 0.254 ns at ss, tt, ff) (runs/clean_signoff.rst section 13)"
 antenna-9982e9d,2026-12-26T23:55,3904166/9982e9d,both,"make signoff (work folder from an empty build; sector on 3904166, top on 9982e9d)",0.093,0.000,0.080,0,0,3144948,"sector SIGNOFF OPEN 28 passed (goals), record 17 of 17, views-check PASS; top SIGNOFF FAIL on record alone (excepted endpoints 1028 against 1018), antenna, drc, lvs pass; GDS antenna check with the macros passes at both levels (217 s, 738 s); four-state, scan shift, flat timing pass; 908 diodes, 133 output and 517 input buffers beside macro pins"
+trial-abstract-base-3904166,2026-12-26T20:25,3904166,bodrum,"global_route (scratch build on the placed sector abstract, before the antenna change)",-2.823,-226.443,-0.162,GRT-0232,,,"509 input buffers beside macro pins; stopped in the incremental route after repair on congestion (GRT-0232); slack before repair, placed abstract without the sector's wires"
+trial-abstract-9982e9d,2026-12-26T20:32,9982e9d,bodrum,"global_route (scratch build on the placed sector abstract, with the antenna change; stopped by hand)",-2.788,-223.445,-0.131,,,,"509 input and 135 output buffers beside macro pins; stopped by hand after 10 minutes in the incremental route after repair, where the run before it had failed; the placed abstract was judged no fair ground for the comparison"
+antenna-9982e9d-record,2026-12-27T00:35,9982e9d,bodrum,"signoff run --record on the build of antenna-9982e9d",0.093,0.000,0.080,0,0,3144948,"SIGNOFF OPEN, 28 passed, open levels and goals; runs/signoff.csv top rows renewed (excepted endpoints 1028, timed 9462)"

@@ -38,6 +38,8 @@ for stage in ["li1", "met1", "met2", "met3", "met4"]:
     for r in [gate, sd, wire] + chain[:upto+1]: l2n.connect(r)
     l2n.extract_netlist()
     net = l2n.probe_net(li1, db.DPoint(x, y))
+    if net is None:
+        sys.exit(f"antenna_gds_probe: no li1 at ({x}, {y}) in {gds}")
     m = chain[upto]
     g = l2n.shapes_of_net(net, gate, True).area() * ly.dbu**2
     d = l2n.shapes_of_net(net, sd, True).area() * ly.dbu**2
